@@ -1,7 +1,7 @@
 # Feshie-SCL: model, bench, flow and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD     ?= $(CURDIR)/build/flow
 STAMPS    := $(BUILD)/stamps
 JOBS      ?= 8
@@ -14,8 +14,12 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUI
 
 LANE_RESULTS = $(BUILD)/scl_lane/results/asap7/scl_lane/base
 TOP_RESULTS  = $(BUILD)/feshie_scl/results/asap7/feshie_scl/base
-LANE_VIEWS  ?= $(LANE_RESULTS)
-export LANE_VIEWS
+# The top is synthesised and placed with the placed lane's views, and takes the routed
+# lane's from the clock tree on
+LANE_PLACED_VIEWS = $(LANE_RESULTS)/views_place
+LANE_ROUTED_VIEWS = $(LANE_RESULTS)/views_final
+TOP_EARLY = $(TOP) LANE_VIEWS=$(LANE_PLACED_VIEWS)
+TOP_LATE  = $(TOP) LANE_VIEWS=$(LANE_ROUTED_VIEWS)
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates, so a fresh
@@ -26,10 +30,12 @@ LANE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open(
 FLOW_COMMON    = flow/dont_use.mk flow/common.mk flow/synth/synth.tcl
 LANE_SYNTH_IN  = $(LANE_RTL_FILES) $(FLOW_COMMON) flow/scl_lane/config.mk flow/constraints/scl_lane.sdc
 LANE_FLOOR_IN  = flow/scripts/scan_swap.tcl flow/scripts/lane_macros.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl
-LANE_PLACE_IN  = flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
+LANE_PLACE_IN  = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
+LAYOUT_IN      = flow/layout.mk
+CTS_IN         = flow/layout.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 TOP_SYNTH_IN   = $(RTL_FILES) $(FLOW_COMMON) flow/feshie_scl/config.mk flow/constraints/feshie_scl.sdc
 TOP_FLOOR_IN   = flow/scripts/scan_swap.tcl flow/scripts/top_lanes.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_IN   = flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
+TOP_PLACE_IN   = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -38,12 +44,18 @@ $(STAMPS)/%.sha: FORCE
 INPUTS_lane-synth = $(LANE_SYNTH_IN)
 INPUTS_lane-floorplan = $(LANE_FLOOR_IN)
 INPUTS_lane-place = $(LANE_PLACE_IN)
+INPUTS_lane-cts = $(CTS_IN)
+INPUTS_lane-route = $(LAYOUT_IN)
+INPUTS_lane-final = $(LAYOUT_IN)
 INPUTS_lane-abstract = flow/scripts/write_abstract.tcl
 INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
 INPUTS_top-place = $(TOP_PLACE_IN)
+INPUTS_top-cts = $(CTS_IN)
+INPUTS_top-route = $(LAYOUT_IN)
+INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-clean
 .PHONY: top-synth top-floorplan top-place top-check top-timing top-cts top-route top-final top-clean
 
 # scl_lane
@@ -69,62 +81,83 @@ lane-timing:
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=timing_gp
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_place
 
-# One session a corner, so that the fast view keeps its own clock-to-output
-lane-abstract: $(LANE_RESULTS)/abstract.done
-$(LANE_RESULTS)/abstract.done: $(LANE_RESULTS)/place.done $(STAMPS)/lane-abstract.sha
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
-	touch $@
-
 lane-check: lane-place
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
 
-lane-cts: lane-place
-	$(LANE) cts
+lane-cts: $(LANE_RESULTS)/cts.done
+$(LANE_RESULTS)/cts.done: $(LANE_RESULTS)/place.done $(STAMPS)/lane-cts.sha
+	$(LANE) do-cts
+	touch $@
 
-lane-route: lane-cts
-	$(LANE) route
+lane-route: $(LANE_RESULTS)/route.done
+$(LANE_RESULTS)/route.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-route.sha
+	$(LANE) do-route
+	touch $@
 
-lane-final: lane-route
-	$(LANE) finish
+lane-final: $(LANE_RESULTS)/final.done
+$(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
+	$(LANE) do-finish do-gds
+	touch $@
+
+# Views for the top, one session a corner, so that the fast view keeps its own
+# clock-to-output
+ABSTRACT = $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl
+lane-views-place: $(LANE_PLACED_VIEWS)/views.done
+$(LANE_PLACED_VIEWS)/views.done: $(LANE_RESULTS)/place.done $(STAMPS)/lane-abstract.sha
+	$(ABSTRACT) VIEW_STAGE=place VIEW_DIR=$(LANE_PLACED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_place_slow
+	$(ABSTRACT) VIEW_STAGE=place VIEW_DIR=$(LANE_PLACED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_place_fast
+	$(ABSTRACT) VIEW_STAGE=place VIEW_DIR=$(LANE_PLACED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_place_typical
+	touch $@
+
+lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
+$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-abstract.sha
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical
+	touch $@
 
 lane-clean:
 	rm -rf $(BUILD)/scl_lane $(STAMPS)/lane-*
 
 # feshie_scl, with the placed lane's views
 top-synth: $(TOP_RESULTS)/synth.done
-$(TOP_RESULTS)/synth.done: $(LANE_RESULTS)/abstract.done $(STAMPS)/top-synth.sha
-	$(TOP) do-yosys-canonicalize do-yosys do-1_synth
+$(TOP_RESULTS)/synth.done: $(LANE_PLACED_VIEWS)/views.done $(STAMPS)/top-synth.sha
+	$(TOP_EARLY) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 top-floorplan: $(TOP_RESULTS)/floorplan.done
 $(TOP_RESULTS)/floorplan.done: $(TOP_RESULTS)/synth.done $(STAMPS)/top-floorplan.sha
-	$(TOP) do-floorplan
+	$(TOP_EARLY) do-floorplan
 	touch $@
 
 top-place: $(TOP_RESULTS)/place.done
 $(TOP_RESULTS)/place.done: $(TOP_RESULTS)/floorplan.done $(STAMPS)/top-place.sha
-	$(TOP) do-place
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl CORNERS=slow RUN_LOG_NAME_STEM=check_flow
+	$(TOP_EARLY) do-place
+	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl CORNERS=slow RUN_LOG_NAME_STEM=check_flow
 	$(MAKE) --no-print-directory top-timing
 	touch $@
 
 top-timing:
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=timing_gp
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_place
+	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=timing_gp
+	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_place
 
 top-check: top-place
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
+	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
 
-top-cts: top-place
-	$(TOP) cts
+top-cts: $(TOP_RESULTS)/cts.done
+$(TOP_RESULTS)/cts.done: $(TOP_RESULTS)/place.done $(LANE_ROUTED_VIEWS)/views.done $(STAMPS)/top-cts.sha
+	$(TOP_LATE) do-cts
+	touch $@
 
-top-route: top-cts
-	$(TOP) route
+top-route: $(TOP_RESULTS)/route.done
+$(TOP_RESULTS)/route.done: $(TOP_RESULTS)/cts.done $(STAMPS)/top-route.sha
+	$(TOP_LATE) do-route
+	touch $@
 
-top-final: top-route
-	$(TOP) finish
+top-final: $(TOP_RESULTS)/final.done
+$(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
+	$(TOP_LATE) do-finish do-gds
+	touch $@
 
 top-clean:
 	rm -rf $(BUILD)/feshie_scl $(STAMPS)/top-*
@@ -155,7 +188,36 @@ early-lane: lane-place
 	signoff run signoff/scl_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/lane-early
 
 early-top: top-synth
-	signoff run signoff/feshie_scl.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/top-early
+	signoff run signoff/feshie_scl.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) --out $(SIGNOFF_OUT)/top-early
+
+# Sign-off
+# Every level from a clean build folder to GDS, the sign-off command at each level, then
+# the project's own checks. A failure of one step does not stop the others, and the last
+# lines say what passed.
+SIGNOFF_RUNS = $(CURDIR)/build/signoff
+OWN_CHECKS = \
+	utilisation="LANE_ODB=$(LANE_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/lane_utilisation.tcl" \
+	channels="TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/lane_channels.tcl" \
+	slvt="LANE_ODB=$(LANE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/slvt_share.tcl" \
+	ir_sum="python3 scripts/checks/ir_sum.py --reports $(SIGNOFF_RUNS)" \
+	xprop="bash tests/xprop/run.sh"
+
+.PHONY: signoff signoff-lane signoff-top checks
+signoff-lane: lane-abstract
+	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
+
+signoff-top: top-final
+	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
+
+checks:
+	scripts/run_checks.sh $(OWN_CHECKS)
+
+signoff: signoff-lane signoff-top
+	-$(MAKE) --no-print-directory checks
+	@for name in scl_lane feshie_scl; do \
+	  printf 'signoff %-12s ' $$name; \
+	  python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo "no report"; \
+	done
 
 # The test command of the README and CI
 .PHONY: test
@@ -169,4 +231,4 @@ pictures:
 	ODB=$(LANE_RESULTS)/3_place.odb DEF=build/pictures/scl_lane.def openroad -exit -no_splash scripts/layout_def.tcl
 	DEF=build/pictures/scl_lane.def PNG=doc/images/scl_lane_placed.png WIDTH=900 HEIGHT=340 klayout -zz -r scripts/layout_picture.py
 	ODB=$(TOP_RESULTS)/3_place.odb DEF=build/pictures/feshie_scl.def openroad -exit -no_splash scripts/layout_def.tcl
-	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_placed.png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(LANE_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py
+	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_placed.png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(LANE_PLACED_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py

@@ -30,6 +30,5 @@ export HOLD_SLACK_MARGIN = 10
 # Floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 
-# Placement
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Placement and later stages
+include $(FLOW_DIR)/layout.mk

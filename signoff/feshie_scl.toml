@@ -2,6 +2,10 @@ include = "signoff/feshie_scl.limits.toml"
 design = "designs/feshie_scl.json"
 patience = 4
 
+# The routed lane's views; CI's early run, before the lane is routed, names the placed lane's
+[vars]
+lane_views = "build/flow/scl_lane/results/asap7/scl_lane/base/views_final"
+
 [files]
 synth = "build/flow/feshie_scl/results/asap7/feshie_scl/base/1_2_yosys.v"
 odb = "build/flow/feshie_scl/results/asap7/feshie_scl/base/6_final.odb"
@@ -17,9 +21,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "scl_lane"
-lef = "build/flow/scl_lane/results/asap7/scl_lane/base/scl_lane.lef"
+lef = "$lane_views/scl_lane.lef"
 gds = "build/flow/scl_lane/results/asap7/scl_lane/base/6_final.gds"
-lib = { slow = "build/flow/scl_lane/results/asap7/scl_lane/base/scl_lane_slow.lib", typical = "build/flow/scl_lane/results/asap7/scl_lane/base/scl_lane_typical.lib", fast = "build/flow/scl_lane/results/asap7/scl_lane/base/scl_lane_fast.lib" }
+lib = { slow = "$lane_views/scl_lane_slow.lib", typical = "$lane_views/scl_lane_typical.lib", fast = "$lane_views/scl_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -71,3 +71,10 @@ set_input_delay {*}$outside -min 0 [get_ports h_stall]
 
 set_output_delay {*}$outside -max [expr {0.60 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan enable in the flow
+if {$mode eq "flow"} {
+  # scan_en only changes around a 10 ns shift and is held in both sign-off modes, so in the
+  # flow its paths get one shift period and not one isp_clk cycle.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
+}

@@ -13,8 +13,10 @@ TOP_RTL ?= $(REPO_ROOT)/rtl/scl_pkg.sv \
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE      = $(FLOW_DIR)/constraints/feshie_scl.sdc
 
-# Lane views, one Liberty a corner, written from the placed lane
-LANE_VIEWS ?= $(REPO_ROOT)/build/flow/scl_lane/results/asap7/scl_lane/base
+# Lane views, one Liberty a corner. The root Makefile passes the placed lane's views for
+# synthesis and placement, and the routed lane's from the clock tree on.
+LANE_RESULTS ?= $(REPO_ROOT)/build/flow/scl_lane/results/asap7/scl_lane/base
+LANE_VIEWS   ?= $(LANE_RESULTS)/views_final
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/scl_lane.lef $(RVT_LEF)
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/scl_lane_slow.lib $(RVT_SEQ_SLOW)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/scl_lane_slow.lib $(RVT_SEQ_SLOW)
@@ -43,3 +45,13 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement: the spine holds little logic for its size
 export PLACE_DENSITY = 0.35
+
+# Scan: chains 16 and 17 on isp_clk, 18 on cfg_clk; chains 0 to 15 are the lanes' own
+export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18
+export SCAN_BAND_UM = 8
+
+# GDS: the lanes' layout goes into the top's
+export ADDITIONAL_GDS += $(LANE_RESULTS)/6_final.gds
+
+# Final report: the grid analysis needs M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

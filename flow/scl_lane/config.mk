@@ -40,3 +40,7 @@ export MAX_ROUTING_LAYER     = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Scan: two chains on isp_clk
+export SCAN_CHAINS  = isp_clk:0 isp_clk:1
+export SCAN_BAND_UM = 5

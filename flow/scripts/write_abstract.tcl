@@ -1,19 +1,36 @@
-# Lane views for the top from the placed lane: Liberty of one corner, and the abstract LEF
+# Lane views for the top: Liberty of one corner, and the abstract LEF
+# VIEW_STAGE picks the routed lane (final, with its extracted parasitics) or the placed
+# one (place, with estimated wires), which lets the top be synthesised and placed before
+# the lane is routed. One corner a session, because with several loaded every view gets
+# the slow corner's clock-to-output, which would hide hold misses at the top.
 
 if {[llength $::env(CORNERS)] != 1} {
   error "write_abstract: name exactly one corner in CORNERS, not '$::env(CORNERS)'"
 }
 set view_corner $::env(CORNERS)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 set ::env(LANE_ABSTRACT) 1
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "final"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(VIEW_STAGE) eq "place"} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+} else {
+  error "write_abstract: VIEW_STAGE is place or final, not '$::env(VIEW_STAGE)'"
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
