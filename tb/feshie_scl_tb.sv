@@ -53,6 +53,20 @@ module feshie_scl_tb;
   // window that the first sheet opens, so every row starts with an advance that issues
   // nothing. No centre-aligned case reaches that.
   localparam int ShiftColumns    = 4;
+  // The crop frame keeps only the first 20 of 60 columns, so every output row is
+  // done long before its input line ends. Its source then holds back the last beat
+  // of each line for 8 cycles, and the next output row must still wait for that
+  // beat, which feeds no output of the row.
+  localparam int CropColumns     = 20;
+  localparam int LineEndHold     = 8;
+  // The up4 run ends with four back-to-back frames that upscale the left part of a
+  // line by 4 (60x6 in, 57x6 out, H_STEP 0.25, H_INIT 3.25). They run at exactly
+  // the throughput bound of 16 cycles a row, so a single lost cycle a row fails the
+  // run. The pictures are flat, so every output equals the input whatever the phase.
+  localparam int FlatFrames      = 4;
+  localparam logic [31:0] FlatRegs [6] = '{32'h0006_003C, 32'h0006_0039, 32'h0000_4000,
+                                           32'h0003_4000, 32'h0001_0000, 32'h0000_8000};
+  localparam logic [23:0] FlatPixel = 24'h91_2E_4D;
   // The first idle gap of the gap run lasts more than 4096 cycles, so that a 13-bit
   // count in the input scheduler that failed to stop while idle would wrap and show.
   localparam int LongGapCycles   = 4500;
@@ -144,6 +158,7 @@ module feshie_scl_tb;
   int          n_in [MaxFrames], n_out [MaxFrames], n_lat [MaxFrames];
   int          in_start [MaxFrames], out_start [MaxFrames];
   int          sof_offset [MaxFrames];
+  int          line_end_hold [MaxFrames];
   bit          frame_flag_error [MaxFrames];
   bit          case_has_flag_errors;
 
@@ -438,9 +453,11 @@ module feshie_scl_tb;
   endfunction
 
   // Appends frame `source` of a 1:1 linear-bank case with H_INIT moved right by
-  // `shift` columns (an even count). Every filter then sits on phase 32, so output
-  // column j is input column j + shift, and the bench forms the expected beats itself.
-  task automatic add_shifted_frame(input int source, input int shift);
+  // `shift` columns (an even count) and OUT_WIDTH set to `width`. Every filter then
+  // sits on phase 32, so output column j is input column j + shift, and the bench
+  // forms the expected beats itself.
+  task automatic add_derived_frame(input int source, input int shift, input int width,
+                                   input int hold = 0);
     int           f = frames;
     int           beat;
     logic [127:0] data;
@@ -455,25 +472,31 @@ module feshie_scl_tb;
       fatal($sformatf("frame %0d is not a 1:1 frame with centres aligned", source));
       return;
     end
+    if (width < 1 || width > out_width[source]) begin
+      fatal($sformatf("derived frame of %0d columns from a frame of %0d", width, out_width[source]));
+      return;
+    end
     if (f >= MaxFrames || total_in + n_in[source] >= MaxBeats || total_out + n_out[source] >= MaxBeats) begin
-      fatal("no room in the bench memories for the shifted frame");
+      fatal("no room in the bench memories for a derived frame");
       return;
     end
 
     // Frame table
     for (int r = 0; r < 6; r++)
       frame_reg[f][r] = frame_reg[source][r];
+    frame_reg[f][1][13:0] = 14'(width);
     frame_reg[f][3] = frame_reg[source][3] + (32'(shift) << 16);
     in_width[f]   = in_width[source];
     in_height[f]  = in_height[source];
-    out_width[f]  = out_width[source];
+    out_width[f]  = width;
     out_height[f] = out_height[source];
     in_bpl[f]     = in_bpl[source];
-    out_bpl[f]    = out_bpl[source];
+    out_bpl[f]    = ceil8(width);
     n_in[f]       = n_in[source];
-    n_out[f]      = n_out[source];
+    n_out[f]      = out_height[f] * out_bpl[f];
     n_lat[f]      = 0;
     sof_offset[f] = sof_offset[source];
+    line_end_hold[f] = hold;
     frame_flag_error[f] = 1'b0;
 
     // Own copy of the input, so its transfer cycles stay apart from the source frame
@@ -494,7 +517,70 @@ module feshie_scl_tb;
       end
     total_out += n_out[f];
     frames++;
-    $display("frame %0d is frame %0d with H_INIT 0x%05h", f, source, frame_reg[f][3]);
+    $display("frame %0d is frame %0d with H_INIT 0x%05h and OUT_WIDTH %0d, line end held %0d cycles",
+             f, source, frame_reg[f][3], width, hold);
+  endtask
+
+  // First `used` pixels of a beat from the flat picture: luma FlatPixel[7:0], Cr
+  // FlatPixel[15:8] and Cb FlatPixel[23:16]
+  function automatic logic [127:0] flat_beat(logic [127:0] filler, int used);
+    logic [127:0] result = filler;
+    for (int px = 0; px < used && px < 8; px++)
+      result[16*px +: 16] = {(px % 2 == 0) ? FlatPixel[23:16] : FlatPixel[15:8], FlatPixel[7:0]};
+    return result;
+  endfunction
+
+  // Appends a frame of the given registers with a flat picture. Every coefficient set
+  // sums to 256, so each output pixel takes the luma and the chroma of its own
+  // column's kind.
+  task automatic add_flat_frame(input logic [31:0] regs [6]);
+    int           f = frames;
+    logic [127:0] data;
+    int           beat;
+
+    if (f >= MaxFrames) begin
+      fatal("no room in the bench memories for a flat frame");
+      return;
+    end
+    for (int r = 0; r < 6; r++)
+      frame_reg[f][r] = regs[r];
+    in_width[f]   = int'(regs[0][13:0]);
+    in_height[f]  = int'(regs[0][29:16]);
+    out_width[f]  = int'(regs[1][13:0]);
+    out_height[f] = int'(regs[1][29:16]);
+    in_bpl[f]     = ceil8(in_width[f]);
+    out_bpl[f]    = ceil8(out_width[f]);
+    n_in[f]       = in_height[f] * in_bpl[f];
+    n_out[f]      = out_height[f] * out_bpl[f];
+    n_lat[f]      = 0;
+    sof_offset[f] = 0;
+    line_end_hold[f] = 0;
+    frame_flag_error[f] = 1'b0;
+    if (total_in + n_in[f] >= MaxBeats || total_out + n_out[f] >= MaxBeats) begin
+      fatal("no room in the bench memories for a flat frame");
+      return;
+    end
+
+    // Input, with noise in the unused pixels of each line's last beat
+    in_start[f] = total_in;
+    for (int line = 0; line < in_height[f]; line++)
+      for (int b = 0; b < in_bpl[f]; b++) begin
+        data = flat_beat({$urandom, $urandom, $urandom, $urandom}, in_width[f] - 8 * b);
+        beat = line * in_bpl[f] + b;
+        in_mem[total_in + beat] = {2'b00, beat == 0, b == in_bpl[f] - 1, data};
+      end
+    total_in += n_in[f];
+
+    // Expected output
+    out_start[f] = total_out;
+    for (int line = 0; line < out_height[f]; line++)
+      for (int b = 0; b < out_bpl[f]; b++) begin
+        data = flat_beat('0, out_width[f] - 8 * b);
+        beat = line * out_bpl[f] + b;
+        out_mem[total_out + beat] = {2'b00, beat == 0, b == out_bpl[f] - 1, data};
+      end
+    total_out += n_out[f];
+    frames++;
   endtask
 
   // Walk in.hex with the framing rule of the interface document: frames are
@@ -511,6 +597,7 @@ module feshie_scl_tb;
     for (int f = 0; f < frames; f++) begin
       frame_flag_error[f] = 1'b0;
       sof_offset[f] = -1;
+      line_end_hold[f] = 0;
     end
     for (int beat = 0; beat < total_in; beat++) begin
       sof = in_mem[beat][129];
@@ -677,6 +764,9 @@ module feshie_scl_tb;
       line = offset / in_bpl[f];
       if (line % 3 == 1 || line == in_height[f] - 1)
         start_gap(in_play, line);
+    end else if (line_end_hold[f] > 0 && offset >= 0 && offset < in_height[f] * in_bpl[f] &&
+                 offset % in_bpl[f] == in_bpl[f] - 2) begin
+      source_idle = line_end_hold[f];
     end else if (source_idle_pct > 0 && $urandom_range(99) < source_idle_pct) begin
       source_idle = $urandom_range(4, 1);
     end
@@ -1227,8 +1317,14 @@ module feshie_scl_tb;
       if (gaps_checked == 0)
         report("no idle gap was made");
     end
+    if (test_name == "up4") begin
+      measure_overhead(case_frames, worst_overhead);
+      $display("row overhead %0d cycles in the flat frames", worst_overhead);
+      if (worst_overhead > OverheadBound)
+        report($sformatf("row overhead %0d cycles in the flat frames, bound %0d", worst_overhead, OverheadBound));
+    end
     if (test_name == "workload") begin
-      measure_overhead(worst_overhead);
+      measure_overhead(1, worst_overhead);
       $display("FIGURE row_overhead_cycles %0d", worst_overhead);
       $display("FIGURE latency_cycles %0d", worst_latency);
       if (worst_overhead > OverheadBound)
@@ -1264,12 +1360,12 @@ module feshie_scl_tb;
     end
   endtask
 
-  // Frame period between accepted sof beats, over frames after the first. A
+  // Frame period between accepted sof beats, over the plays from `first` on. A
   // period in which the bench held back the next sof for its commit is left out.
-  task automatic measure_overhead(output int worst);
+  task automatic measure_overhead(input int first, output int worst);
     int f, period, rows, beats, overhead, measured = 0;
     worst = -1;
-    for (int p = 1; p + 1 < plays; p++) begin
+    for (int p = first; p + 1 < plays; p++) begin
       if (play_held[p+1] > 0)
         continue;
       f = play_frame[p];
@@ -1632,7 +1728,16 @@ module feshie_scl_tb;
           fatal($sformatf("unit frame %0d is not 1:1", k));
           return;
         end
-      add_shifted_frame(0, ShiftColumns);
+      add_derived_frame(0, 0, CropColumns, LineEndHold);
+      if (finished)
+        return;
+      add_derived_frame(0, ShiftColumns, out_width[0]);
+      if (finished)
+        return;
+    end
+    if (test_name == "up4") begin
+      repeat (FlatFrames)
+        add_flat_frame(FlatRegs);
       if (finished)
         return;
     end
