@@ -458,6 +458,16 @@ keeps its own loaded set through the overlap (interface, section "Commit").
 An isolated frame has nothing to overlap with and takes two more row times than the
 bound, for its own priming rows.
 
+A crop, in which the output line covers only part of the input line, is slower. Sheets
+enter in column order, so the U sheets that the outputs use go in at the output rate of
+1/H_STEP cycles a sheet when upscaling, and the rest of the B sheets of the line follow
+at one a cycle, the last ones during the row-end pause. A cropped row therefore takes
+about B + U(1/H_STEP - 1) cycles plus the row gap. The bound holds while U(1/H_STEP - 1)
+stays within the allowance (for example 400 in and 100 out at 1/H_STEP = 4 takes 15
+cycles over, and 400 in and 200 out takes 25), and larger crops at upscale ratios miss
+it by design. Every setting without a crop that the bench and its sweeps have run
+(about 800) meets it.
+
 Clocks and resets
 -----------------
 
@@ -467,13 +477,21 @@ the handshake at the spine centre, and never enters a lane.
 
 Every lane builds its own ``isp_clk`` tree from its clock pin on the spine edge. The
 line buffer and coefficient macro clock pins are sinks of the same tree as the
-registers, balanced like any other sink. The top builds its tree from the ``isp_clk``
+registers, behind their clock gates. The top builds its tree from the ``isp_clk``
 pin above the centre channel, down the channel and along the spine to the eight lane
 clock pins and its own registers. A lane clock pin is a sink with the lane's own
-insertion delay, which the top's clock tree synthesis reads from the lane's timing
-model, so the top's registers are clocked late by the same amount. The lane's timing
-model must carry that delay. If it does not, the top sets it as clock latency on the
-lane clock pins before clock tree synthesis.
+insertion delay, which the top's clock tree synthesis reads from the
+``max_clock_tree_path`` arc of the lane's timing model, so the top's registers are
+clocked late by the same amount. The model is written from the routed lane, so that
+arc is the lane's real tree.
+
+Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
+and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
+(``set_wire_rc -clock -layer M5``), because the platform's default clock estimate
+is about 2.7 times M5's and gave a deeper tree than the routed wires need. Timing
+repair after the tree waits until the constraints have been read again with the
+tree built, so that the port budgets count from the registers' mean clock arrival
+as sign-off does.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchroniser at the spine centre, one per domain. ``pix_in_ready``, ``pix_out_valid``,
@@ -497,6 +515,25 @@ every clock gate, so the reset registers and gated registers shift. Shift runs a
 100 MHz on both clocks. Chains 0 to 15 run through the lanes (two a lane), chains 16
 and 17 through the top's ``isp_clk`` registers and chain 18 through its ``cfg_clk``
 registers.
+
+Synthesis maps every register to ``DFFHQN``, and the flow replaces each with the
+``SDFH`` of the same drive and threshold after the floorplan. After global placement
+the scan registers of each clock are ordered along a serpentine over horizontal bands
+(5 um in a lane, 8 um at the top) and cut into that clock's chains in turn, so
+neighbours in a chain are neighbours on the die. ``SDFH`` has only an inverting output,
+so each stage inverts and a pattern leaves a chain inverted when the chain is odd in
+length. The synchroniser registers have an asynchronous reset, which no ASAP7 scan
+register has, so they stay off the chains (20 registers at the top, none in a lane).
+A chain that would end on a synchroniser's first stage gets that register moved to its front.
+
+=====  ==============  ===========  ===============
+chain  clock           level        registers
+=====  ==============  ===========  ===============
+0, 1   ``isp_clk``     each lane    831 each
+16     ``isp_clk``     top          1,874
+17     ``isp_clk``     top          1,875
+18     ``cfg_clk``     top          552
+=====  ==============  ===========  ===============
 
 Port budgets
 ------------

@@ -101,9 +101,11 @@ module scl_lookahead #(
   assign position_next = outcome_position[advance];
   assign rest_next     = outcome_rest[advance];
 
-  // Sheets that the row never reaches are drained at the row end, one a cycle.
+  // Sheets that the row never reaches are drained one a cycle from the row end on.
+  // The horizontal control takes them during its row-end pause, and the model must
+  // count them there too, or they come late and the next row waits for them.
   assign real_advance = advance && sheets != in_beats;
-  assign drain        = stepping && state == C_END && pause == 3'd0 && sheets != in_beats;
+  assign drain        = stepping && state == C_END && sheets != in_beats;
   assign frame_end    = stepping && state == C_END && pause == 3'd0 && sheets == in_beats &&
                         row + 14'd1 == out_height;
   assign record       = counting && (real_advance || drain || frame_end);
