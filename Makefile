@@ -1,4 +1,6 @@
 # Feshie-SCL: model, bench, flow and sign-off
+# The ORFS do- targets of a stage are an ordered list, so they run with -j1 even when
+# this Makefile runs levels side by side.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -8,7 +10,7 @@ JOBS      ?= 8
 
 include flow/dont_use.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scl_lane/config.mk WORK_HOME=$(BUILD)/scl_lane
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUILD)/feshie_scl
 

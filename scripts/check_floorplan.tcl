@@ -211,22 +211,30 @@ if {$design eq "scl_lane"} {
 }
 
 # Scan chains
+# Each scan_out is driven through one buffer by the last scan register of its chain.
 if {[info exists ::env(SCAN_CHAINS)]} {
+  set expected [llength $::env(SCAN_CHAINS)]
   set chains 0
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        incr chains
-      }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $input ne "NULL"} {
+      set driver [[$input getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
+      incr chains
     }
   }
-  if {$chains == $::env(SCAN_CHAINS)} {
+  if {$chains == $expected} {
     pass "$chains scan chains end on scan_out"
   } else {
-    fail "$chains scan chains end on scan_out, expected $::env(SCAN_CHAINS)"
+    fail "$chains scan chains end on scan_out, expected $expected ($::env(SCAN_CHAINS))"
   }
 } else {
   puts "note: scan chains are not stitched yet and were not counted"

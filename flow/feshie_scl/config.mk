@@ -24,13 +24,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/scl_lane_fast.lib $(
 
 # Floorplan: a 3:1 outline with two rows of four lanes, 8 um channels between lanes, and
 # the spine between the rows taking the rest of the height. The core stops four rows short
-# of the north edge, so the M7 straps end before the north pins.
+# of the north edge, so the M7 straps end before the north pins, and starts one row above
+# the south edge, where the first ground rail could not take vias.
 export LANE_WIDTH    ?= 171.99
 export LANE_CHANNEL  ?= 7.992
 TOP_WIDTH  = $(shell echo "4 * $(LANE_WIDTH) + 3 * $(LANE_CHANNEL)" | bc)
 TOP_HEIGHT = 237.06
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(shell echo "$(TOP_HEIGHT) + 1.08" | bc)
-export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0.27 $(TOP_WIDTH) $(TOP_HEIGHT)
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_lanes.tcl
 export MACRO_ROWS_HALO_X   = 1.5

@@ -23,9 +23,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach m,$(MACRO_NAMES),$(PLA
 # Floorplan: the full width of the macro row, and the height that gives 51% utilisation
 export LANE_WIDTH  ?= 171.99
 export LANE_HEIGHT ?= 62.10
-# The core stops four rows short of the north edge, so the M5 straps end before the pins.
+# The core stops four rows short of the north edge, so the M5 straps end before the pins,
+# and starts one row above the south edge, where the first ground rail could not take vias
+# to the straps (PSM-0069 at the final report).
 export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
-export CORE_AREA    = 0 0 $(LANE_WIDTH) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
+export CORE_AREA    = 0 0.27 $(LANE_WIDTH) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/lane_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_macros.tcl
 export MACRO_ROWS_HALO_X   = 1.5

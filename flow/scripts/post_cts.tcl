@@ -1,5 +1,41 @@
 # Port budgets against the built tree, then setup and hold repair
 
+# Clock gates that drive one macro alone
+# The tree builder skips a net with a single sink, which left an ICGx1 driving the
+# coefficient macro's clock pin through 21 um of wire (466 ps of slew at SS).
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  # insert_buffer crashed here (ODB makeNewName), so the buffer is made in the database.
+  set load [lindex $loads 0]
+  set buffer [odb::dbInst_create $block $macro_buffer "[$inst getName]_macro_buffer"]
+  set buffered [odb::dbNet_create $block "[$net getName]_macro"]
+  $buffered setSigType CLOCK
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$load getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {($gate_x + $pin_x) / 2}] [expr {($gate_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: buffer after [$inst getName] for [[$load getInst] getName]"
+}
+global_connect
+
 # The SDC measures the mean register arrival once the tree exists, so it is read again here.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

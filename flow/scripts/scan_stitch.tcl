@@ -83,6 +83,7 @@ proc scan_port_net {block name} {
 }
 
 # Stitch
+set out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set orphans {}
 set summary {}
 dict for {clock indices} $chains_of {
@@ -122,7 +123,8 @@ dict for {clock indices} $chains_of {
       }
     }
 
-    # The port leaves its tie cell for the last flop's output
+    # The port leaves its tie cell for a buffer on the last flop's output, which also
+    # drives functional logic.
     set out_port [$block findBTerm "scan_out\[$index\]"]
     if {$out_port eq "NULL"} {
       error "scan_stitch: no port scan_out\[$index\]"
@@ -132,7 +134,13 @@ dict for {clock indices} $chains_of {
       $out_port disconnect
       lappend orphans $tie_net
     }
-    $out_port connect $previous
+    set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
+    $buffer setLocation {*}[[lindex $chain end] getLocation]
+    $buffer setPlacementStatus PLACED
     lappend summary "chain $index ($clock): [llength $chain] flops"
   }
 }
@@ -157,6 +165,8 @@ foreach net [lsort -unique $orphans] {
     odb::dbNet_destroy $net
   }
 }
+
+global_connect
 
 foreach line $summary {
   puts "scan_stitch: $line"

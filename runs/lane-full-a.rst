@@ -1,0 +1,87 @@
+First lane run to the routed database (lane-full-a)
+===================================================
+
+The lane went through the whole flow for the first time, with scan chains stitched
+after global placement, the clock tree with repair after the constraints are read
+again, global and detailed routing. It stopped twice in the last steps, and a sign-off
+run on what it left (``--only logic,layout,timing,decks``) showed what else the next
+run needed.
+
+Stages
+------
+
+===================  ==============  ================  ===========================
+stage                WNS (ps, SS)    TNS (ps)          notes
+===================  ==============  ================  ===========================
+placement (ideal)    -21.3           -71.9             14 endpoints
+tree, before repair  -82.4           -3,344.8          setup skew 306 ps
+tree, after repair   -12.5           -64.7             582 hold buffers
+global route         -13.2           -38.1             no overflow, 26.7% usage
+detailed route       not timed       not timed         0 violations after 6 passes
+sign-off, func, SS   -15.0           -15.0             extracted, hold +2.1 ps
+===================  ==============  ================  ===========================
+
+Detailed routing took 36 minutes on 8 threads, the tree 19 minutes (17 of them in
+repair) and global routing 15.
+
+What stopped the run
+--------------------
+
+The filler step stopped with ``[ERROR DPL-0050] No fillers found for RVTN``. The clock
+gates are the RVT ``ICGx1``, and the platform's filler list has only the two threshold
+flavours of the flow. The RVT fillers and decaps are now in the list.
+
+The final report then stopped with ``[ERROR PSM-0069] Check connectivity failed on
+VSS``, with every cell of the first row unconnected. The core started at the die's
+south edge, so the ground rail of row 0 lay half outside the die and pdngen could put
+no via on it. Sign-off saw the same as ``fail connected/VSS: 121 pins and shapes are
+cut off`` and an LVS open on VSS. The core of both levels now starts one row (0.27 um)
+above the south edge. The lane outline is unchanged and the lane loses one row of
+standard cells (46 um2).
+
+Sign-off on the unfinished lane
+-------------------------------
+
+With the ground rail left open, the run still passed placement, macros, structure,
+crossings, equivalence, RTL, parasitics, corners, constrained, exceptions, sdc,
+routing, DRC (9,324 markers of the 14 stock rules, none other) and power (34.85 mW on
+the workload at TT). VDD dropped 0.62% against the lane's 1%. It failed on:
+
+- slack: ``setup/func/SS: -0.015018 ns``, one endpoint, ``row_tap`` to the vertical
+  multiply. Hold was +2.1 ps.
+- electrical: ``u_coef_store.u_macro_gate.u_icg/GCLK 0.4662 ns (at most 0.2)``. The
+  tree builder skips a net with one sink, so the ``ICGx1`` drove the coefficient
+  macro's clock pin alone. The step after the tree now puts a ``BUFx8`` there.
+- electrical: ``port_buffers: scan_out[1]``. The chain's last register drove the port
+  and its own logic. The stitch now puts a buffer in front of each ``scan_out``.
+- clocks: 37 register clock pins over 60 ps of slew at TT (135 ps worst), and 67 of
+  the 571 port registers more than 45 ps from the mean arrival (53 ps worst). A
+  ``BUFx8`` leaf drove 18 registers spread over 44 by 29 um. Leaf clusters are now
+  limited to 20 um and 12 sinks.
+- grid, LVS and IR on VSS, from the open rail above.
+
+Clock tree trials
+-----------------
+
+The clock arrives at the lane's registers between 232 and 410 ps. The tree builder
+balances the branches behind the 21 clock gates against the ungated registers by
+adding delay buffers near the root (72 of them), and within a gated branch the leaves
+still differ by up to 90 ps. Before the repair, the two failing stages of the vertical
+filter lost about 50 ps each to skew (the sum register clocked 50 ps before the
+product register that feeds it). We tried the builder's options on the placed lane,
+reading skew and slack before repair:
+
+========================================  ===========  =========  ===========
+builder options                           setup skew   WNS (ps)   TNS (ps)
+========================================  ===========  =========  ===========
+flow's own                                306          -82.4      -3,154
+``-balance_levels``                       306          -82.4      -3,154
+``-no_insertion_delay``                   207          -92.4      -4,323
+``-no_insertion_delay``, clusters 30/60   207          -92.4      -4,391
+========================================  ===========  =========  ===========
+
+None helped, so the next run keeps the builder's balancing and only limits the leaf
+clusters. The record of the next run says whether that lowers the skew.
+
+Not checked here: the bench on the netlists, mutants and coverage (the function group
+was left out), and the lock.
