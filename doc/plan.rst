@@ -465,7 +465,8 @@ at one a cycle, the last ones during the row-end pause. A cropped row therefore 
 about B + U(1/H_STEP - 1) cycles plus the row gap. The bound holds while U(1/H_STEP - 1)
 stays within the allowance (for example 400 in and 100 out at 1/H_STEP = 4 takes 15
 cycles over, and 400 in and 200 out takes 25), and larger crops at upscale ratios miss
-it by design. Every setting without a crop that the bench and its sweeps have run
+it by design. The estimate is good to a cycle or two, so a crop near the bound must be
+measured (128 in and 115 to 120 out at 1/H_STEP = 4 take 17). Every setting without a crop that the bench and its sweeps have run
 (about 800) meets it.
 
 Clocks and resets

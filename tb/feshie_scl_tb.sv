@@ -60,11 +60,12 @@ module feshie_scl_tb;
   localparam int CropColumns     = 20;
   localparam int LineEndHold     = 8;
   // The up4 run ends with four back-to-back frames that upscale the left part of a
-  // line by 4 (60x6 in, 57x6 out, H_STEP 0.25, H_INIT 3.25). They run at exactly
+  // line by 4 (128x12 in, 113x12 out, H_STEP 0.25, H_INIT 3.25). They take exactly
   // the throughput bound of 16 cycles a row, so a single lost cycle a row fails the
-  // run. The pictures are flat, so every output equals the input whatever the phase.
+  // run. A crop a few outputs wider misses the bound on the design itself. The
+  // pictures are flat, so every output equals the input whatever the phase.
   localparam int FlatFrames      = 4;
-  localparam logic [31:0] FlatRegs [6] = '{32'h0006_003C, 32'h0006_0039, 32'h0000_4000,
+  localparam logic [31:0] FlatRegs [6] = '{32'h000C_0080, 32'h000C_0071, 32'h0000_4000,
                                            32'h0003_4000, 32'h0001_0000, 32'h0000_8000};
   localparam logic [23:0] FlatPixel = 24'h91_2E_4D;
   // The first idle gap of the gap run lasts more than 4096 cycles, so that a 13-bit
@@ -1318,13 +1319,13 @@ module feshie_scl_tb;
         report("no idle gap was made");
     end
     if (test_name == "up4") begin
-      measure_overhead(case_frames, worst_overhead);
+      measure_overhead(case_frames, FlatFrames - 1, worst_overhead);
       $display("row overhead %0d cycles in the flat frames", worst_overhead);
       if (worst_overhead > OverheadBound)
         report($sformatf("row overhead %0d cycles in the flat frames, bound %0d", worst_overhead, OverheadBound));
     end
     if (test_name == "workload") begin
-      measure_overhead(1, worst_overhead);
+      measure_overhead(1, plays - 2, worst_overhead);
       $display("FIGURE row_overhead_cycles %0d", worst_overhead);
       $display("FIGURE latency_cycles %0d", worst_latency);
       if (worst_overhead > OverheadBound)
@@ -1361,11 +1362,16 @@ module feshie_scl_tb;
   endtask
 
   // Frame period between accepted sof beats, over the plays from `first` on. A
-  // period in which the bench held back the next sof for its commit is left out.
-  task automatic measure_overhead(input int first, output int worst);
+  // period in which the bench held back the next sof for its commit is left out, and
+  // fewer than `expected` periods fail the run.
+  task automatic measure_overhead(input int first, input int expected, output int worst);
     int f, period, rows, beats, overhead, measured = 0;
     worst = -1;
     for (int p = first; p + 1 < plays; p++) begin
+      if (!play_sof_seen[p] || !play_sof_seen[p+1]) begin
+        report($sformatf("no sof beat seen for frame period %0d", p));
+        continue;
+      end
       if (play_held[p+1] > 0)
         continue;
       f = play_frame[p];
@@ -1377,8 +1383,8 @@ module feshie_scl_tb;
       measured++;
     end
     $display("row overhead measured over %0d frames", measured);
-    if (measured == 0)
-      report("no frame period could be measured: too few frames, or every sof waited for a commit");
+    if (measured < expected || measured == 0)
+      report($sformatf("row overhead measured over %0d frame periods, expected %0d", measured, expected));
   endtask
 
   // ------------------------------------------------------------------
