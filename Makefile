@@ -18,10 +18,15 @@ LANE_RESULTS = $(BUILD)/scl_lane/results/asap7/scl_lane/base
 TOP_RESULTS  = $(BUILD)/feshie_scl/results/asap7/feshie_scl/base
 # The top is synthesised and placed with the placed lane's views, and takes the routed
 # lane's from the clock tree on
+# TOP_VIEWS=cts starts the top's tree from the views of the lane with its tree, before
+# the lane is routed; the sign-off run still reads the routed lane's views.
 LANE_PLACED_VIEWS = $(LANE_RESULTS)/views_place
+LANE_CTS_VIEWS    = $(LANE_RESULTS)/views_cts
 LANE_ROUTED_VIEWS = $(LANE_RESULTS)/views_final
+TOP_VIEWS ?= final
+TOP_LATE_VIEWS = $(if $(filter cts,$(TOP_VIEWS)),$(LANE_CTS_VIEWS),$(LANE_ROUTED_VIEWS))
 TOP_EARLY = $(TOP) LANE_VIEWS=$(LANE_PLACED_VIEWS)
-TOP_LATE  = $(TOP) LANE_VIEWS=$(LANE_ROUTED_VIEWS)
+TOP_LATE  = $(TOP) LANE_VIEWS=$(TOP_LATE_VIEWS)
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates, so a fresh
@@ -49,6 +54,7 @@ INPUTS_lane-place = $(LANE_PLACE_IN)
 INPUTS_lane-cts = $(CTS_IN)
 INPUTS_lane-route = $(LAYOUT_IN)
 INPUTS_lane-final = $(LAYOUT_IN)
+INPUTS_lane-eco = flow/scripts/eco_timing.tcl
 INPUTS_lane-abstract = flow/scripts/write_abstract.tcl
 INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
@@ -57,7 +63,7 @@ INPUTS_top-cts = $(CTS_IN)
 INPUTS_top-route = $(LAYOUT_IN)
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
 .PHONY: top-synth top-floorplan top-place top-check top-timing top-cts top-route top-final top-clean
 
 # scl_lane
@@ -98,7 +104,15 @@ $(LANE_RESULTS)/route.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-route.sha
 
 lane-final: $(LANE_RESULTS)/final.done
 $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
+	rm -f $(LANE_RESULTS)/6_final_pre_eco.*
 	$(LANE) do-finish do-gds
+	touch $@
+
+# Timing ECO on the routed lane, then the final report and GDS again
+lane-eco: $(LANE_RESULTS)/eco.done
+$(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 RUN_LOG_NAME_STEM=eco_timing
+	$(LANE) do-6_report do-gds
 	touch $@
 
 # Views for the top, one session a corner, so that the fast view keeps its own
@@ -111,8 +125,14 @@ $(LANE_PLACED_VIEWS)/views.done: $(LANE_RESULTS)/place.done $(STAMPS)/lane-abstr
 	$(ABSTRACT) VIEW_STAGE=place VIEW_DIR=$(LANE_PLACED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_place_typical
 	touch $@
 
+lane-views-cts: $(LANE_CTS_VIEWS)/views.done
+$(LANE_CTS_VIEWS)/views.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-abstract.sha
+	$(ABSTRACT) VIEW_STAGE=cts VIEW_DIR=$(LANE_CTS_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_cts_slow
+	$(ABSTRACT) VIEW_STAGE=cts VIEW_DIR=$(LANE_CTS_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_cts_fast
+	touch $@
+
 lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
-$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-abstract.sha
+$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/eco.done $(STAMPS)/lane-abstract.sha
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical
@@ -147,7 +167,7 @@ top-check: top-place
 	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
 
 top-cts: $(TOP_RESULTS)/cts.done
-$(TOP_RESULTS)/cts.done: $(TOP_RESULTS)/place.done $(LANE_ROUTED_VIEWS)/views.done $(STAMPS)/top-cts.sha
+$(TOP_RESULTS)/cts.done: $(TOP_RESULTS)/place.done $(TOP_LATE_VIEWS)/views.done $(STAMPS)/top-cts.sha
 	$(TOP_LATE) do-cts
 	touch $@
 
@@ -202,9 +222,12 @@ OWN_CHECKS = \
 	channels="TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/lane_channels.tcl" \
 	slvt="LANE_ODB=$(LANE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/slvt_share.tcl" \
 	ir_sum="python3 scripts/checks/ir_sum.py --reports $(SIGNOFF_RUNS)" \
+	flat_timing="scripts/flat_timing.sh" \
+	scan_lane="bash tests/scan/run.sh lane $(LANE_RESULTS)/6_final.v" \
+	scan_top="bash tests/scan/run.sh top $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v" \
 	xprop="bash tests/xprop/run.sh"
 
-.PHONY: signoff signoff-lane signoff-top checks
+.PHONY: signoff signoff-lane signoff-top checks checks-bad-inputs
 signoff-lane: lane-abstract
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
@@ -213,6 +236,12 @@ signoff-top: top-final
 
 checks:
 	scripts/run_checks.sh $(OWN_CHECKS)
+
+# Each own check run on bad inputs, where it must fail
+checks-bad-inputs:
+	scripts/checks/test_checks.sh
+	scripts/test_flat.sh
+	bash tests/cases/scan_cut/run.sh SI $(LANE_RESULTS)/6_final.v
 
 signoff: signoff-lane signoff-top
 	-$(MAKE) --no-print-directory checks

@@ -31,7 +31,11 @@ set coef_channel [expr {round(20.0 / $site_width) * $site_width}]
 
 # Placed from the east edge back, so any spare width goes to the west channel
 set east [expr {floor(double([$core xMax]) / $micron / $site_width + 1e-6) * $site_width}]
-set south [expr {double([$core yMin]) / $micron}]
+# The macro row starts at the first M4 track pitch inside the core, so the macros' M4
+# pins stay on the tracks. Placed at the core's edge (0.27 um), some coefficient macro
+# pins fell between tracks and detailed routing could not reach them (DRT-0255).
+set m4_pitch [expr {double([[[$block getTech] findLayer M4] getPitch]) / $micron}]
+set south [expr {ceil(double([$core yMin]) / $micron / $m4_pitch - 1e-6) * $m4_pitch}]
 set xc [expr {$east - $coef_channel - $coef_width}]
 set x4 [expr {$xc - $buffer_width}]
 set x3 [expr {$x4 - $pair_channel - $buffer_width}]

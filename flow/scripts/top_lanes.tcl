@@ -24,12 +24,17 @@ set south [expr {double([$core yMin]) / $micron}]
 set north [expr {double([$core yMax]) / $micron - $lane_height}]
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
 
+# Each lane's x is a whole number of M5 pitches, so its M5 pins land on the top's M5
+# tracks. With the plain pitch of 179.982 um, lanes 2 and 3 were 30 nm off the tracks and
+# 311 of their pins had no access point.
+set m5_pitch [expr {double([[[$block getTech] findLayer M5] getPitch]) / $micron}]
+
 # Even lanes go north mirrored (MX) and odd lanes south (R0), so every lane has its pins
 # on the edge that faces the spine.
 set index 0
 foreach name $lanes {
   set column [expr {$index / 2}]
-  set x [expr {$west + $column * $pitch}]
+  set x [expr {floor(($west + $column * $pitch) / $m5_pitch + 1e-6) * $m5_pitch}]
   if {$index % 2 == 0} {
     place_macro -macro_name $name -location [list $x $north] -orientation MX -exact
   } else {

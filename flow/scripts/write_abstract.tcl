@@ -1,7 +1,8 @@
 # Lane views for the top: Liberty of one corner, and the abstract LEF
-# VIEW_STAGE picks the routed lane (final, with its extracted parasitics) or the placed
-# one (place, with estimated wires), which lets the top be synthesised and placed before
-# the lane is routed. One corner a session, because with several loaded every view gets
+# VIEW_STAGE picks the routed lane (final, with its extracted parasitics), the lane with
+# its clock tree (cts) or the placed lane (place), both with estimated wires. The
+# earlier ones let the top be synthesised, placed or given its tree before the lane is
+# routed. One corner a session, because with several loaded every view gets
 # the slow corner's clock-to-output, which would hide hold misses at the top.
 
 if {[llength $::env(CORNERS)] != 1} {
@@ -21,13 +22,20 @@ if {$::env(VIEW_STAGE) eq "final"} {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(VIEW_STAGE) eq "cts"} {
+  read_db $::env(RESULTS_DIR)/4_1_cts.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } elseif {$::env(VIEW_STAGE) eq "place"} {
   read_db $::env(RESULTS_DIR)/3_place.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
 } else {
-  error "write_abstract: VIEW_STAGE is place or final, not '$::env(VIEW_STAGE)'"
+  error "write_abstract: VIEW_STAGE is place, cts or final, not '$::env(VIEW_STAGE)'"
 }
 
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,76 @@
+# Timing ECO on the routed database
+# Cells on failing setup paths are resized or moved to a faster threshold, with no new
+# buffers, and hold misses get delay buffers. Only the nets of new, changed or moved
+# cells are routed again. The flow's routed database is kept as 6_final_pre_eco and is
+# always the start, so the stage can be run again. It writes 6_1_fill.odb, from which
+# the final report and the GDS are made again.
+
+set results $::env(RESULTS_DIR)
+if {![file exists $results/6_final_pre_eco.odb]} {
+  foreach suffix {odb sdc spef} {
+    file copy $results/6_final.$suffix $results/6_final_pre_eco.$suffix
+  }
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final_pre_eco.odb 6_final_pre_eco.sdc
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $results/6_final_pre_eco.spef
+
+puts "eco_timing: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Nets of every cell that is new, changed master or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] &&
+      [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_timing: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
