@@ -200,7 +200,7 @@ SIGNOFF_OUT = $(CURDIR)/build/signoff-make
 .PHONY: bench mutants early-lane early-top
 bench:
 	signoff run signoff/feshie_scl.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top-bench
-	signoff run signoff/scl_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lane-bench
+	signoff run signoff/scl_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lane-bench
 
 mutants:
 	signoff run signoff/feshie_scl.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/top-mutants

@@ -307,6 +307,15 @@ outline, so the spine grows to 112.86 um and the die is 711.94 x 237.06 um. Thes
 figures are from the trial placement and are frozen only at RTL freeze, after the
 clock tree and repair have added their cells.
 
+Track alignment. The core of each level starts one row (0.27 um) above the die's south
+edge, because the ground rail of a row at the die edge can take no via to the straps,
+and stops four rows short of the north edge for the pins. The lane's macro row then
+starts at the first M4 track inside the core (y = 0.288 um), so the macros' M4 pins
+are on the tracks, and at the top every lane's x is a whole number of M5 pitches
+(0, 179.952, 359.952 and 539.904 um), so the lane's M5 pins are on the top's tracks.
+The channels between lanes are then 7.96 to 8.01 um. The run record "Macro and lane
+pins off the routing tracks" shows what each of these prevents.
+
 Spine height. About 900 nets cross the spine next to its centre units. The busiest cut
 is just east of the centre:
 

@@ -92,7 +92,6 @@ table.
      - not run
      - 22,832
      - not kept
-
    * - top-d
      - feshie_scl
      - placement

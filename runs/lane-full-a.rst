@@ -1,5 +1,5 @@
-First lane run to the routed database (lane-full-a)
-===================================================
+First lane runs to the routed database (lane-full-a, c and d)
+=============================================================
 
 The lane went through the whole flow for the first time, with scan chains stitched
 after global placement, the clock tree with repair after the constraints are read
@@ -56,8 +56,8 @@ the workload at TT). VDD dropped 0.62% against the lane's 1%. It failed on:
   and its own logic. The stitch now puts a buffer in front of each ``scan_out``.
 - clocks: 37 register clock pins over 60 ps of slew at TT (135 ps worst), and 67 of
   the 571 port registers more than 45 ps from the mean arrival (53 ps worst). A
-  ``BUFx8`` leaf drove 18 registers spread over 44 by 29 um. Leaf clusters are now
-  limited to 20 um and 12 sinks.
+  ``BUFx8`` leaf drove 18 registers spread over 44 by 29 um. The next runs limit the
+  leaf clusters to 20 um and 12 sinks.
 - grid, LVS and IR on VSS, from the open rail above.
 
 Clock tree trials
@@ -80,8 +80,24 @@ flow's own                                306          -82.4      -3,154
 ``-no_insertion_delay``, clusters 30/60   207          -92.4      -4,391
 ========================================  ===========  =========  ===========
 
-None helped, so the next run keeps the builder's balancing and only limits the leaf
-clusters. The record of the next run says whether that lowers the skew.
+None helped. Run lane-full-c then limited the leaf clusters to 20 um and 12 sinks, on a
+new placement, and run lane-full-d built the tree of that same placement with the
+builder's own clusters:
+
+=============================  ==========  ============  ============  ============
+run                            placement   tree, before  tree, after   hold buffers
+                               WNS (ps)    repair (ps)   repair (ps)
+=============================  ==========  ============  ============  ============
+lane-full-a, own clusters      -21.3       -82.4         -12.5         582
+lane-full-c, 20 um, 12 sinks   -46.9       -149.4        -48.6         2,148
+lane-full-d, own clusters      -46.9       -149.4        stopped
+=============================  ==========  ============  ============  ============
+
+Skew and slack before repair were the same to the picosecond in c and d (setup skew
+301.38 ps in both), so the cluster limit did not change the tree, and the loss against
+run a comes from the placement, whose worst path was 25 ps worse. Run d was stopped
+and run c's tree went on. The cluster settings stay in the flow until a run shows what
+they do to the clock slew.
 
 Not checked here: the bench on the netlists, mutants and coverage (the function group
 was left out), and the lock.
