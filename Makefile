@@ -108,10 +108,11 @@ $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
 	$(LANE) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed lane, then the final report and GDS again
+# Timing ECO on the routed lane, then the final report and GDS again. The lane keeps
+# 6 ps more hold margin than the top (10 ps), for flat timing.
 lane-eco: $(LANE_RESULTS)/eco.done
 $(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 RUN_LOG_NAME_STEM=eco_timing
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 RUN_LOG_NAME_STEM=eco_timing
 	$(LANE) do-6_report do-gds
 	touch $@
 
@@ -255,11 +256,11 @@ signoff: signoff-lane signoff-top
 test: model-test xprop bench mutants lane-check early-lane early-top
 	@echo "make test: all steps passed"
 
-# Layout pictures for the README, from the placed databases
+# Layout pictures for the README, from the routed databases
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
-	ODB=$(LANE_RESULTS)/3_place.odb DEF=build/pictures/scl_lane.def openroad -exit -no_splash scripts/layout_def.tcl
-	DEF=build/pictures/scl_lane.def PNG=doc/images/scl_lane_placed.png WIDTH=900 HEIGHT=340 klayout -zz -r scripts/layout_picture.py
-	ODB=$(TOP_RESULTS)/3_place.odb DEF=build/pictures/feshie_scl.def openroad -exit -no_splash scripts/layout_def.tcl
-	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_placed.png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(LANE_PLACED_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py
+	ODB=$(LANE_RESULTS)/6_final.odb DEF=build/pictures/scl_lane.def openroad -exit -no_splash scripts/layout_def.tcl
+	DEF=build/pictures/scl_lane.def PNG=doc/images/scl_lane_routed.png WIDTH=900 HEIGHT=340 klayout -zz -r scripts/layout_picture.py
+	ODB=$(TOP_RESULTS)/6_final.odb DEF=build/pictures/feshie_scl.def openroad -exit -no_splash scripts/layout_def.tcl
+	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_routed.png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(TOP_LATE_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py

@@ -116,9 +116,12 @@ set_max_delay -ignore_clock_latency [expr {2 * $cfg_period}] -from [get_ports cf
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 
-# Scan enable in the flow
+# Scan enable and test mode in the flow
 if {$mode eq "flow"} {
   # scan_en only changes around a 10 ns shift and is held in both sign-off modes, so in the
   # flow its paths get one shift period, whatever clock they end on, and not one isp_clk cycle.
   set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
+  # scan_mode is held in both sign-off modes. Left free, it was timed as an isp_clk input
+  # into the cfg_clk registers and the reset synchronisers, which repair cannot mend.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_mode]
 }
