@@ -109,7 +109,8 @@ $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
 	touch $@
 
 # Timing ECO on the routed lane, then the final report and GDS again. The lane keeps
-# 6 ps more hold margin than the top (10 ps), for flat timing.
+# 6 ps more hold margin than the top (10 ps), for flat timing. Not yet part of the
+# chain to the views: in run lane-eco-c its incremental global route ended congested.
 lane-eco: $(LANE_RESULTS)/eco.done
 $(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 RUN_LOG_NAME_STEM=eco_timing
@@ -133,7 +134,7 @@ $(LANE_CTS_VIEWS)/views.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-abstract.s
 	touch $@
 
 lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
-$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/eco.done $(STAMPS)/lane-abstract.sha
+$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-abstract.sha
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical
@@ -256,11 +257,15 @@ signoff: signoff-lane signoff-top
 test: model-test xprop bench mutants lane-check early-lane early-top
 	@echo "make test: all steps passed"
 
-# Layout pictures for the README, from the routed databases
+# Layout pictures for the README, from the routed databases, or from the top's clock tree
+# stage with TOP_PICTURE=cts while the top is not routed
+TOP_PICTURE ?= final
+TOP_PICTURE_STAGE = $(if $(filter cts,$(TOP_PICTURE)),$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/6_final.odb)
+TOP_PICTURE_NAME  = $(if $(filter cts,$(TOP_PICTURE)),cts,routed)
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
 	ODB=$(LANE_RESULTS)/6_final.odb DEF=build/pictures/scl_lane.def openroad -exit -no_splash scripts/layout_def.tcl
 	DEF=build/pictures/scl_lane.def PNG=doc/images/scl_lane_routed.png WIDTH=900 HEIGHT=340 klayout -zz -r scripts/layout_picture.py
-	ODB=$(TOP_RESULTS)/6_final.odb DEF=build/pictures/feshie_scl.def openroad -exit -no_splash scripts/layout_def.tcl
-	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_routed.png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(TOP_LATE_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py
+	ODB=$(TOP_PICTURE_STAGE) DEF=build/pictures/feshie_scl.def openroad -exit -no_splash scripts/layout_def.tcl
+	DEF=build/pictures/feshie_scl.def PNG=doc/images/feshie_scl_$(TOP_PICTURE_NAME).png WIDTH=900 HEIGHT=320 EXTRA_LEF=$(TOP_LATE_VIEWS)/scl_lane.lef klayout -zz -r scripts/layout_picture.py

@@ -2,9 +2,11 @@ Runs
 ====
 
 One row a run that decided something. Figures are at the slow corner (SS, 0.63 V,
-100 C) with ideal clocks, 25 ps setup uncertainty and 5% derates, from the flow's
-own report of the placed database (``timing_3_place.rpt``). Hold, overflow and DRC
-are not measured before the clock tree and routing, so they read "not run". Area is
+100 C) with 25 ps setup uncertainty and 5% derates. For a run that stopped at placement
+they come from the flow's own report of the placed database (``timing_3_place.rpt``,
+ideal clocks); for a run with a clock tree, from the flow's log after repair; for a
+routed run, from ``signoff run`` with extracted parasitics, and hold is then the worst
+of every mode and corner. What was not measured reads "not run". Area is
 standard-cell area without filler, decap and taps. Each run has a record beside this
 table.
 
@@ -102,12 +104,56 @@ table.
      - not run
      - 25,972
      - not kept
+   * - lane-full-a
+     - scl_lane
+     - detailed route, stopped at the final report
+     - -15.0
+     - -15.0
+     - +2.1
+     - 0
+     - 0
+     - 24,715
+     - 2,999
+   * - lane-full-b
+     - scl_lane
+     - detailed route, stopped (DRT-0255)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - lane-full-c
+     - scl_lane
+     - GDS and ``signoff run``
+     - -30.2
+     - -200.1
+     - +2.2
+     - 0
+     - 0
+     - 24,919
+     - 3,019
+   * - top-e
+     - feshie_scl
+     - global route, stopped (30 overflows)
+     - -525.2
+     - -220,079
+     - +9.9
+     - 30
+     - not run
+     - not kept
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
-top-c). The top's count holds only its own logic, with each lane as one cell.
+top-c), except for routed runs, where they are sign-off's ``placed_cells`` (standard
+cells without filler, decap and taps, macros included). The top's count holds only its
+own logic, with each lane as one cell.
 
 The records beside this table: "Lane trial placement" (lane-t5-a to lane-t6-b),
 "Top trial placement" (top-a to top-d), "Latency at the last sheet of a line" (the
-bench's latency bound), and "Flow checks on bad inputs" (the flow's own checks seen to
-fail).
+bench's latency bound), "Flow checks on bad inputs" (the flow's own checks seen to
+fail), "First lane runs to the routed database" (lane-full-a, c and d), "Macro and lane
+pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock tree"
+(top-e) and "Lane timing ECO" (lane-eco-c).

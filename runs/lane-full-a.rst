@@ -99,5 +99,39 @@ run a comes from the placement, whose worst path was 25 ps worse. Run d was stop
 and run c's tree went on. The cluster settings stay in the flow until a run shows what
 they do to the clock slew.
 
-Not checked here: the bench on the netlists, mutants and coverage (the function group
+Run lane-full-c to sign-off
+---------------------------
+
+Run c took the fixes above (core one row up, macro row on the M4 tracks, RVT fillers,
+buffered ``scan_out`` and macro clock, leaf clusters of 20 um) from commit 9946c94. Its
+tree gave -48.6 ps after repair, global routing -51.4 ps with no overflow, and
+detailed routing ended with no violation. ``signoff run`` then passed 24 checks, the
+grid, LVS, DRC, power and IR among them, and failed three::
+
+    fail setup/func/SS: -0.030166 ns (at least 0), u_line_buffer.g_macro[2].current[7]$_DFF_P_/QN
+         to u_vertical_luma.product[2][17]$_DFF_P_/D; 14 of 3978 endpoints miss, by 0.2001 ns in all
+    fail slew/func/TT: 106.79 ps (at most 60), u_coef_store.next_chroma[29]$_DFF_P_/CLK; 29 of 1662 pins over
+    fail slew/func/SS: 1 pins over; worst u_coef_store.vcoef_luma[34]$_DFF_P_/D 0.2076 ns (at most 0.2)
+
+=====================  ===============  ===============
+item                   lane-full-a      lane-full-c
+=====================  ===============  ===============
+setup, SS (ps)         -15.0            -30.2
+hold, worst (ps)       +2.1             +2.2
+port skew, SS (ps)     53.3 (fail)      40.6 (pass)
+clock slew, TT (ps)    135.5 (37 pins)  106.8 (29 pins)
+VDD / VSS drop         0.62% / open     0.52% / 0.40%
+power, TT              34.85 mW         34.86 mW
+cells placed           24,715           24,919
+cell area (um2)        2,999            3,019
+=====================  ===============  ===============
+
+The setup miss is the stage from the line buffer's word registers through the tap
+select into the vertical multiply, as at placement, and it grew with the worse
+placement. The lane's utilisation on the routed database is 56.1% against the 51%
+planned (``scripts/checks/lane_utilisation.tcl``), because clock tree, hold buffers and
+repair added 8% of cell area to an outline sized from the trial placement. The scan
+shift simulation passed on the final netlist (two chains of 831 registers, 46 s).
+
+Not checked in run a: the bench on the netlists, mutants and coverage (the function group
 was left out), and the lock.

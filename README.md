@@ -8,66 +8,68 @@ five 256x64 line buffer macros and one 64x256 coefficient macro) in two rows alo
 spine, and a top level (`feshie_scl`) that holds the control, the RAW pass-through and
 the register port.
 
-![feshie_scl placed, lanes as abstracts](doc/images/feshie_scl_placed.png)
+![scl_lane routed](doc/images/scl_lane_routed.png)
 
-The top as placed in run top-d: two rows of four lanes (abstracts, hatched) and the
-spine between them with the power grid on M7 to M9. The placed lane alone is in
-[doc/images/scl_lane_placed.png](doc/images/scl_lane_placed.png), macro row along its
-south edge. Both pictures are made by `make pictures`.
+The lane as routed in run lane-full-c (macro row along the south edge, pins on the north
+edge). The top with its clock tree, lanes as abstracts, is in
+[doc/images/feshie_scl_cts.png](doc/images/feshie_scl_cts.png) (run top-e). Both are
+made by `make pictures`.
 
 The specification is in doc/: the plan (function, pipeline, floorplan, clocks, power),
 the interface (ports, registers, resets), the design review and the integration notes.
 
 ## Status
 
-Not signed off. No level has been through clock tree synthesis, routing or a whole
-`signoff run` yet. What is closed and what is open:
+Not signed off. The lane has been through the whole flow to GDS and a whole `signoff
+run`; the top has a clock tree but did not route. Figures are from commit 9946c94
+unless a row says otherwise.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
-  self-checking testbench. All twelve bench runs pass at both levels under `signoff
-  run --only lock,design,bench`, with latency and throughput within their bounds, the
-  mutation check passes at both levels, coverage passes at the top, and the four-state
-  reset check passes.
-- Closed at placement: the lane places at -15.2 ps worst setup slack and the top at
-  -17.6 ps (target for this stage -45 ps), ideal clocks at SS, with the lane at 51.2%
-  utilisation. `signoff run --early` passes at both levels. Each lane gets the stall
-  from its own register, with at least 437 ps of slack.
-- Open: the flow's check at the end of the top's placement fails on 16 unconstrained
-  `scan_out` ports, because the lanes tie their scan outputs low until the chains are
-  stitched (run record "Top trial placement"). CI does not place the top, so it does not see this.
-- Open: scan chains are not stitched, no clock tree, routing, GDS, abstracts from a
-  routed lane, hold at the fast corner, IR drop, DRC or LVS. The project's own checks
-  for flat timing, channel widths, SLVT share, summed IR drop and boundary skew are not
-  written yet.
-- Open: the lane's cell count is 21,085 against the planned 26,000 (H_TAPS is 6, the
-  nearest setting), and the top's own count is 25,964 against the planned 14,000, close
-  to its bar of 28,000.
-- Open: two mutants of the latest top-level draw are not yet analysed ("Mutants that the testbench leaves alive", section "Later RTL").
+  self-checking testbench (12 runs, all passing at both levels), coverage (98.2% of
+  lines and 97.6% of branches at the top, 100% in the lane), the mutation check at both
+  levels, the four-state reset check, and scan: chains stitched at both levels and the
+  scan shift simulation passing on the lane's final netlist.
+- Lane (`scl_lane`), run lane-full-c: routed with no DRC marker, GDS streamed, `signoff run`
+  says @@LANE_VERDICT@@. It passes placement, grid, LVS, DRC, routing, structure, crossings,
+  equivalence, bench, equivalence with the synthesised netlist and the RTL, gate simulation, mutants, coverage, power, static IR drop, port skew, constraints and exceptions. It fails setup at SS (-30.2 ps, 14 endpoints), clock pin slew at TT (29 pins up to 106.8 ps against 60) and the slew of one data pin (207.6 ps against 200) (signoff/pending lists
+  each with its figure).
+- Top (`feshie_scl`), run top-e: placed and given its clock tree; global routing ended
+  with 30 overflows at the north pins, so it was not routed, and no `signoff run` was
+  made at the top. Its clock tree puts the top's 36 clock gates on the lanes' early
+  branch, about 500 ps before the registers that drive their enables (setup -525 ps
+  after repair). Run record "First top run with a clock tree".
+- Open: RTL freeze is not declared, because the lane's vertical filter still misses
+  setup at the slow corner and its fix may need an RTL change.
+- Open: the lane's utilisation is 56.1% on the routed lane against the 51% planned,
+  because the outline was sized from the trial placement before clock tree and repair
+  added 8% of cell area. The outline must grow by about 3 um.
+- Open: a crop at an upscale ratio takes longer than the frame-time bound when the
+  output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
+  25 cycles a row over the bound, against 16); the plan states the limit.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
 ## Targets and measured results
 
-Each figure names the run (runs/) or check and the commit it comes from.
-
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 12 of 12 runs pass at both levels | `signoff run --only lock,design,bench`, commit a2b55f3 |
-| latency | at most 17 cycles | 17 (gap), 13 (workload) | same |
-| frame time | at most 16 cycles a row over the bound | 8 | same, workload run |
-| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 16 of 20, lane 29 of 30 and 16 of 20 | `--only mutants`, commit 510cbb5 |
-| coverage | 90% of lines and branches | passes (top) | `--only coverage`, commit cc9c5ca |
-| setup, lane | 909 ps at SS with OCV; -45 ps at placement | -15.2 ps, TNS -26.0 ps, placed, ideal clocks | run lane-t6-b, commit 8e9306a |
-| setup, top | same | -17.6 ps, TNS -119.8 ps, placed, ideal clocks | run top-d, commit 195afe7 |
-| hold at FF | met at sign-off | not run | |
-| partition utilisation | 51% | 51.2% placed (2,779 um2 over 5,428 um2) | run lane-t6-b |
-| channels between partitions | at most 12 um | 8 um as floorplanned | run top-d |
-| SLVT share | at most 25% of cells | 17.6% at synthesis (lane 17.7%, top 17.2%), before placement buffers | synth_stat of lane-t6-b and top-d |
-| routing layers | lane M1 to M6, top M1 to M7 | set in the flow, held by the floorplan check | `make lane-check top-check` |
-| static IR drop | 3% per rail (1% lane, 2% top) | not run | |
-| cells, lane | about 26,000 (bar 52,000) | 21,085 at synthesis, 23,602 placed instances | run lane-t6-b |
-| cells, top | about 14,000 (bar 28,000) | 25,964 at synthesis, without the lanes | run top-d |
-| outline | about 3:1 | 711.94 x 237.06 um; lane 171.99 x 62.10 um | run top-d |
+| function | every output beat equals the model | 12 of 12 runs pass at both levels | `signoff run`, lane-full-c (bench), commit 9946c94 |
+| latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
+| frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
+| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, lane 29 of 30 and 16 of 20 | `--only mutants`, commit cda4ca8 |
+| coverage | 90% of lines and branches | top 98.2% and 97.6%, lane 100% and 100% | `--only coverage`, commit cda4ca8 |
+| setup, lane | 909 ps at SS with OCV | -30.2 ps at SS (14 endpoints, -200 ps in all); +98 ps at TT, +154 ps at FF | lane-full-c |
+| hold, lane | met at FF | +2.2 ps at FF, +9.6 ps at SS (worst of func and shift) | lane-full-c |
+| setup, top | 909 ps at SS with OCV | -525 ps after the clock tree (flow's estimate) | run top-e |
+| partition utilisation | 51% | 56.1% routed (3,019 um2 over 5,381 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-c |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um | top floorplan, run top-e |
+| SLVT share | at most 25% of cells | lane 16.8% routed, top 8.1% with its tree | `scripts/checks/slvt_share.tcl` |
+| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 | `signoff run` (routing), lane-full-c |
+| static IR drop | 3% per rail (1% lane, 2% top) | 0.52% on VDD, 0.40% on VSS in the lane; top not run | lane-full-c |
+| power | none | 34.9 mW a lane on the workload at TT | lane-full-c |
+| cells, lane | about 26,000 (bar 52,000) | 21,079 synthesised, 24,919 routed with fill out | lane-full-c |
+| cells, top | about 14,000 (bar 28,000) | 25,966 synthesised, without the lanes | run top-e |
+| outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 62.10 um | flow settings |
 
 ## Building and testing
 
@@ -81,26 +83,30 @@ The test command, which CI runs:
     make test
 
 It runs the model's unit tests, the four-state reset check, `signoff run --only
-lock,design,bench,coverage` at the top and `--only lock,design,bench` at the lane, the
-mutation check at both levels, the lane through placement (ending with the flow's own
-check of constraints, macros and supplies), the floorplan check, and `signoff run
---early` on the placed lane and on the top's synthesised netlist. In a fresh clone with
-an empty HOME it took 27 minutes on this 15-core machine (commit 6f1d4e0), most of it
-the mutants, the lane flow and the top's synthesis.
+lock,design,bench,coverage` at both levels, the mutation check at both levels, the lane
+through placement with its scan chains (ending with the flow's own check of
+constraints, macros and supplies), the floorplan check, and `signoff run --early` on
+the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
+HOME it took 27 minutes on this 15-core machine at commit 6f1d4e0; it has not been
+timed since the scan stitching went in.
 
-Other targets:
+`make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
+at both levels and the project's own checks, and prints what passed. It has not been
+run whole yet: this session's lane and top were built stage by stage (run records).
 
 | target | what it does |
 |---|---|
-| `make cases` | regenerates tests/cases from the model |
-| `make lane-place`, `make lane-abstract` | lane through placement, and its LEF and Liberty views |
-| `make top-place` | the top through placement with the lane's views |
-| `make lane-check top-check` | the floorplan check on the placed levels |
-| `make lane-cts lane-route lane-final` (and `top-`) | later stages, not run yet |
+| `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
+| `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
+| `make top-place`, `make top-final` | the top with the placed lane's views, then to GDS with the routed lane's |
+| `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset |
+| `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
+| `make cases` | regenerates the bench cases from the model |
 | `make pictures` | the layout pictures in doc/images |
 
 Every stage is redone when the content of its inputs changes (stamps under
-build/flow/stamps). build/ may be a link to a folder elsewhere.
+build/flow/stamps). build/ may be a link to a folder elsewhere. The flow runs at 8
+threads (`NUM_CORES`), so runs repeat exactly.
 
 ## Layout of the repository
 
@@ -109,11 +115,12 @@ build/flow/stamps). build/ may be a link to a folder elsewhere.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | the self-checking testbench, the macro simulation models, the mutant survivors |
 | model/ | the bit-exact reference model and the case generator |
-| tests/cases/ | bench cases generated by model/gen_cases.py |
+| tests/cases/ | bench cases generated by model/gen_cases.py, and the own checks' bad inputs |
+| tests/scan/ | the scan shift simulation |
 | tests/xprop/ | the four-state reset check |
-| flow/ | constraints, synthesis script, floorplan, pin, grid, scan and check hooks, settings |
-| scripts/ | the floorplan check, stage stamps and the layout pictures |
-| signoff/ | sign-off configurations and the locked limits |
+| flow/ | constraints, synthesis script, floorplan, pin, grid, scan, clock tree and ECO hooks, settings |
+| scripts/ | the own checks, the floorplan check, flat timing, stage stamps and the layout pictures |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
 | designs/ | the design descriptions read by the sign-off command |
 | doc/ | plan, interface, design review, integration notes, pictures |
 | runs/ | the table of runs and a record of each run that decided something |
