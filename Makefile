@@ -36,12 +36,12 @@ RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open(
 LANE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/scl_lane.json'))['files']))")
 FLOW_COMMON    = flow/dont_use.mk flow/common.mk flow/synth/synth.tcl
 LANE_SYNTH_IN  = $(LANE_RTL_FILES) $(FLOW_COMMON) flow/scl_lane/config.mk flow/constraints/scl_lane.sdc
-LANE_FLOOR_IN  = flow/scripts/scan_swap.tcl flow/scripts/lane_macros.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl
+LANE_FLOOR_IN  = flow/scripts/scan_swap.tcl flow/scripts/tie_cells.tcl flow/scripts/lane_macros.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl
 LANE_PLACE_IN  = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
 LAYOUT_IN      = flow/layout.mk
 CTS_IN         = flow/layout.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 TOP_SYNTH_IN   = $(RTL_FILES) $(FLOW_COMMON) flow/feshie_scl/config.mk flow/constraints/feshie_scl.sdc
-TOP_FLOOR_IN   = flow/scripts/scan_swap.tcl flow/scripts/top_lanes.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
+TOP_FLOOR_IN   = flow/scripts/scan_swap.tcl flow/scripts/tie_cells.tcl flow/scripts/top_lanes.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 TOP_PLACE_IN   = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
 
 .PHONY: FORCE

@@ -17,6 +17,25 @@ tree, after repair     -525.2        -220,079          hold +9.9 ps
 
 Global routing ran without timing repair (``SKIP_INCREMENTAL_REPAIR=1`` on the command
 line), because repair cannot mend misses of this size and would only have added time.
+It still ended with 30 overflows and stopped the run
+(``[ERROR GRT-0116] Global routing finished with congestion``), so the top was not
+routed, and no GDS or ``signoff run`` was made at the top.
+
+The overflows are all in the two rows of routing cells at the north edge between
+x = 350 and 362 um, where the register port, clock, reset and test pins sit::
+
+    violation type: Horizontal congestion
+        srcs: net:cfg_rdata[19]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (360.2400, 235.9800) - (360.8100, 236.5500)
+
+The centre channel between lanes 2 and 4 runs from x = 351.94 to 359.95 um, and the
+north lanes block M1 to M6 up to y = 237.06 um. A pin outside the channel's width needs
+a horizontal step on M2, M4 or M6 above a lane, where there is no capacity, before it
+can turn down the channel. The 123 north pins come in here, and an 8 um channel holds 125
+M7 tracks, so the pins cannot all sit inside it either. The next top floorplan must
+either give the north pins a wider centre channel (the specification allows 12 um) or
+take them down over the lanes on M7 to the spine.
 
 The clock tree
 --------------

@@ -68,25 +68,8 @@ foreach inst [$block getInsts] {
   incr joined
   lappend orphans $net
 }
-set removed 0
-foreach net [lsort -unique $orphans] {
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach inst $drivers {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-    odb::dbNet_destroy $net
-  }
-}
+source [file join [file dirname [info script]] tie_cells.tcl]
+set removed [remove_unloaded_ties $orphans]
 
 set unswapped 0
 foreach inst [$block getInsts] {

@@ -94,7 +94,7 @@ yosys -q -l "$out/cells.log" -p "${script}write_verilog -noattr $out/asap7_cells
   || fail "yosys could not write the cell models, see $out/cells.log"
 
 # Chains
-models=("$out/asap7_cells.v" "$here/icg_model.v" "${macros[@]}")
+models=("$out/asap7_cells.v" "$here/../../tb/models/icg_model.v" "${macros[@]}")
 trace=(python3 "$here/scan_chains.py" --top "$top" --chains "$chains" "${clocks[@]}"
        --include "$out/chains.svh" --stubs "$out/stubs.v"
        --opaque fakeram_256x64 --opaque fakeram7_64x256)

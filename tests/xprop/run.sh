@@ -29,7 +29,7 @@ if not files:
 print("\n".join(files))
 ') || fail "cannot read the file list of $design"
 
-sources=("$here/feshie_scl_xprop.sv" "$here/icg_model.v")
+sources=("$here/feshie_scl_xprop.sv" "$here/../../tb/models/icg_model.v")
 while read -r file; do
   sources+=("$root/$file")
 done <<< "$rtl"

@@ -53,7 +53,7 @@ unless a row says otherwise.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 12 of 12 runs pass at both levels | `signoff run`, lane-full-c (bench), commit 9946c94 |
+| function | every output beat equals the model | 12 of 12 runs pass at both levels, also on the lane's final netlist | lane: `signoff run` of lane-full-c; top: `--only bench`, commit cda4ca8 |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, lane 29 of 30 and 16 of 20 | `--only mutants`, commit cda4ca8 |
