@@ -30,7 +30,8 @@ unless a row says otherwise.
   levels, the four-state reset check, and scan: chains stitched at both levels and the
   scan shift simulation passing on the lane's final netlist.
 - Lane (`scl_lane`), run lane-full-c: routed with no DRC marker, GDS streamed, `signoff run`
-  says @@LANE_VERDICT@@. It passes placement, grid, LVS, DRC, routing, structure, crossings,
+  said `SIGNOFF FAIL` (24 checks passed; slack, clocks and electrical failed), and
+  a later run of those three alone shows each failure open on signoff/pending. It passes placement, grid, LVS, DRC, routing, structure, crossings,
   equivalence, bench, equivalence with the synthesised netlist and the RTL, gate simulation, mutants, coverage, power, static IR drop, port skew, constraints and exceptions. It fails setup at SS (-30.2 ps, 14 endpoints), clock pin slew at TT (29 pins up to 106.8 ps against 60) and the slew of one data pin (207.6 ps against 200) (signoff/pending lists
   each with its figure).
 - Top (`feshie_scl`), run top-e: placed and given its clock tree; global routing ended
