@@ -29,11 +29,14 @@ unless a row says otherwise.
   lines and 97.6% of branches at the top, 100% in the lane), the mutation check at both
   levels, the four-state reset check, and scan: chains stitched at both levels and the
   scan shift simulation passing on the lane's final netlist.
-- Lane (`scl_lane`), run lane-full-c: routed with no DRC marker, GDS streamed, `signoff run`
-  said `SIGNOFF FAIL` (24 checks passed; slack, clocks and electrical failed), and
-  a later run of those three alone shows each failure open on signoff/pending. It passes placement, grid, LVS, DRC, routing, structure, crossings,
-  equivalence, bench, equivalence with the synthesised netlist and the RTL, gate simulation, mutants, coverage, power, static IR drop, port skew, constraints and exceptions. It fails setup at SS (-30.2 ps, 14 endpoints), clock pin slew at TT (29 pins up to 106.8 ps against 60) and the slew of one data pin (207.6 ps against 200) (signoff/pending lists
-  each with its figure).
+- Lane (`scl_lane`), run lane-full-c: routed with no router violation, GDS streamed, and
+  a whole `signoff run` (both modes) said `SIGNOFF FAIL`: 24 checks passed, among them
+  grid, LVS, DRC, routing, placement, macros, equivalence with the synthesised netlist
+  and the RTL, gate simulation, bench, coverage, mutants, power, static IR drop, port
+  skew, crossings, constraints and exceptions. Three failed: setup at SS (-30.2 ps, 14
+  endpoints), clock pin slew at TT (29 pins, up to 106.8 ps against 60) and the slew of
+  one data pin (207.6 ps against 200). Each stands in signoff/pending with its figure,
+  and a later run of those three checks alone shows them open.
 - Top (`feshie_scl`), run top-e: placed and given its clock tree; global routing ended
   with 30 overflows at the north pins, so it was not routed, and no `signoff run` was
   made at the top. Its clock tree puts the top's 36 clock gates on the lanes' early
@@ -47,6 +50,20 @@ unless a row says otherwise.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
+- Open: the own checks that need the routed top were not run: flat timing and boundary
+  skew, the top's scan shift simulation, the summed IR drop and the channel check on the
+  routed top (signoff/pending). They are written and seen to fail on bad inputs.
+- Open: the lane's worst hold slack is +2.2 ps, less than the 6 ps more than the top
+  that the budgets keep for flat timing.
+- Open: the timing ECO stage (`make lane-eco`) took setup from -30.2 to -8.8 ps by
+  resizing, but its incremental global route ended congested, so it is not yet in the
+  chain (run record "Lane timing ECO").
+- Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
+  whose last outputs lie beyond the input's right edge. The plan's latency table leaves
+  such settings out; whether the requirement's bound covers them is not settled.
+- Not run whole: `make signoff`. This session's runs were made stage by stage, and the
+  top took its clock tree from the lane's views written after the lane's tree rather
+  than from the routed lane (run records).
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
