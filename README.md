@@ -105,8 +105,7 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it took 27 minutes on this 15-core machine at commit 6f1d4e0; it has not been
-timed since the scan stitching went in.
+HOME it took 23 minutes on this 15-core machine at commit 15d963e, beside other runs.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It has not been
