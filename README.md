@@ -86,7 +86,7 @@ unless a row says otherwise.
 | static IR drop | 3% per rail (1% lane, 2% top) | 0.52% on VDD, 0.40% on VSS in the lane; top not run | lane-full-c |
 | power | none | 34.9 mW a lane on the workload at TT | lane-full-c |
 | cells, lane | about 26,000 (bar 52,000) | 21,079 synthesised, 24,919 routed with fill out | lane-full-c |
-| cells, top | about 14,000 (bar 28,000) | 25,966 synthesised, without the lanes | run top-e |
+| cells, top | about 14,000 (bar 28,000) | 25,937 synthesised, each lane counted as one cell | run top-e |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 62.10 um | flow settings |
 
 ## Building and testing
