@@ -493,7 +493,9 @@ clock pins and its own registers. A lane clock pin is a sink with the lane's own
 insertion delay, which the top's clock tree synthesis reads from the
 ``max_clock_tree_path`` arc of the lane's timing model, so the top's registers are
 clocked late by the same amount. The model is written from the routed lane, so that
-arc is the lane's real tree.
+arc is the lane's real tree. The top's clock gates must then be balanced with the
+top's registers and not with the lane pins. The first top tree got this wrong (run
+record "First top run with a clock tree"), and the way to build it is still open.
 
 Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
