@@ -156,7 +156,7 @@ The records beside this table: "Lane trial placement" (lane-t5-a to lane-t6-b),
 bench's latency bound), "Flow checks on bad inputs" (the flow's own checks seen to
 fail), "First lane runs to the routed database" (lane-full-a, c and d), "Macro and lane
 pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock tree"
-(top-e) and "Lane timing ECO" (lane-eco-c).
+(top-e) and "Lane timing ECO" (lane-eco-c and e).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-c), against which sign-off's check

@@ -1,5 +1,5 @@
-Lane timing ECO (lane-eco-c)
-============================
+Lane timing ECO (lane-eco-c and e)
+==================================
 
 The ECO stage (``flow/scripts/eco_timing.tcl``) starts from the routed lane of run
 lane-full-c with its extracted parasitics, resizes cells and moves them to a faster
@@ -30,7 +30,12 @@ whole lane (15 minutes on 4 threads, 667 violations) and still had 119 violation
 the trial's 40-minute limit stopped it. So even a small ECO costs about a full detailed
 route here, and the stage has not yet produced a routed database.
 
+A second attempt (lane-eco-e) kept the unchanged cells LOCKED while the new and resized
+ones were legalised (largest move 26.2 um). That cut the nets to route again from
+5,521 to 2,054, but the incremental global route still ended with GRT-0116. The
+database is loaded routed, so the global router has no routes of its own for the
+untouched nets, and we have not yet found how it counts their capacity.
+
 The stage is therefore not in the chain from the routed lane to its views, and
-lane-full-c is the lane that was signed off. The next attempt keeps the unchanged cells
-in place during legalisation (set LOCKED), so that only resized and new cells move, and
-places the hold buffers next to their loads.
+lane-full-c is the lane that was signed off. The LOCKED legalisation stays in the
+script.
