@@ -2,7 +2,9 @@
 // The write stream gathers four pixels and writes once per word, flushing a partial
 // word on the last beat. The read stream prefetches so that every macro named in the
 // tap map is read at most once every four steps, and each tap sees its pixel in the low
-// bits of a shifting word register by the time the step reaches stage 2.
+// bits of a shifting word register by the time the step reaches stage 2. A tap register
+// follows the word register that the tap names, so the vertical multipliers start from
+// a register rather than from the tap select.
 module scl_line_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -136,7 +138,7 @@ module scl_line_buffer (
     end
 
   // macros and word registers
-  logic [15:0] low_pixel [MACROS];
+  logic [15:0] next_low [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic        named_now;
@@ -144,6 +146,7 @@ module scl_line_buffer (
     logic        read_now;
     logic        write_here;
     logic [63:0] read_data;
+    logic        word_enable;
     logic        word_clk;
     logic [63:0] current;
 
@@ -168,9 +171,11 @@ module scl_line_buffer (
       .read_data    (read_data)
     );
 
+    assign word_enable = (start_delayed || step) && named;
+
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((start_delayed || step) && named),
+      .enable      (word_enable),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
@@ -181,20 +186,46 @@ module scl_line_buffer (
       else
         current <= {16'b0, current[63:16]};
 
-    assign low_pixel[m] = current[15:0];
+    // low pixel after this clock edge
+    always_comb
+      if (!word_enable)
+        next_low[m] = current[15:0];
+      else if (advance)
+        next_low[m] = read_data[15:0];
+      else
+        next_low[m] = current[31:16];
   end
+
+  // tap registers
+  // A tap register is loaded with the next low pixel of the word register that the tap
+  // will name after this edge. Outside a row start, a word register only changes in a
+  // cycle with start_delayed or step, so the tap registers share one gate on those.
+  logic tap_clk;
+
+  scl_clock_gate u_tap_word_gate (
+    .clk         (clk),
+    .enable      (row_start || start_delayed || step),
+    .test_enable (test_enable),
+    .gated_clk   (tap_clk)
+  );
 
   // tap pixels, 5 taking the write stream's pixel
   for (genvar k = 0; k < MACROS; k++) begin : g_tap
-    always_comb
-      case (row_tap[k])
-        3'd0:    tap_pixels[16*k +: 16] = low_pixel[0];
-        3'd1:    tap_pixels[16*k +: 16] = low_pixel[1];
-        3'd2:    tap_pixels[16*k +: 16] = low_pixel[2];
-        3'd3:    tap_pixels[16*k +: 16] = low_pixel[3];
-        3'd4:    tap_pixels[16*k +: 16] = low_pixel[4];
-        default: tap_pixels[16*k +: 16] = write_pixel;
+    logic [2:0]  next_tap;
+    logic [15:0] tap_word;
+
+    assign next_tap = row_start ? new_tap[k] : row_tap[k];
+
+    always_ff @(posedge tap_clk)
+      case (next_tap)
+        3'd0:    tap_word <= next_low[0];
+        3'd1:    tap_word <= next_low[1];
+        3'd2:    tap_word <= next_low[2];
+        3'd3:    tap_word <= next_low[3];
+        default: tap_word <= next_low[4];
       endcase
+
+    assign tap_pixels[16*k +: 16] = (row_tap[k] > 3'd4) ? write_pixel : tap_word;
   end
 
 endmodule
