@@ -7,6 +7,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan chains, stitched by location once the flops are placed
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
+# Repair: slew is fixed to 20% under the limit, because routed wires come out longer
+# than the placement estimate (one SRAM output reached 207.6 ps against 200 in run
+# lane-full-c)
+export SLEW_MARGIN = 20
+
 # Clock tree
 # Timing repair waits for the SDC to be read again with the built tree, in the POST_CTS hook.
 # The flow unsets SDC_FILE by then, so the hook gets the path as FLOW_SDC.

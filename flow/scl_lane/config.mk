@@ -21,8 +21,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach m,$(MACRO_NAMES),$(PLATF
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(RVT_SEQ_TYPICAL)
 
 # Floorplan: the full width of the macro row, and the height that gives 51% utilisation
+# on the routed lane (3,019 um2 of cells in run lane-full-c needed 13 more rows)
 export LANE_WIDTH  ?= 171.99
-export LANE_HEIGHT ?= 62.10
+export LANE_HEIGHT ?= 65.61
 # The core stops four rows short of the north edge, so the M5 straps end before the pins,
 # and starts one row above the south edge, where the first ground rail could not take vias
 # to the straps (PSM-0069 at the final report).
@@ -42,6 +43,10 @@ export MAX_ROUTING_LAYER     = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Repair: hold inside a lane reads a few ps worse in flat timing than alone, so the
+# lane keeps 6 ps more hold margin than the top
+export HOLD_SLACK_MARGIN = 16
 
 # Scan: two chains on isp_clk
 export SCAN_CHAINS  = isp_clk:0 isp_clk:1
