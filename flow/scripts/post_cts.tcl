@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+source $::env(REPO_ROOT)/flow/scripts/clock_balance.tcl
+global_connect
+
 # The SDC measures the mean register arrival once the tree exists, so it is read again here.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

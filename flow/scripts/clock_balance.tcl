@@ -1,0 +1,307 @@
+# Clock gate and SRAM balancing, after the tree is built and before timing repair
+#
+# The tree builder balances gated branches against the free registers only coarsely,
+# and keeps the SRAMs on an early branch of their own. In run lane-full-c the lane's
+# gated branches reached their registers 277 to 368 ps after the clock pin and its
+# SRAMs 116 ps after it, and the worst setup path lost 100 ps to that skew. Here each
+# gate's branch, each SRAM clock pin and each leaf of the free tree is brought to the
+# mean arrival of its clock's ungated registers: an early one gets buffers in front of it, and a late one is hung
+# one stage further up the tree, as long as that brings it nearer. Leaf buffers far
+# from their registers are moved to them first, since such a leaf gave 107 ps of clock
+# slew at TT.
+
+set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::balance_count 0
+
+proc balance_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Rise arrival of a pin, in the SDC's unit (ps)
+proc balance_arrival {iterm} {
+  set arrival [get_property [balance_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    error "clock_balance: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $arrival
+}
+
+proc balance_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc balance_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc balance_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Register clock pins below a net, through buffers, stopping at gates and blocks
+proc balance_registers {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [balance_is_gate $inst]} {
+      continue
+    }
+    if {[balance_is_buffer $inst]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[balance_registers $out]
+      }
+      continue
+    }
+    lappend found $iterm
+  }
+  return $found
+}
+
+# Clock gates below a net, through buffers only
+proc balance_gates {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {[balance_is_gate $inst]} {
+      lappend found $inst
+    } elseif {[balance_is_buffer $inst]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[balance_gates $out]
+      }
+    }
+  }
+  return $found
+}
+
+proc balance_mean {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [balance_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Leaf buffers
+# A buffer that drives only registers goes to the centre of their bounding box when it
+# stands more than 12 um from it.
+proc balance_leaves {} {
+  set block [ord::get_db_block]
+  set micron [$block getDefUnits]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![balance_is_buffer $inst]} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set loads [balance_loads $net]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set registers_only 1
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[balance_is_buffer $load] || [balance_is_gate $load] || [[$load getMaster] isBlock]} {
+        set registers_only 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$registers_only} {
+      continue
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($micron)}]
+    if {$distance > 12.0} {
+      $inst setLocation $centre_x $centre_y
+      incr moved
+      puts [format "clock_balance: %s moved %.1f um to its %d registers" [$inst getName] $distance [llength $loads]]
+    }
+  }
+  return $moved
+}
+
+# One buffer in front of a clock pin
+proc balance_insert {clock_pin} {
+  set block [ord::get_db_block]
+  set net [$clock_pin getNet]
+  set name "clock_balance_[incr ::balance_count]"
+  set buffer [odb::dbInst_create $block $::balance_master $name]
+  set fed [odb::dbNet_create $block "${name}_net"]
+  $fed setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $fed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $fed
+  lassign [$clock_pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Clock pins of the SRAMs below a net, through buffers, stopping at gates
+proc balance_macros {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    } elseif {[balance_is_buffer $inst]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[balance_macros $out]
+      }
+    }
+  }
+  return $found
+}
+
+# Move one clock pin later (buffer in front) or earlier (take out the buffer in front,
+# or hang the pin on that buffer's input net), whichever brings its arrival nearer the
+# target. Returns 1 when something changed.
+proc balance_step {clock_pin early name} {
+  if {$early > $::balance_step / 2} {
+    set count [expr {max(1, int(round($early / $::balance_step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      balance_insert $clock_pin
+    }
+    puts [format "clock_balance: %-48s %+6.1f ps, %d buffers added" $name [expr {-$early}] $count]
+    return $count
+  }
+  set late [expr {-$early}]
+  set steps 0
+  while {$late > $::balance_step / 2} {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![balance_is_buffer [$driver getInst]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    set stage [expr {[balance_arrival $driver] - [balance_arrival [$buffer findITerm A]]}]
+    if {abs($late - $stage) >= $late} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    if {[llength [balance_loads $net]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set late [expr {$late - $stage}]
+    incr steps
+  }
+  if {$steps > 0} {
+    puts [format "clock_balance: %-48s %+6.1f ps, moved up %d stages" $name [expr {-$early}] $steps]
+  }
+  return $steps
+}
+
+# Leaf buffers of the free tree: buffers whose loads are all registers
+proc balance_leaf_buffers {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {![balance_is_buffer $inst]} {
+      continue
+    }
+    set out [[$inst getFirstOutput] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set registers_only 1
+    foreach load [balance_loads $out] {
+      set load_inst [$load getInst]
+      if {[balance_is_buffer $load_inst] || [balance_is_gate $load_inst] || [[$load_inst getMaster] isBlock]} {
+        set registers_only 0
+        break
+      }
+    }
+    if {$registers_only} {
+      lappend found $inst
+    } else {
+      lappend found {*}[balance_leaf_buffers $out]
+    }
+  }
+  return $found
+}
+
+proc balance_pass {} {
+  estimate_parasitics -placement
+  set changes 0
+  foreach root_net [balance_roots] {
+    set registers [balance_registers $root_net]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set target [balance_mean $registers]
+    puts [format "clock_balance: %s, %d ungated registers at %.1f ps" [$root_net getName] [llength $registers] $target]
+
+    # gates, by the mean arrival of their registers, or of their SRAM
+    foreach gate [balance_gates $root_net] {
+      set gclk [[$gate findITerm GCLK] getNet]
+      set sinks [balance_registers $gclk]
+      if {[llength $sinks] == 0} {
+        set sinks [balance_macros $gclk]
+      }
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set early [expr {$target - [balance_mean $sinks]}]
+      incr changes [balance_step [$gate findITerm CLK] $early [$gate getName]]
+    }
+
+    # SRAMs on the free tree
+    foreach clock_pin [balance_macros $root_net] {
+      set early [expr {$target - [balance_arrival $clock_pin]}]
+      incr changes [balance_step $clock_pin $early [[$clock_pin getInst] getName]]
+    }
+
+    # leaves of the free tree, by the mean arrival of their registers
+    foreach leaf [balance_leaf_buffers $root_net] {
+      set sinks [balance_loads [[$leaf getFirstOutput] getNet]]
+      set early [expr {$target - [balance_mean $sinks]}]
+      incr changes [balance_step [$leaf findITerm A] $early [$leaf getName]]
+    }
+  }
+  return $changes
+}
+
+# Nets driven by the clock ports
+proc balance_roots {} {
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_name $source]]
+      if {$bterm ne "NULL"} {
+        lappend roots [$bterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $roots]
+}
+
+puts "clock_balance: [balance_leaves] leaf buffers moved"
+# one BUFx4 with its wire, at SS
+set ::balance_step 30.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changes [balance_pass]
+  puts "clock_balance: pass $pass, $changes buffers added or taken out"
+  if {$changes == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
