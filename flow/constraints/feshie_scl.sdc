@@ -107,12 +107,22 @@ set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks cfg_clk]
 # Asynchronous resets
 # isp_rst_n and cfg_rst_n also force the valid, ready and acknowledge outputs low from the
 # moment they fall, through gates and not through a register. A bound of two periods of the
-# output's clock, port budgets included, leaves about one period from pin to pin.
-set_max_delay -ignore_clock_latency [expr {2 * $isp_period}] -from [get_ports isp_rst_n] -to [get_ports {pix_in_ready pix_out_valid raw_out_valid}]
+# output's clock, port budgets included, leaves about one period from pin to pin. The input
+# budget stands on the reference register's clock arrival, which OpenSTA adds to the
+# arrival but not to the required time of a port-to-port bound, so the bound gets it too
+# (the top's tree made this path 425 ps short without it).
+proc reference_arrival {budget} {
+  set index [lsearch -exact $budget -reference_pin]
+  if {$index < 0} {
+    return 0.0
+  }
+  return [get_property [lindex $budget [expr {$index + 1}]] arrival_max_rise]
+}
+set_max_delay -ignore_clock_latency [expr {2 * $isp_period + [reference_arrival $isp]}] -from [get_ports isp_rst_n] -to [get_ports {pix_in_ready pix_out_valid raw_out_valid}]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports isp_rst_n] -to [get_ports {pix_in_ready pix_out_valid raw_out_valid}]
 # The same for cfg_rst_n and cfg_ack, on cfg_clk.
-set_max_delay -ignore_clock_latency [expr {2 * $cfg_period}] -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
+set_max_delay -ignore_clock_latency [expr {2 * $cfg_period + [reference_arrival $cfg]}] -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 
