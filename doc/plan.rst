@@ -205,6 +205,12 @@ stage       register                                where
 11          output beat                             top, east
 ==========  ======================================  ======
 
+In stage 3 each vertical multiplier starts from a tap register. The line buffer keeps
+one 64-bit word register per macro, which shifts a pixel down every step, and each
+tap register is loaded with the next low pixel of the word register that its tap
+names. The tap select is then ahead of the register and not in front of the
+multiplier, which took 100 ps out of the lane's worst path.
+
 The lanes' slot outputs go straight into the crossbar, which rotates them by the
 carried count into the packed beat register. n and the end-of-line flag travel down
 the pipeline with the slot data. The stall holds stages 6 to 10 and the horizontal
@@ -306,6 +312,13 @@ lane die is 171.99 x 62.10 um (51.2% placed). We keep the die at 237 um for the 
 outline, so the spine grows to 112.86 um and the die is 711.94 x 237.06 um. These
 figures are from the trial placement and are frozen only at RTL freeze, after the
 clock tree and repair have added their cells.
+
+Routed outline. The first routed lane (run lane-full-c) had 3,019 um2 of cells after
+the tree, hold repair and timing repair, 8% more than placed, which is 56.1% of the
+5,381 um2 of the trial outline. At 51% it needs 3,019 / 0.51 = 5,920 um2, so the lane
+grows by 13 rows (3.51 um) to 171.99 x 65.61 um, with 5,985 um2 placeable. The die
+stays 237 um high, and the spine between the rows shrinks to 105.6 um, still above the
+93 um that its buses need.
 
 Track alignment. The core of each level starts one row (0.27 um) above the die's south
 edge, because the ground rail of a row at the die edge can take no via to the straps,
@@ -495,7 +508,25 @@ insertion delay, which the top's clock tree synthesis reads from the
 clocked late by the same amount. The model is written from the routed lane, so that
 arc is the lane's real tree. The top's clock gates must then be balanced with the
 top's registers and not with the lane pins. The first top tree got this wrong (run
-record "First top run with a clock tree"), and the way to build it is still open.
+record "First top run with a clock tree"): the builder takes every clock gate and
+every block on a net as one group of early sinks. Before the tree is built, the top's
+own sinks are therefore moved behind one buffer at the spine centre
+(``isp_clk_top_buffer``), so that the port's net carries only the eight lanes and that
+buffer, and the builder delays the top's branch as a whole against the lanes'
+insertion delay.
+
+The builder balances gated branches against the free registers only coarsely, and
+keeps SRAMs on an early branch of their own. In run lane-full-c the lane's gated
+branches reached their registers 277 to 368 ps after the clock pin and its line
+buffer macros at 116 ps, and the worst setup path lost 100 ps to that skew. After the
+tree, a script of ours (``clock_balance.tcl``) takes each clock gate, each SRAM clock
+pin and each leaf buffer of the free tree in turn and compares its registers' mean
+arrival with the mean arrival of the clock's ungated registers. An early one gets
+``BUFx4`` buffers in front of it (about 30 ps each at SS), and a late one is hung one
+stage further up the tree, as long as that brings it nearer. Four passes bring every
+branch within about 25 ps, at the lane and at the top. Leaf buffers that stand more
+than 12 um from the middle of their registers are moved there first, since one of
+them gave 107 ps of clock slew at TT.
 
 Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
