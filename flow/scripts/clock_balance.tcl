@@ -35,6 +35,15 @@ proc balance_is_buffer {inst} {
   return [expr {[string match BUF* $master] || [string match INV* $master]}]
 }
 
+# Output net of a buffer, or NULL for the tree builder's dummy loads, which drive nothing
+proc balance_output {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
 proc balance_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -54,7 +63,7 @@ proc balance_registers {net} {
       continue
     }
     if {[balance_is_buffer $inst]} {
-      set out [[$inst getFirstOutput] getNet]
+      set out [balance_output $inst]
       if {$out ne "NULL"} {
         lappend found {*}[balance_registers $out]
       }
@@ -73,7 +82,7 @@ proc balance_gates {net} {
     if {[balance_is_gate $inst]} {
       lappend found $inst
     } elseif {[balance_is_buffer $inst]} {
-      set out [[$inst getFirstOutput] getNet]
+      set out [balance_output $inst]
       if {$out ne "NULL"} {
         lappend found {*}[balance_gates $out]
       }
@@ -101,7 +110,10 @@ proc balance_leaves {} {
     if {![string match clkbuf* [$inst getName]] || ![balance_is_buffer $inst]} {
       continue
     }
-    set net [[$inst getFirstOutput] getNet]
+    set net [balance_output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
     set loads [balance_loads $net]
     if {[llength $loads] < 2} {
       continue
@@ -160,7 +172,7 @@ proc balance_macros {net} {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
       lappend found $iterm
     } elseif {[balance_is_buffer $inst]} {
-      set out [[$inst getFirstOutput] getNet]
+      set out [balance_output $inst]
       if {$out ne "NULL"} {
         lappend found {*}[balance_macros $out]
       }
@@ -218,8 +230,8 @@ proc balance_leaf_buffers {net} {
     if {![balance_is_buffer $inst]} {
       continue
     }
-    set out [[$inst getFirstOutput] getNet]
-    if {$out eq "NULL"} {
+    set out [balance_output $inst]
+    if {$out eq "NULL" || [llength [balance_loads $out]] == 0} {
       continue
     }
     set registers_only 1
@@ -272,7 +284,7 @@ proc balance_pass {} {
 
     # leaves of the free tree, by the mean arrival of their registers
     foreach leaf [balance_leaf_buffers $root_net] {
-      set sinks [balance_loads [[$leaf getFirstOutput] getNet]]
+      set sinks [balance_loads [balance_output $leaf]]
       set early [expr {$target - [balance_mean $sinks]}]
       incr changes [balance_step [$leaf findITerm A] $early [$leaf getName]]
     }
@@ -294,6 +306,48 @@ proc balance_roots {} {
   return [lsort -unique $roots]
 }
 
+# Clock gates whose enable arrives late
+# A gate sees the clock one subtree ahead of its registers, so its enable has that much
+# less than a cycle. Where the gated registers' own outputs have slack to spare, the
+# whole branch is delayed by up to the enable's shortfall, 20 ps short of using up the
+# outputs' slack.
+proc balance_late_enables {} {
+  set changes 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![balance_is_gate $gate]} {
+      continue
+    }
+    set enable_slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+    if {$enable_slack eq "INF" || $enable_slack >= 0} {
+      continue
+    }
+    set registers [balance_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set output_slack 1e9
+    foreach clock_pin $registers {
+      foreach output [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction==output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "INF" && $slack < $output_slack} {
+          set output_slack $slack
+        }
+      }
+    }
+    set shift [expr {min(-$enable_slack, $output_slack - 20.0)}]
+    set count [expr {int($shift / $::balance_step)}]
+    if {$count <= 0} {
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      balance_insert [$gate findITerm CLK]
+    }
+    incr changes $count
+    puts [format "clock_balance: %-48s enable %+6.1f ps, outputs %+6.1f ps, %d buffers added" [$gate getName] $enable_slack $output_slack $count]
+  }
+  return $changes
+}
+
 puts "clock_balance: [balance_leaves] leaf buffers moved"
 # one BUFx4 with its wire, at SS
 set ::balance_step 30.0
@@ -304,4 +358,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
+estimate_parasitics -placement
+puts "clock_balance: [balance_late_enables] buffers added for late enables"
 estimate_parasitics -placement
