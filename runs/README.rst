@@ -134,6 +134,16 @@ table.
      - 0
      - 24,919
      - 3,019
+   * - lane-full-f
+     - scl_lane
+     - GDS and ``signoff run``, SIGNOFF PASS
+     - +9.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 24,782
+     - 3,017
    * - top-e
      - feshie_scl
      - global route, stopped (30 overflows)
