@@ -10,7 +10,7 @@ the register port.
 
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
-The lane as routed in run lane-full-c (macro row along the south edge, pins on the north
+The lane as routed in run lane-full-f (macro row along the south edge, pins on the north
 edge). The top with its clock tree, lanes as abstracts, is in
 [doc/images/feshie_scl_cts.png](doc/images/feshie_scl_cts.png) (run top-e). Both are
 made by `make pictures`.
@@ -20,50 +20,39 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-Not signed off. The lane has been through the whole flow to GDS and a whole `signoff
-run`; the top has a clock tree but did not route. Figures are from commit 9946c94
-unless a row says otherwise.
+The lane is signed off; the top is not. Lane figures are from run lane-full-f, whose
+flow files are those of commit 8e65193 (run record "Lane signed off").
 
 - Closed: the specification, the reference model, the RTL of both levels and the
-  self-checking testbench (12 runs, all passing at both levels), coverage (98.2% of
-  lines and 97.6% of branches at the top, 100% in the lane), the mutation check at both
-  levels, the four-state reset check, and scan: chains stitched at both levels and the
-  scan shift simulation passing on the lane's final netlist.
-- Lane (`scl_lane`), run lane-full-c: routed with no router violation, GDS streamed, and
-  a whole `signoff run` (both modes) said `SIGNOFF FAIL`: 24 checks passed, among them
-  grid, LVS, DRC, routing, placement, macros, equivalence with the synthesised netlist
-  and the RTL, gate simulation, bench, coverage, mutants, power, static IR drop, port
-  skew, crossings, constraints and exceptions. Three failed: setup at SS (-30.2 ps, 14
-  endpoints), clock pin slew at TT (29 pins, up to 106.8 ps against 60) and the slew of
-  one data pin (207.6 ps against 200). Each stands in signoff/pending with its figure,
-  and a later run of those three checks alone shows them open.
-- Top (`feshie_scl`), run top-e: placed and given its clock tree; global routing ended
-  with 30 overflows at the north pins, so it was not routed, and no `signoff run` was
-  made at the top. Its clock tree puts the top's 36 clock gates on the lanes' early
-  branch, about 500 ps before the registers that drive their enables (setup -525 ps
-  after repair). Run record "First top run with a clock tree".
-- Open: RTL freeze is not declared, because the lane's vertical filter still misses
-  setup at the slow corner and its fix may need an RTL change.
-- Open: the lane's utilisation is 56.1% on the routed lane against the 51% planned,
-  because the outline was sized from the trial placement before clock tree and repair
-  added 8% of cell area. The outline must grow by about 3 um.
+  self-checking testbench (12 runs, all passing at both levels), coverage (100% of
+  lines and branches in the lane), the mutation check at both levels, the four-state
+  reset check, and scan: chains stitched at both levels and the scan shift simulation
+  passing on the lane's final netlist.
+- Closed: the lane (`scl_lane`), run lane-full-f. A whole `signoff run --record` (both
+  modes) said `SIGNOFF PASS scl_lane: 27 passed`, with setup +9.7 ps at SS, hold
+  +7.5 ps at FF, clock slew 56.5 ps at TT against 60, port skew 41.4 ps against 45.5,
+  IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
+  definition is 50.4% (own check).
+- Open: the top (`feshie_scl`). Run top-f has its clock tree, built with the top's
+  sinks behind one buffer and the gates balanced after the tree; its setup after repair
+  was -155 ps (flow's estimate) on clock gate enables at the end of the one-cycle
+  advance decision, whose gates see the clock up to 274 ps ahead of their registers.
+  Routing, GDS and the top's `signoff run` are in progress (run records).
+- Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
-- Open: the own checks that need the routed top were not run: flat timing and boundary
-  skew, the top's scan shift simulation, the summed IR drop and the channel check on the
-  routed top (signoff/pending). They are written and seen to fail on bad inputs.
-- Open: the lane's worst hold slack is +2.2 ps, less than the 6 ps more than the top
-  that the budgets keep for flat timing.
-- Open: the timing ECO stage (`make lane-eco`) took setup from -30.2 to -8.8 ps by
-  resizing, but its incremental global route ended congested, so it is not yet in the
-  chain (run record "Lane timing ECO").
+- Open: the own checks that need the routed top: flat timing and boundary skew, the
+  top's scan shift simulation, the summed IR drop, the channel check and the SLVT share
+  on the routed top (signoff/pending). They are written and seen to fail on bad inputs.
+- Open: the timing ECO stage (`make lane-eco`), whose incremental global route ended
+  congested (run record "Lane timing ECO"). The lane no longer needs it.
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
-- Not run whole: `make signoff`. This session's runs were made stage by stage, and the
-  top took its clock tree from the lane's views written after the lane's tree rather
-  than from the routed lane (run records).
+- Not run whole: `make signoff`. The runs of this session were made stage by stage, and
+  the stamps of the lane's and top's tree stages were refreshed by hand after later
+  edits to the balancing script (run records).
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -71,23 +60,23 @@ unless a row says otherwise.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 12 of 12 runs pass at both levels, also on the lane's final netlist | lane: `signoff run` of lane-full-c; top: `--only bench`, commit cda4ca8 |
+| function | every output beat equals the model | 12 of 12 runs pass at both levels, also on the lane's final netlist | lane: `signoff run` of lane-full-f; top: `--only bench` at commit 32ad8b1 |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, lane 29 of 30 and 16 of 20 | `--only mutants`, commit cda4ca8 |
-| coverage | 90% of lines and branches | top 98.2% and 97.6%, lane 100% and 100% | `--only coverage`, commit cda4ca8 |
-| setup, lane | 909 ps at SS with OCV | -30.2 ps at SS (14 endpoints, -200 ps in all); +98 ps at TT, +154 ps at FF | lane-full-c |
-| hold, lane | met at FF | +2.2 ps at FF, +9.6 ps at SS (worst of func and shift) | lane-full-c |
-| setup, top | 909 ps at SS with OCV | -525 ps after the clock tree (flow's estimate) | run top-e |
-| partition utilisation | 51% | 56.1% routed (3,019 um2 over 5,381 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-c |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um | top floorplan, run top-e |
-| SLVT share | at most 25% of cells | lane 16.8% routed, top 8.1% with its tree | `scripts/checks/slvt_share.tcl` |
-| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 | `signoff run` (routing), lane-full-c |
-| static IR drop | 3% per rail (1% lane, 2% top) | 0.52% on VDD, 0.40% on VSS in the lane; top not run | lane-full-c |
-| power | none | 34.9 mW a lane on the workload at TT | lane-full-c |
-| cells, lane | about 26,000 (bar 52,000) | 21,079 synthesised, 24,919 routed with fill out | lane-full-c |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20 on the RTL before the tap registers | lane-full-f; top `--only mutants`, commit cda4ca8 |
+| coverage | 90% of lines and branches | lane 100% and 100%; top 98.2% and 97.6% | lane-full-f; top `--only coverage` at commit 32ad8b1 |
+| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113 ps at TT, +168 ps at FF | lane-full-f |
+| hold, lane | met at FF | +7.5 ps at FF, +23 ps at SS (worst of func and shift) | lane-full-f |
+| setup, top | 909 ps at SS with OCV | -155 ps after the clock tree (flow's estimate) | run top-f |
+| partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-f |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um | top floorplan, run top-f |
+| SLVT share | at most 25% of cells | lane 16.8% routed (lane-full-c), top 8.1% with its tree (top-e) | `scripts/checks/slvt_share.tcl` |
+| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 | `signoff run` (routing), lane-full-f |
+| static IR drop | 3% per rail (1% lane, 2% top) | 0.42% on VDD, 0.33% on VSS in the lane; top not run | lane-full-f |
+| power | none | 34.9 mW a lane on the workload at TT | lane-full-f |
+| cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-f |
 | cells, top | about 14,000 (bar 28,000) | 25,937 synthesised, each lane counted as one cell | run top-e |
-| outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 62.10 um | flow settings |
+| outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings |
 
 ## Building and testing
 
