@@ -203,8 +203,11 @@ if {$design eq "scl_lane"} {
   set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
   set summary [format "utilisation %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2, outline %.2f x %.2f um)" \
     $utilisation $cell_area $core_area $macro_area [um [$die dx]] [um [$die dy]]]
-  if {$utilisation < 49.0 || $utilisation > 53.0} {
-    fail "$summary, outside 49 to 53%"
+  # The plan's 51% is on the routed lane. The tree, hold buffers and repair added 9% of
+  # cell area from placement to routing in run lane-full-f, so the placed lane is held
+  # to 51 / 1.09 = 46.8%, within 2 points.
+  if {$utilisation < 44.8 || $utilisation > 48.8} {
+    fail "$summary, outside 44.8 to 48.8% (51% routed)"
   } else {
     pass $summary
   }
