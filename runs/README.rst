@@ -154,6 +154,16 @@ table.
      - not run
      - not kept
      - not kept
+   * - top-f
+     - feshie_scl
+     - global route, stopped (33 overflows)
+     - -155.4
+     - -37,618.5
+     - -48.7
+     - 33
+     - not run
+     - not kept
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -166,8 +176,9 @@ The records beside this table: "Lane trial placement" (lane-t5-a to lane-t6-b),
 bench's latency bound), "Flow checks on bad inputs" (the flow's own checks seen to
 fail), "First lane runs to the routed database" (lane-full-a, c and d), "Macro and lane
 pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock tree"
-(top-e) and "Lane timing ECO" (lane-eco-c and e).
+(top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f) and
+"Top with its sinks behind one buffer" (top-f).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
-main figures of the last recorded run (lane-full-c), against which sign-off's check
+main figures of the last recorded run (lane-full-f), against which sign-off's check
 ``record`` compares every later run.
