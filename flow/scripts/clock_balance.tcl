@@ -152,6 +152,9 @@ proc balance_insert {clock_pin} {
   set block [ord::get_db_block]
   set net [$clock_pin getNet]
   set name "clock_balance_[incr ::balance_count]"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    set name "clock_balance_[incr ::balance_count]"
+  }
   set buffer [odb::dbInst_create $block $::balance_master $name]
   set fed [odb::dbNet_create $block "${name}_net"]
   $fed setSigType CLOCK
