@@ -34,7 +34,12 @@ export DIE_AREA  = 0 0 $(TOP_WIDTH) $(shell echo "$(TOP_HEIGHT) + 1.08" | bc)
 export CORE_AREA = 0 0.27 $(TOP_WIDTH) $(TOP_HEIGHT)
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_lanes.tcl
-export MACRO_ROWS_HALO_X   = 1.5
+# The rows stop 4.1 um from a lane's side, so the 8 um channels between lanes hold no
+# rows and no logic. With 1.5 um the placer put 297 cells (north pin buffers, repair and
+# hold buffers) into the channels, and every north pin's net ran along the north edge to
+# the centre channel's mouth instead of down M7 over the lanes (33 overflows at global
+# route in run top-f).
+export MACRO_ROWS_HALO_X   = 4.1
 export MACRO_ROWS_HALO_Y   = 1.5
 export MACRO_PLACE_HALO    = 1.5 1.5
 export PDN_TCL             = $(FLOW_DIR)/scripts/top_pdn.tcl
@@ -46,6 +51,10 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement: the spine holds little logic for its size
 export PLACE_DENSITY = 0.35
+# The north pins' input buffers start at their pins above the north lanes and must move
+# down into the spine, up to 67 um (250 rows), which the default 100 rows do not allow
+# (68 cells left unplaced, DPL-0036). The limits below are in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
 # Scan: chains 16 and 17 on isp_clk, 18 on cfg_clk; chains 0 to 15 are the lanes' own
 export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18

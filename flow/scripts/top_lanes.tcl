@@ -47,24 +47,3 @@ foreach name $lanes {
   incr index
 }
 
-# Channels between lanes
-# The channels hold no logic. Without a blockage the placer put the north pins' input
-# buffers, a scan-out buffer and hold buffers into the centre channel, and every north
-# pin's net then ran along the north edge to the channel's mouth instead of down M7
-# over the lanes (33 overflows at global route in run top-f).
-set rows {}
-foreach name $lanes {
-  set box [[$block findInst $name] getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-}
-set channels 0
-dict for {row_bottom boxes} $rows {
-  set boxes [lsort -integer -index 0 $boxes]
-  for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
-    lassign [lindex $boxes $i] west_min west_max row_top
-    set east_min [lindex [lindex $boxes [expr {$i + 1}]] 0]
-    odb::dbBlockage_create $block $west_max $row_bottom $east_min $row_top
-    incr channels
-  }
-}
-puts "top_lanes: $channels channels blocked for placement"
