@@ -61,7 +61,11 @@ y = 230.9 um on chain 18's scan-out net. The placer had put 297 cells into the c
 between lanes (input and output buffers of the north pins, repair and hold buffers,
 chain 18's scan-out buffer), so every north pin's net ran along the north edge to the
 channel's mouth on M2, M4 and M6 instead of straight down M7 over the lanes, and M7
-carried almost nothing. The plan keeps the channels free of logic, so the next run
-puts a placement blockage over each channel.
+carried almost nothing. The plan keeps the channels free of logic. A placement
+blockage over each channel left the channels' rows and end caps under it and failed
+detailed placement's row check, so the next run cuts the rows 4.1 um from each lane's
+side instead (``MACRO_ROWS_HALO_X``), which leaves no row in a channel, and lets
+detailed placement move a cell up to 400 um, since the north pins' input buffers must
+move from their pins down into the spine.
 
 Not run: detailed routing, GDS and ``signoff run`` at the top.
