@@ -33,11 +33,13 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   +7.5 ps at FF, clock slew 56.5 ps at TT against 60, port skew 41.4 ps against 45.5,
   IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
   definition is 50.4% (own check).
-- Open: the top (`feshie_scl`). Run top-f has its clock tree, built with the top's
-  sinks behind one buffer and the gates balanced after the tree; its setup after repair
-  was -155 ps (flow's estimate) on clock gate enables at the end of the one-cycle
-  advance decision, whose gates see the clock up to 274 ps ahead of their registers.
-  Routing, GDS and the top's `signoff run` are in progress (run records).
+- Open: the top (`feshie_scl`). Run top-f had its clock tree, built with the top's
+  sinks behind one buffer and the gates balanced after the tree (setup -155 ps after
+  repair, flow's estimate, on clock gate enables whose gates see the clock up to 274 ps
+  ahead of their registers), and stopped at global routing with 33 overflows caused by
+  297 cells in the centre channel (run record "Top with its sinks behind one buffer").
+  Run top-g keeps the channels free of rows and delays gates whose enables are late;
+  it is being routed, and the top's `signoff run` follows it.
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
@@ -94,7 +96,8 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it took 23 minutes on this 15-core machine at commit 15d963e, beside other runs.
+HOME it passed in 27 minutes on this 15-core machine at commit d6fd05c, beside other
+runs.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It has not been
