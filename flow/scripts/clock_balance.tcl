@@ -5,10 +5,10 @@
 # gated branches reached their registers 277 to 368 ps after the clock pin and its
 # SRAMs 116 ps after it, and the worst setup path lost 100 ps to that skew. Here each
 # gate's branch, each SRAM clock pin and each leaf of the free tree is brought to the
-# mean arrival of its clock's ungated registers: an early one gets buffers in front of it, and a late one is hung
-# one stage further up the tree, as long as that brings it nearer. Leaf buffers far
-# from their registers are moved to them first, since such a leaf gave 107 ps of clock
-# slew at TT.
+# mean arrival of its clock's ungated registers: an early one gets buffers in front of
+# it, and a late one is hung one stage further up the tree, as long as that brings it
+# nearer. Leaf buffers far from their registers are moved to them first, since such a
+# leaf gave 107 ps of clock slew at TT.
 
 set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::balance_count 0
@@ -309,48 +309,6 @@ proc balance_roots {} {
   return [lsort -unique $roots]
 }
 
-# Clock gates whose enable arrives late
-# A gate sees the clock one subtree ahead of its registers, so its enable has that much
-# less than a cycle. Where the gated registers' own outputs have slack to spare, the
-# whole branch is delayed by up to the enable's shortfall, 20 ps short of using up the
-# outputs' slack.
-proc balance_late_enables {} {
-  set changes 0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![balance_is_gate $gate]} {
-      continue
-    }
-    set enable_slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
-    if {$enable_slack eq "INF" || $enable_slack >= 0} {
-      continue
-    }
-    set registers [balance_registers [[$gate findITerm GCLK] getNet]]
-    if {[llength $registers] == 0} {
-      continue
-    }
-    set output_slack 1e9
-    foreach clock_pin $registers {
-      foreach output [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction==output"] {
-        set slack [get_property $output slack_max]
-        if {$slack ne "INF" && $slack < $output_slack} {
-          set output_slack $slack
-        }
-      }
-    }
-    set shift [expr {min(-$enable_slack, $output_slack - 20.0)}]
-    set count [expr {int($shift / $::balance_step)}]
-    if {$count <= 0} {
-      continue
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      balance_insert [$gate findITerm CLK]
-    }
-    incr changes $count
-    puts [format "clock_balance: %-48s enable %+6.1f ps, outputs %+6.1f ps, %d buffers added" [$gate getName] $enable_slack $output_slack $count]
-  }
-  return $changes
-}
-
 puts "clock_balance: [balance_leaves] leaf buffers moved"
 # one BUFx4 with its wire, at SS
 set ::balance_step 30.0
@@ -361,6 +319,4 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-estimate_parasitics -placement
-puts "clock_balance: [balance_late_enables] buffers added for late enables"
 estimate_parasitics -placement
