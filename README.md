@@ -38,8 +38,10 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   repair, flow's estimate, on clock gate enables whose gates see the clock up to 274 ps
   ahead of their registers), and stopped at global routing with 33 overflows caused by
   297 cells in the centre channel (run record "Top with its sinks behind one buffer").
-  Run top-g keeps the channels free of rows and delays gates whose enables are late;
-  it is being routed, and the top's `signoff run` follows it.
+  Run top-g kept the channels free of rows, and also delayed gates whose enables were
+  late, which made hold 161 ps worse; its hold repair stopped at 8,031 buffers
+  (RSZ-0060) and that step was taken out. Run top-h builds the tree again from the
+  same placement without it; its routing and the top's `signoff run` follow.
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
