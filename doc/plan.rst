@@ -297,7 +297,8 @@ the macros face the die edge and the pin order along the edge does not change.
 The die holds two rows of four lanes with the spine between them:
 
 - lanes 0, 2, 4 and 6 north (MX) and lanes 1, 3, 5 and 7 south (R0), west to east,
-- 8 um channels between neighbouring lanes, with no logic in them, and
+- 8 um channels between neighbouring lanes, with no logic in them (the rows stop
+  4.1 um from each lane's side, so no row reaches into a channel), and
 - the spine, 93 um high, along the middle.
 
 The die is 4 x 172 + 3 x 8 = 712 um wide and 2 x 72 + 93 = 237 um high, a ratio of
