@@ -174,6 +174,16 @@ table.
      - not run
      - not kept
      - not kept
+   * - top-h
+     - feshie_scl
+     - clock tree, stopped (RSZ-0060 in hold repair)
+     - -215.4
+     - -9,009
+     - -35.5
+     - not run
+     - not run
+     - not kept
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -188,7 +198,8 @@ fail), "First lane runs to the routed database" (lane-full-a, c and d), "Macro a
 pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock tree"
 (top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
-gates delayed for late enables" (top-g).
+gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
+(top-h).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check
