@@ -33,15 +33,17 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   +7.5 ps at FF, clock slew 56.5 ps at TT against 60, port skew 41.4 ps against 45.5,
   IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
   definition is 50.4% (own check).
-- Open: the top (`feshie_scl`). Run top-f had its clock tree, built with the top's
-  sinks behind one buffer and the gates balanced after the tree (setup -155 ps after
-  repair, flow's estimate, on clock gate enables whose gates see the clock up to 274 ps
-  ahead of their registers), and stopped at global routing with 33 overflows caused by
-  297 cells in the centre channel (run record "Top with its sinks behind one buffer").
-  Run top-g kept the channels free of rows, and also delayed gates whose enables were
-  late, which made hold 161 ps worse; its hold repair stopped at 8,031 buffers
-  (RSZ-0060) and that step was taken out. Run top-h builds the tree again from the
-  same placement without it; its routing and the top's `signoff run` follow.
+- Open: the top (`feshie_scl`) has no routed database and no `signoff run`. Run top-f
+  had its clock tree, with the top's sinks behind one buffer and the gates balanced
+  after the tree (setup -155 ps after repair, flow's estimate, on clock gate enables
+  whose gates see the clock up to 274 ps ahead of their registers), and stopped at
+  global routing with 33 overflows caused by 297 cells in the centre channel. Runs
+  top-g and top-h keep the channels free of rows; their tree stage stopped in hold
+  repair at the resizer's buffer limit (about 8,000 buffers, RSZ-0060), with setup at
+  -215 ps in top-h. About 1,300 of the hold misses are scan hops, and the worst are the
+  input stage's registers behind zero minimum input budgets (-137 ps). Run records
+  "Top with its sinks behind one buffer", "Top without logic in the channels" and "Top
+  tree with the routed lane's views".
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
@@ -67,14 +69,14 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
 | function | every output beat equals the model | 12 of 12 runs pass at both levels, also on the lane's final netlist | lane: `signoff run` of lane-full-f; top: `--only bench` at commit 32ad8b1 |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20 on the RTL before the tap registers | lane-full-f; top `--only mutants`, commit cda4ca8 |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 98.2% and 97.6% | lane-full-f; top `--only coverage` at commit 32ad8b1 |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors as before the tap registers | lane-full-f; top `--only mutants` at commit 897f5ea |
+| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.6% | lane-full-f; top `--only coverage` at commit 32ad8b1 |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113 ps at TT, +168 ps at FF | lane-full-f |
 | hold, lane | met at FF | +7.5 ps at FF, +23 ps at SS (worst of func and shift) | lane-full-f |
-| setup, top | 909 ps at SS with OCV | -155 ps after the clock tree (flow's estimate) | run top-f |
+| setup, top | 909 ps at SS with OCV | -155 ps after the clock tree in top-f, -215 ps in top-h (flow's estimates); not routed | runs top-f, top-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-f |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um | top floorplan, run top-f |
-| SLVT share | at most 25% of cells | lane 16.8% routed (lane-full-c), top 8.1% with its tree (top-e) | `scripts/checks/slvt_share.tcl` |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um, no rows in them | top floorplan, run top-h |
+| SLVT share | at most 25% of cells | lane 8.5% routed (counted in a scratch session; the check needs the routed top too), top 8.1% with its tree (top-e) | lane-full-f, top-e |
 | routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 | `signoff run` (routing), lane-full-f |
 | static IR drop | 3% per rail (1% lane, 2% top) | 0.42% on VDD, 0.33% on VSS in the lane; top not run | lane-full-f |
 | power | none | 34.9 mW a lane on the workload at TT | lane-full-f |
