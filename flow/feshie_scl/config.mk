@@ -60,6 +60,17 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18
 export SCAN_BAND_UM = 8
 
+# Repair after the tree
+# Hold repair stopped at the resizer's buffer limit in runs top-g and top-h, so the top
+# may use buffers up to 40% of its instances. Setup repair works on the worst 5% of the
+# failing endpoints only: the remaining misses are clock gate enables that sizing cannot
+# mend, and repairing them all took 45 of the tree stage's 64 minutes in run top-h.
+export REPAIR_BUFFER_PERCENT = 40
+export TNS_END_PERCENT       = 5
+# Global routing runs without the flow's repair, which took most of that stage's time
+# at the top; the tree stage's repair has already fixed hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # GDS: the lanes' layout goes into the top's
 export ADDITIONAL_GDS += $(LANE_RESULTS)/6_final.gds
 

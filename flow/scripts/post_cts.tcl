@@ -48,7 +48,13 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# The top's hold repair needs more buffers than the resizer's default 20% of instances
+# (RSZ-0060 at about 8,000 in runs top-g and top-h).
+if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 
 detailed_placement
 check_placement -verbose
