@@ -43,7 +43,9 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   -215 ps in top-h. About 1,300 of the hold misses are scan hops, and the worst are the
   input stage's registers behind zero minimum input budgets (-137 ps). Run records
   "Top with its sinks behind one buffer", "Top without logic in the channels" and "Top
-  tree with the routed lane's views".
+  tree with the routed lane's views". Run top-i (hold repair allowed 40% buffers, setup
+  repair on the worst 5%, global route without the flow's repair) was started last and
+  has no result here.
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
