@@ -184,6 +184,16 @@ table.
      - not run
      - not kept
      - not kept
+   * - top-i
+     - feshie_scl
+     - global route, stopped (65 overflows)
+     - -211.1
+     - -45,895.4
+     - +9.7
+     - 65
+     - not run
+     - not kept
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -199,7 +209,7 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 (top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
-(top-h).
+(top-h) and "Top tree completed, global route stopped at the north pins" (top-i).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

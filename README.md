@@ -43,9 +43,12 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   -215 ps in top-h. About 1,300 of the hold misses are scan hops, and the worst are the
   input stage's registers behind zero minimum input budgets (-137 ps). Run records
   "Top with its sinks behind one buffer", "Top without logic in the channels" and "Top
-  tree with the routed lane's views". Run top-i (hold repair allowed 40% buffers, setup
-  repair on the worst 5%, global route without the flow's repair) was started last and
-  has no result here.
+  tree with the routed lane's views". Run top-i, with hold repair allowed 40% buffers,
+  completed the tree (setup -211 ps, hold +9.7 ps, flow's estimates, 9,517 hold
+  buffers) and stopped at global routing with 65 overflows at the north edge: the
+  router takes the north pins' nets up the centre channel and along the lanes' top
+  edge instead of down M7 over the lanes (run record "Top tree completed, global route
+  stopped at the north pins").
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
@@ -75,7 +78,7 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
 | coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.6% | lane-full-f; top `--only coverage` at commit 32ad8b1 |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113 ps at TT, +168 ps at FF | lane-full-f |
 | hold, lane | met at FF | +7.5 ps at FF, +23 ps at SS (worst of func and shift) | lane-full-f |
-| setup, top | 909 ps at SS with OCV | -155 ps after the clock tree in top-f, -215 ps in top-h (flow's estimates); not routed | runs top-f, top-h |
+| setup, top | 909 ps at SS with OCV | -211 ps after the clock tree (flow's estimate); not routed | run top-i |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-f |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um, no rows in them | top floorplan, run top-h |
 | SLVT share | at most 25% of cells | lane 8.5% routed (counted in a scratch session; the check needs the routed top too), top 8.1% with its tree (top-e) | lane-full-f, top-e |
