@@ -36,4 +36,10 @@ abstract has no M7 obstruction, so why the router avoids M7 there is not found y
 next step is to look at the router's M7 capacity over the lanes, or to put the north
 pins' nets on M7 by a layer range of their own.
 
+In a scratch session on this run's tree database, the 124 cells on the north pins'
+nets were moved into the spine straight below their pins before global routing. The
+overflows fell from 65 to 38 (M2 21, M3 11, M5 5, M4 1) and M7 took 1,955 units instead
+of 909, so the jog at the north edge is part of the cause but not all of it. Where the
+38 remaining overflows lie was not written out.
+
 Not run: detailed routing, GDS and ``signoff run`` at the top.
