@@ -60,7 +60,7 @@ INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
 INPUTS_top-place = $(TOP_PLACE_IN)
 INPUTS_top-cts = $(CTS_IN)
-INPUTS_top-route = $(LAYOUT_IN)
+INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean

@@ -71,6 +71,12 @@ export TNS_END_PERCENT       = 5
 # at the top; the tree stage's repair has already fixed hold.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Global routing: M8 joins the global router's range with no capacity, so that it does
+# not take M7 over the lanes as blocked, and the north pins' buffers move under their
+# pins (flow/scripts/pre_grt.tcl); the range goes back to M7 for the detailed router.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
+
 # GDS: the lanes' layout goes into the top's
 export ADDITIONAL_GDS += $(LANE_RESULTS)/6_final.gds
 

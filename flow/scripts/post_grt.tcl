@@ -1,0 +1,73 @@
+# After global routing of the top (POST_GLOBAL_ROUTE_TCL of feshie_scl only)
+
+set grt_block [ord::get_db_block]
+set grt_micron [$grt_block getDefUnits]
+
+# Output buffers at the west and east pins
+# After the tree stage's repair, the RAW outputs' port nets ran from buffers near the
+# second RAW stage, up to 160 um from their pins, and read 300 to 410 ps of slew with
+# routed wires (limit 200 ps). Design repair does not buffer a port net, so each output
+# pin on those edges whose driver stands further than 20 um away gets a buffer beside
+# it, and the repair below then buffers the inner wire.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set die [$grt_block getDieArea]
+set core [$grt_block getCoreArea]
+set port_buffers 0
+foreach bterm [$grt_block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= 20 * $grt_micron} continue
+  set buffer [odb::dbInst_create $grt_block $port_master "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $grt_block "port_net_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set width [$port_master getWidth]
+  if {$pin_x < [$core xMin] + $width} {
+    set x [expr {[$core xMin] + 2 * $grt_micron}]
+  } else {
+    set x [expr {[$core xMax] - $width - 2 * $grt_micron}]
+  }
+  $buffer setLocation $x [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "post_grt: $port_buffers output buffers placed at their pins"
+
+# Slew and capacitance with routed wires
+# The stage's own repair is skipped at the top because its timing repair took most of
+# the stage. The routed wires still broke the slew limit on 216 pins in run top-j
+# (the RAW outputs' port nets, and the scan chain ends whose buffers moved under the
+# north pins in pre_grt.tcl), so the design repair alone runs here.
+global_route -start_incremental
+detailed_placement
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Routing range
+# pre_grt.tcl gave the global router one layer above the top routing layer, with no
+# capacity on it. The range goes back to the top routing layer before the database
+# is written, so that the detailed router, which reads the range from it, stays on it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set grt_tech [[ord::get_db_block] getTech]
+set grt_top [[$grt_tech findRoutingLayer [[ord::get_db_block] getMaxRoutingLayer]] getName]
+if {$grt_top ne $::env(MAX_ROUTING_LAYER)} {
+  error "post_grt: routing range ends on $grt_top, not $::env(MAX_ROUTING_LAYER)"
+}
+puts "post_grt: routing range $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) for the detailed router"
