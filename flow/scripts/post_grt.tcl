@@ -24,25 +24,16 @@ foreach bterm [$grt_block getBTerms] {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= 20 * $grt_micron} continue
-  set buffer [odb::dbInst_create $grt_block $port_master "port_buffer_$port_buffers"]
-  set inner [odb::dbNet_create $grt_block "port_net_$port_buffers"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  set width [$port_master getWidth]
-  if {$pin_x < [$core xMin] + $width} {
+  if {$pin_x < [$core xMin] + [$port_master getWidth]} {
     set x [expr {[$core xMin] + 2 * $grt_micron}]
   } else {
-    set x [expr {[$core xMax] - $width - 2 * $grt_micron}]
+    set x [expr {[$core xMax] - [$port_master getWidth] - 2 * $grt_micron}]
   }
-  $buffer setLocation $x [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $grt_micron}] [expr {double($pin_y) / $grt_micron}]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers
 }
-global_connect
 puts "post_grt: $port_buffers output buffers placed at their pins"
 
 # Slew and capacitance with routed wires
@@ -50,9 +41,8 @@ puts "post_grt: $port_buffers output buffers placed at their pins"
 # the stage. The routed wires still broke the slew limit on 216 pins in run top-j
 # (the RAW outputs' port nets, and the scan chain ends whose buffers moved under the
 # north pins in pre_grt.tcl), so the design repair alone runs here.
-global_route -start_incremental
-detailed_placement
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
