@@ -33,22 +33,18 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
   +7.5 ps at FF, clock slew 56.5 ps at TT against 60, port skew 41.4 ps against 45.5,
   IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
   definition is 50.4% (own check).
-- Open: the top (`feshie_scl`) has no routed database and no `signoff run`. Run top-f
-  had its clock tree, with the top's sinks behind one buffer and the gates balanced
-  after the tree (setup -155 ps after repair, flow's estimate, on clock gate enables
-  whose gates see the clock up to 274 ps ahead of their registers), and stopped at
-  global routing with 33 overflows caused by 297 cells in the centre channel. Runs
-  top-g and top-h keep the channels free of rows; their tree stage stopped in hold
-  repair at the resizer's buffer limit (about 8,000 buffers, RSZ-0060), with setup at
-  -215 ps in top-h. About 1,300 of the hold misses are scan hops, and the worst are the
-  input stage's registers behind zero minimum input budgets (-137 ps). Run records
-  "Top with its sinks behind one buffer", "Top without logic in the channels" and "Top
-  tree with the routed lane's views". Run top-i, with hold repair allowed 40% buffers,
-  completed the tree (setup -211 ps, hold +9.7 ps, flow's estimates, 9,517 hold
-  buffers) and stopped at global routing with 65 overflows at the north edge: the
-  router takes the north pins' nets up the centre channel and along the lanes' top
-  edge instead of down M7 over the lanes (run record "Top tree completed, global route
-  stopped at the north pins").
+- Open: the top (`feshie_scl`) is not signed off; run top-j takes it through detailed
+  routing to GDS. Global routing now ends with no overflow: the router had read all of M7
+  over the lanes as blocked, because M6 belongs to the lanes and M8 lay outside its
+  range, and the top's global routing now takes M8 into its range with no capacity
+  (run record "Top routed from run top-i's tree"). Detailed routing is cut to two
+  iterations to reach GDS within the session (12,495 violations after the first).
+  Setup misses come from clock gate enables whose gates
+  lead their registers by 200 to 380 ps, from hold buffers in front of `pix_out_ready`'s
+  fanout, and from logic depth at the spine centre; splitting the gates was tried again
+  and made setup worse. Earlier runs: records "Top with its sinks behind one buffer"
+  (top-f), "Top without logic in the channels" (top-g, top-h) and "Top tree completed,
+  global route stopped at the north pins" (top-i).
 - Open: RTL freeze is not declared; the top's timing is not closed.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
