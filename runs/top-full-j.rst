@@ -101,6 +101,57 @@ minutes on 8 threads and left 12,495 violations, mostly on M2 (3,978 end-of-line
 keep-out, 1,795 recheck, 1,176 shorts) with 400,431 um of the 749,011 um of wire on M2
 and none on M8. Its second iteration reached 20% in 11 minutes, which put the end of
 detailed routing beyond this session. The run was stopped there and detailed routing
-was run again from the same global route with one iteration only
-(``DETAILED_ROUTE_END_ITERATION=1``), so that the top could reach GDS and ``signoff
-run`` with its violations in place.
+was run again from the same global route with ``DETAILED_ROUTE_END_ITERATION=1``, which
+stops it after its second iteration, so that the top could reach GDS and ``signoff run``
+with its violations in place.
+
+Results
+-------
+
+Detailed routing left 1,983 violations after its second iteration, with no wire on M8
+and 748,091 um of wire (399,207 um on M2). The GDS was streamed (``6_final.gds``).
+``signoff run signoff/feshie_scl.toml`` was run in two parts, every check but ``drc``
+and ``lvs`` first::
+
+    SIGNOFF FAIL feshie_scl (not signed off): 21 passed; failed: crossings, macros,
+    routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+    faults; not run: drc, lvs
+
+==================================  ==================================================
+check                               figure (limit)
+==================================  ==================================================
+setup, func SS                      -194.3 ps, 493 of 10,537 endpoints, TNS -42.93 ns;
+                                    ``pix_out_ready`` to ``u_skid.g_queue[0].data[16]``
+setup, func TT                      -29.5 ps
+output setup, func SS               -34.8 ps (``raw_out_data``, 13 endpoints)
+hold, func                          -7.3 ps SS, -11.6 ps TT, -21.7 ps FF (170
+                                    endpoints, mostly scan-in hops); the same in shift
+data pin slew, SS                   16 pins, worst 221 ps (200) at
+                                    ``clkbuf_0_u_raw.clk_b/A``
+clock pin slew, TT                  142.9 ps (60), 21 pins in ``u_hctrl.h_cpos``
+port skew                           65.6 ps (45.45), 27 port registers
+macros                              12 differences in the lane's LEF: the top was
+                                    floorplanned with the placed lane's abstract and
+                                    is compared with the routed lane's
+routing                             1,680 router violations (786 M2 end-of-line keep-out)
+crossings                           419 unlisted crossings (the configuration had no
+                                    crossing entries yet)
+record                              compared with the lane's recorded figures
+power, workload at TT               295.19 mW (eight lanes at 34.92 mW each)
+IR drop, worst rail                 1.92% (13.4 mV; 2%), fed over 33 M9 pin shapes
+cells                               25,929 synthesised, 44,514 placed, 5,655.1 um2
+die                                 169,540 um2
+==================================  ==================================================
+
+Passed: bench, coverage, mutants, gate-level simulation (24 of 24), equivalence, rtl,
+structure, power, ir, sdc, constrained, exceptions, placement, grid, levels, goals and
+the rest. The project's own checks on this database: channels pass (7.96 to 8.01 um
+between lanes, spine 105.57 um), SLVT share passes (top 8.9%, 3,975 of 44,514 cells;
+lane 8.5%), and the top's scan shift simulation passes (19 chains, 18,237 scan flops).
+
+Not read: the second part (``--only drc,lvs``) finished after 88 minutes, and a second
+``--only crossings`` run with the crossing entries finished, but the machine holding
+this run's build folder was replaced before either verdict was read, and the flat
+timing and IR sum scripts were not run on it. The build folder is gone; the figures
+above are the only record of this run, and the next run rebuilds both levels from the
+committed files.

@@ -38,3 +38,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Clock-domain crossings between cfg_clk and isp_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.coef_ack", "u_cdc.commit_done", "u_cdc.commit_seen", "u_input.flag_error", "u_input.frame_active", "u_regs.coef_data", "u_regs.coef_part", "u_regs.coef_req", "u_regs.commit_req"]
+reason = "four-phase request and acknowledge levels, commit handshake and status bits, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_isp_reset.u_sync.q"]
+reason = "the synchronised isp reset, read on cfg_clk as the isp-in-reset status through a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.coef_result"]
+to = ["u_regs.coef_rdata"]
+reason = "coefficient read data, held on isp_clk from before the acknowledge rises until the request falls, and loaded on cfg_clk once the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.commit_set"]
+to = ["u_input.in_set"]
+reason = "committed register set, frozen on cfg_clk while it is offered, and loaded on isp_clk at a frame start once the synchronised commit request is seen"
+
+# The sizes derived from the offered set are registered every cycle and are read only
+# while the synchronised request says the set is offered and still.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.commit_set"]
+to = ["u_input.commit_last_beat", "u_input.commit_last_row"]
+reason = "sizes of the offered set, registered every cycle and read only while the synchronised commit request holds the set still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.coef_phase", "u_regs.coef_op"]
+to = ["u_cdc.cmd_phase", "u_cdc.cmd_op"]
+reason = "coefficient command, held on cfg_clk while the request is high, and loaded on isp_clk once the synchronised request is seen"
