@@ -13,7 +13,6 @@ module scl_raw_pass (
   logic         valid_a;
   logic         valid_b;
   logic [287:0] data_a;
-  logic         clk_a;
   logic         clk_b;
 
   always_ff @(posedge clk)
@@ -25,13 +24,6 @@ module scl_raw_pass (
       valid_b <= valid_a;
     end
 
-  scl_clock_gate u_gate_a (
-    .clk         (clk),
-    .enable      (raw_in_valid),
-    .test_enable (test_enable),
-    .gated_clk   (clk_a)
-  );
-
   scl_clock_gate u_gate_b (
     .clk         (clk),
     .enable      (valid_a),
@@ -39,7 +31,11 @@ module scl_raw_pass (
     .gated_clk   (clk_b)
   );
 
-  always_ff @(posedge clk_a)
+  // The first stage loads every cycle. A clock gate here would take raw_in_valid
+  // straight from the port, with 400 ps of its budget gone, and its clock pin would lead
+  // the 288 registers by its own subtree (220 ps short in run top-i). The second stage
+  // keeps its gate, whose enable is registered.
+  always_ff @(posedge clk)
     data_a <= raw_in_data;
 
   always_ff @(posedge clk_b)
