@@ -1,6 +1,13 @@
 // Output skid buffer at the east edge. The output register and a three-entry queue
 // behind it hold every beat that the centre has a credit for. Transfers are returned
 // to the centre one cycle late from a register.
+//
+// The queue is a ring: every pushed beat is written at the write pointer, whatever the
+// output does, and a beat that goes straight to the output register passes its entry in
+// the same cycle. pix_out_ready therefore reaches only the output register's load
+// enable, the read pointer and the count, and never the queue's entries or their clock
+// gates. The output register loads through a multiplexer rather than a clock gate, so
+// that the port's enable meets the registers at their own clock arrival.
 module scl_skid (
   input  logic         clk,
   input  logic         rst,
@@ -24,70 +31,58 @@ module scl_skid (
   logic [129:0] head;
   logic [129:0] queue [QUEUE];
   logic [1:0]   queued;
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
   logic         pop;
   logic         head_load;
+  logic         take;
 
   assign pop       = head_valid && pix_out_ready;
   assign head_load = !head_valid || pop;
+  // the head takes a beat: the oldest queued one, or the pushed one when none is queued
+  assign take      = head_load && (queued != 2'd0 || push);
+
+  function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
+    return (pointer == 2'(QUEUE - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   always_ff @(posedge clk)
     if (rst) begin
       head_valid    <= 1'b0;
       queued        <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
       credit_return <= 1'b0;
     end else begin
       credit_return <= pop;
       if (head_load)
         head_valid <= queued != 2'd0 || push;
-      queued <= queued + 2'(push && !(head_load && queued == 2'd0)) - 2'(head_load && queued != 2'd0);
+      queued <= queued + 2'(push) - 2'(take);
+      if (push)
+        write_pointer <= next_pointer(write_pointer);
+      if (take)
+        read_pointer <= next_pointer(read_pointer);
     end
 
-  // head
-  logic head_clk;
+  // head, loaded through a multiplexer
+  always_ff @(posedge clk)
+    if (take)
+      head <= (queued != 2'd0) ? queue[read_pointer] : push_beat;
 
-  scl_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load && (queued != 2'd0 || push)),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk)
-    head <= (queued != 2'd0) ? queue[0] : push_beat;
-
-  // queue, oldest first; it shifts whenever the head takes its first entry
-  logic shift;
-
-  assign shift = head_load && queued != 2'd0;
-
+  // queue entries, each written only by a push at its place in the ring
   for (genvar e = 0; e < QUEUE; e++) begin : g_queue
     logic         entry_clk;
-    logic         fill_here;
-    logic         move_here;
     logic [129:0] data;
-
-    // the incoming beat lands behind the last occupied entry after a shift
-    assign fill_here = push && !(head_load && queued == 2'd0) &&
-                       (shift ? queued == 2'(e + 1) : queued == 2'(e));
 
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fill_here || move_here),
+      .enable      (push && write_pointer == 2'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
-    if (e < QUEUE - 1) begin : g_shift
-      assign move_here = shift && 2'(e + 1) < queued;
-
-      always_ff @(posedge entry_clk)
-        data <= fill_here ? push_beat : queue[e + 1];
-    end else begin : g_tail
-      assign move_here = 1'b0;
-
-      always_ff @(posedge entry_clk)
-        data <= push_beat;
-    end
+    always_ff @(posedge entry_clk)
+      data <= push_beat;
 
     assign queue[e] = data;
   end
