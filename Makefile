@@ -16,10 +16,12 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUI
 
 LANE_RESULTS = $(BUILD)/scl_lane/results/asap7/scl_lane/base
 TOP_RESULTS  = $(BUILD)/feshie_scl/results/asap7/feshie_scl/base
-# The top is synthesised and placed with the placed lane's views, and takes the routed
-# lane's from the clock tree on
-# TOP_VIEWS=cts starts the top's tree from the views of the lane with its tree, before
-# the lane is routed; the sign-off run still reads the routed lane's views.
+# The top is synthesised with the placed lane's Liberty views, so that synthesis can run
+# before the lane is routed, and is floorplanned, placed and built from there on with
+# the routed lane's views, whose abstract LEF is the one that sign-off compares the top
+# with (run top-j, floorplanned with the placed lane's LEF, read 12 differences).
+# TOP_VIEWS=cts takes the views of the lane with its tree instead, before the lane is
+# routed; the sign-off run still reads the routed lane's views.
 LANE_PLACED_VIEWS = $(LANE_RESULTS)/views_place
 LANE_CTS_VIEWS    = $(LANE_RESULTS)/views_cts
 LANE_ROUTED_VIEWS = $(LANE_RESULTS)/views_final
@@ -150,26 +152,26 @@ $(TOP_RESULTS)/synth.done: $(LANE_PLACED_VIEWS)/views.done $(STAMPS)/top-synth.s
 	touch $@
 
 top-floorplan: $(TOP_RESULTS)/floorplan.done
-$(TOP_RESULTS)/floorplan.done: $(TOP_RESULTS)/synth.done $(STAMPS)/top-floorplan.sha
-	$(TOP_EARLY) do-floorplan
+$(TOP_RESULTS)/floorplan.done: $(TOP_RESULTS)/synth.done $(TOP_LATE_VIEWS)/views.done $(STAMPS)/top-floorplan.sha
+	$(TOP_LATE) do-floorplan
 	touch $@
 
 top-place: $(TOP_RESULTS)/place.done
 $(TOP_RESULTS)/place.done: $(TOP_RESULTS)/floorplan.done $(STAMPS)/top-place.sha
-	$(TOP_EARLY) do-place
-	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl CORNERS=slow RUN_LOG_NAME_STEM=check_flow
+	$(TOP_LATE) do-place
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl CORNERS=slow RUN_LOG_NAME_STEM=check_flow
 	$(MAKE) --no-print-directory top-timing
 	touch $@
 
 top-timing:
-	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=timing_gp
-	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_place
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=timing_gp
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_place
 
 top-check: top-place
-	$(TOP_EARLY) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb CORNERS=slow RUN_LOG_NAME_STEM=check_floorplan
 
 top-cts: $(TOP_RESULTS)/cts.done
-$(TOP_RESULTS)/cts.done: $(TOP_RESULTS)/place.done $(TOP_LATE_VIEWS)/views.done $(STAMPS)/top-cts.sha
+$(TOP_RESULTS)/cts.done: $(TOP_RESULTS)/place.done $(STAMPS)/top-cts.sha
 	$(TOP_LATE) do-cts
 	touch $@
 

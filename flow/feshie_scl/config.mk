@@ -77,6 +77,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 
+# Detailed routing stops after its second iteration (iterations 0 and 1). In run top-j
+# each iteration took 35 to 45 minutes on 8 threads with about 21 GB, and the second
+# left 1,983 violations; the remaining ones are reported by sign-off's routing check,
+# not waived.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # GDS: the lanes' layout goes into the top's
 export ADDITIONAL_GDS += $(LANE_RESULTS)/6_final.gds
 

@@ -47,6 +47,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold with routed wires
+# The tree stage repairs hold with placement estimates. With routed wires run top-j
+# missed hold on 170 endpoints by up to 21.7 ps at FF, mostly scan-in hops, so hold
+# alone is repaired again here, with the same margin; setup repair stays skipped.
+report_worst_slack -min
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Routing range
