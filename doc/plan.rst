@@ -492,6 +492,29 @@ it by design. The estimate is good to a cycle or two, so a crop near the bound m
 measured (128 in and 115 to 120 out at 1/H_STEP = 4 take 17). Every setting without a crop that the bench and its sweeps have run
 (about 800) meets it.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 2160b5a on. The changes after the first full runs were
+the tap registers of the line buffer (run lane-full-c), the RAW pass-through's first
+stage without its clock gate and the output skid buffer as a ring (run top-j); each
+commit names the report that called for it. From here an RTL change needs a reason
+from a report, a review or a failing test, and its commit says which. The one planned
+change is the anti-ringing limiter, which goes into the same outlines and pins.
+
+Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):
+
+==========================  ==================================  ===========
+item                        outline (um)                        area (um2)
+==========================  ==================================  ===========
+die                         711.94 x 238.14                     169,540
+lane (partition) die        171.99 x 65.61                      11,284
+lane core                   171.99 x 64.26 (y = 0.27 to 64.53)  11,052
+lane core less macros       (5,067 um2 of macros)               5,985
+==========================  ==================================  ===========
+
+The routed lane of run lane-full-f holds 3,017 um2 of cells, 50.4% of the 5,985 um2.
+
 Clocks and resets
 -----------------
 
