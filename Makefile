@@ -16,10 +16,11 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUI
 
 LANE_RESULTS = $(BUILD)/scl_lane/results/asap7/scl_lane/base
 TOP_RESULTS  = $(BUILD)/feshie_scl/results/asap7/feshie_scl/base
-# The top is synthesised with the placed lane's Liberty views, so that synthesis can run
-# before the lane is routed, and is floorplanned, placed and built from there on with
-# the routed lane's views, whose abstract LEF is the one that sign-off compares the top
-# with (run top-j, floorplanned with the placed lane's LEF, read 12 differences).
+# The top is built from synthesis on with the routed lane's views, whose abstract LEF is
+# the one that sign-off compares the top with. Synthesis writes the first database, and
+# the lane's LEF in it stays to the end: run top-k, synthesised with the placed lane's
+# views, read 12 differences. The early check of the test command synthesises the top
+# apart, with the placed lane's views, in its own folder.
 # TOP_VIEWS=cts takes the views of the lane with its tree instead, before the lane is
 # routed; the sign-off run still reads the routed lane's views.
 LANE_PLACED_VIEWS = $(LANE_RESULTS)/views_place
@@ -66,7 +67,7 @@ INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.t
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-floorplan top-place top-check top-timing top-cts top-route top-final top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -147,12 +148,19 @@ lane-clean:
 
 # feshie_scl, with the placed lane's views
 top-synth: $(TOP_RESULTS)/synth.done
-$(TOP_RESULTS)/synth.done: $(LANE_PLACED_VIEWS)/views.done $(STAMPS)/top-synth.sha
-	$(TOP_EARLY) do-yosys-canonicalize do-yosys do-1_synth
+$(TOP_RESULTS)/synth.done: $(TOP_LATE_VIEWS)/views.done $(STAMPS)/top-synth.sha
+	$(TOP_LATE) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The top synthesised with the placed lane's views, for the early check only
+TOP_EARLY_RESULTS = $(BUILD)/feshie_scl_early/results/asap7/feshie_scl/base
+top-synth-early: $(TOP_EARLY_RESULTS)/synth.done
+$(TOP_EARLY_RESULTS)/synth.done: $(LANE_PLACED_VIEWS)/views.done $(STAMPS)/top-synth.sha
+	$(TOP_EARLY) WORK_HOME=$(BUILD)/feshie_scl_early do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 top-floorplan: $(TOP_RESULTS)/floorplan.done
-$(TOP_RESULTS)/floorplan.done: $(TOP_RESULTS)/synth.done $(TOP_LATE_VIEWS)/views.done $(STAMPS)/top-floorplan.sha
+$(TOP_RESULTS)/floorplan.done: $(TOP_RESULTS)/synth.done $(STAMPS)/top-floorplan.sha
 	$(TOP_LATE) do-floorplan
 	touch $@
 
@@ -186,7 +194,7 @@ $(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
 	touch $@
 
 top-clean:
-	rm -rf $(BUILD)/feshie_scl $(STAMPS)/top-*
+	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(STAMPS)/top-*
 
 # Model, cases and own checks
 .PHONY: model-test cases xprop
@@ -213,8 +221,8 @@ mutants:
 early-lane: lane-place
 	signoff run signoff/scl_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/lane-early
 
-early-top: top-synth
-	signoff run signoff/feshie_scl.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) --out $(SIGNOFF_OUT)/top-early
+early-top: top-synth-early
+	signoff run signoff/feshie_scl.toml --early $(TOP_EARLY_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) --out $(SIGNOFF_OUT)/top-early
 
 # Sign-off
 # Every level from a clean build folder to GDS, the sign-off command at each level, then

@@ -13,6 +13,13 @@ TOP_RTL ?= $(REPO_ROOT)/rtl/scl_pkg.sv \
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE      = $(FLOW_DIR)/constraints/feshie_scl.sdc
 
+# No clock gates from synthesis at the top, only the ones in its RTL. In run top-k the
+# synthesis pass had turned 16 enable groups into gates, among them the skid buffer's
+# output register, whose enable comes from pix_out_ready: the gate's clock pin leads
+# its registers by its own subtree, and that enable was the worst setup path (-130.7
+# ps at SS). The top's own power was about 16 mW of 296 mW in that run.
+export SYNTH_CLOCK_GATES = 0
+
 # Lane views, one Liberty a corner. The root Makefile passes the placed lane's views for
 # synthesis and placement, and the routed lane's from the clock tree on.
 LANE_RESULTS ?= $(REPO_ROOT)/build/flow/scl_lane/results/asap7/scl_lane/base

@@ -31,8 +31,13 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # Clock gates
 # A gate for fewer than four registers costs more area than the enable muxes it saves.
-# SE is tied low here and joined to scan_en by the floorplan hook.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# SE is tied low here and joined to scan_en by the floorplan hook. A level may turn the
+# pass off with SYNTH_CLOCK_GATES=0 and keep only the gates that its RTL instantiates.
+if {![info exists ::env(SYNTH_CLOCK_GATES)] || $::env(SYNTH_CLOCK_GATES)} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+} else {
+  puts "synth: no clock gates added by synthesis (SYNTH_CLOCK_GATES=0)"
+}
 
 # Flip-flops
 set dont_use_args {}
