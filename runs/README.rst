@@ -204,6 +204,26 @@ table.
      - not run
      - not kept
      - not kept
+   * - top-j
+     - feshie_scl
+     - GDS and ``signoff run`` (drc and lvs not read)
+     - -194.3
+     - -42,930
+     - -21.7
+     - 0
+     - 1,680 router violations
+     - 44,514
+     - 5,655
+   * - top-k
+     - feshie_scl
+     - GDS and ``signoff run`` (rebuilt from an empty folder)
+     - -130.7
+     - -2,654
+     - -17.0
+     - 0
+     - 1,778 router violations
+     - 45,372
+     - 5,729
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -219,7 +239,7 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 (top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f), "Lane rebuilt from an empty build folder" (lane-full-g) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
-(top-h) and "Top tree completed, global route stopped at the north pins" (top-i).
+(top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j) and "Top rebuilt with the RAW and skid changes" (top-k).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check
