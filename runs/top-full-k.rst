@@ -91,8 +91,16 @@ of 24), size, equivalence, rtl, structure, crossings, placement, grid, power, ir
 corners, parasitics, sdc, constrained, exceptions, levels (all levels 185,234 cells)
 and goals. ``record`` fails because no top run is recorded yet.
 
-The second part (``--only drc,lvs``, ``-j 5``, its own output folder) was started
-beside the first; its result is given below where it was read.
+The second part (``--only drc,lvs``, ``-j 5``, its own output folder, 46.5 min)::
+
+    SIGNOFF FAIL feshie_scl (not signed off): 0 passed; failed: drc, lvs
+
+The rule deck ran on 346 of the die's 1,728 windows. It found 59,626 V6 spacing errors
+(45 nm) in the spine's grid stacks from the M2 rails to the M7 straps, whose cut arrays
+had the default pitch (commit bc00d87 gives them 78 nm, as the lanes' M6 to M7
+connection has), and 29 M4 and V4 errors where the router left violations. LVS traced
+98 shorts, from the router's unfinished violations; ASAP7 has no LVS deck, so the
+command traced the GDS's metal to the cells' pins and extracted no devices.
 
 Own checks on this run (``make checks`` not run whole; each script run alone):
 

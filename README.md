@@ -10,56 +10,62 @@ the register port.
 
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
-The lane as routed in run lane-full-f (macro row along the south edge, pins on the north
-edge). The top with its clock tree, lanes as abstracts, is in
-[doc/images/feshie_scl_cts.png](doc/images/feshie_scl_cts.png) (run top-e). Both are
-made by `make pictures`.
+The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
+edge), and the top as routed in run top-k, lanes as abstracts, in
+[doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
+`make pictures`.
 
 The specification is in doc/: the plan (function, pipeline, floorplan, clocks, power),
 the interface (ports, registers, resets), the design review and the integration notes.
 
 ## Status
 
-The lane is signed off; the top is not. Lane figures are from run lane-full-f, whose
-flow files are those of commit 8e65193 (run record "Lane signed off").
+The lane is signed off; the top is not. Figures are from runs lane-full-g and top-k,
+both built from an empty build folder at commit f0b5e35 (RTL of commit 2160b5a; run
+records "Lane rebuilt from an empty build folder" and "Top rebuilt with the RAW and skid
+changes"). Commits after f0b5e35 change the top's flow for its next run and have not
+been run yet: fd2d8c2 (top synthesised with the routed lane's views, no clock gates
+from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
 
 - Closed: the specification, the reference model, the RTL of both levels and the
-  self-checking testbench (12 runs, all passing at both levels), coverage (100% of
-  lines and branches in the lane), the mutation check at both levels, the four-state
-  reset check, and scan: chains stitched at both levels and the scan shift simulation
-  passing on the lane's final netlist.
-- Closed: the lane (`scl_lane`), run lane-full-f. A whole `signoff run --record` (both
-  modes) said `SIGNOFF PASS scl_lane: 27 passed`, with setup +9.7 ps at SS, hold
-  +7.5 ps at FF, clock slew 56.5 ps at TT against 60, port skew 41.4 ps against 45.5,
-  IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
-  definition is 50.4% (own check).
-- Open: the top (`feshie_scl`) is not signed off; run top-j takes it through detailed
-  routing to GDS. Global routing now ends with no overflow: the router had read all of M7
-  over the lanes as blocked, because M6 belongs to the lanes and M8 lay outside its
-  range, and the top's global routing now takes M8 into its range with no capacity
-  (run record "Top routed from run top-i's tree"). Detailed routing is cut to two
-  iterations to reach GDS within the session (12,495 violations after the first).
-  Setup misses come from clock gate enables whose gates
-  lead their registers by 200 to 380 ps, from hold buffers in front of `pix_out_ready`'s
-  fanout, and from logic depth at the spine centre; splitting the gates was tried again
-  and made setup worse. Earlier runs: records "Top with its sinks behind one buffer"
-  (top-f), "Top without logic in the channels" (top-g, top-h) and "Top tree completed,
-  global route stopped at the north pins" (top-i).
-- Open: RTL freeze is not declared; the top's timing is not closed.
+  self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
+  branches), the mutation check at both levels, the four-state reset check, and scan:
+  chains stitched at both levels and the scan shift simulation passing on the final
+  netlists of both levels (run top-k).
+- Closed: RTL freeze, declared in the plan (section "RTL freeze") from commit 2160b5a,
+  with the frozen outlines: die 711.94 x 238.14 um (169,540 um2), lane 171.99 x
+  65.61 um with a core of 11,052 um2 (5,985 um2 without macros).
+- Closed: the lane (`scl_lane`), run lane-full-g. `signoff run` (both modes) said
+  `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS, hold +7.5 ps at FF,
+  clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
+  on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
+  50.4% (own check). The build repeats run lane-full-f's figures exactly.
+- Open: the top (`feshie_scl`), run top-k: `SIGNOFF FAIL feshie_scl (not signed off):
+  22 passed; failed: macros, routing, slack, clocks, electrical, record` and, in its
+  second part, `drc` and `lvs`. Each miss is a row in signoff/pending with its figure:
+  setup -130.7 ps at SS (108 endpoints), output setup -61.7 ps, hold -17.0 ps at FF;
+  port skew 67.6 ps and clock slew 99.0 ps at TT; three clock pins at 308.7 ps of slew
+  behind an ICGx1; 12 differences in the lane's LEF; 1,778 router violations after the
+  detailed router's two iterations (most on M2 at the spine centre); 59,626 V6 spacing
+  errors in the spine's grid stacks; 98 shorts; no recorded top run.
+- Open: the own checks that fail on run top-k: flat timing (setup -130.7 ps at SS, hold
+  -17.0 ps at FF, lane boundary hold -6.0 ps at FF). Passing on run top-k: channels
+  (7.96 to 8.01 um), SLVT share (top 8.3%, lane 8.5%), the summed IR drop (2.34% on
+  VDD, 2.19% on VSS, limit 3%), and the top's scan shift simulation.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
-- Open: the own checks that need the routed top: flat timing and boundary skew, the
-  top's scan shift simulation, the summed IR drop, the channel check and the SLVT share
-  on the routed top (signoff/pending). They are written and seen to fail on bad inputs.
 - Open: the timing ECO stage (`make lane-eco`), whose incremental global route ended
-  congested (run record "Lane timing ECO"). The lane no longer needs it.
+  congested (run record "Lane timing ECO"). The lane does not need it; the top has no
+  ECO stage yet.
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
-- Not run whole: `make signoff`. The runs of this session were made stage by stage, and
-  the stamps of the lane's and top's tree stages were refreshed by hand after later
-  edits to the balancing script (run records).
+- Not run whole: `make signoff`. Its parts were run one by one through the same
+  Makefile targets from an empty build folder: the lane's flow 27.5 min, the lane's
+  `signoff run` 10 min, the top's flow 112 min, the top's `signoff run` 16.5 min and
+  46.5 min (drc and lvs) side by side, and the own checks about 10 min, on 8 threads
+  at a time on this 15-core machine.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -67,23 +73,25 @@ flow files are those of commit 8e65193 (run record "Lane signed off").
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 12 of 12 runs pass at both levels, also on the lane's final netlist | lane: `signoff run` of lane-full-f; top: `--only bench` at commit 32ad8b1 |
+| function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-k and lane-full-g |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors as before the tap registers | lane-full-f; top `--only mutants` at commit 897f5ea |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.6% | lane-full-f; top `--only coverage` at commit 32ad8b1 |
-| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113 ps at TT, +168 ps at FF | lane-full-f |
-| hold, lane | met at FF | +7.5 ps at FF, +23 ps at SS (worst of func and shift) | lane-full-f |
-| setup, top | 909 ps at SS with OCV | -211 ps after the clock tree (flow's estimate); not routed | run top-i |
-| partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-f |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um, no rows in them | top floorplan, run top-h |
-| SLVT share | at most 25% of cells | lane 8.5% routed (counted in a scratch session; the check needs the routed top too), top 8.1% with its tree (top-e) | lane-full-f, top-e |
-| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 | `signoff run` (routing), lane-full-f |
-| static IR drop | 3% per rail (1% lane, 2% top) | 0.42% on VDD, 0.33% on VSS in the lane; top not run | lane-full-f |
-| power | none | 34.9 mW a lane on the workload at TT | lane-full-f |
-| cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-f |
-| cells, top | about 14,000 (bar 28,000) | 25,937 synthesised, each lane counted as one cell | run top-e |
-| outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-k |
+| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-k |
+| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
+| hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
+| setup, top | 909 ps at SS with OCV | -130.7 ps at SS (108 endpoints), +33.5 ps at TT, +112.8 ps at FF; output setup -61.7 ps at SS | top-k |
+| hold, top | met at FF | -17.0 ps at FF, -10.4 ps at SS, -7.7 ps at TT (both modes) | top-k |
+| flat timing across the levels | setup and hold met at SS and FF | setup -130.7 ps at SS, hold -17.0 ps at FF; lane boundary hold -6.0 ps at FF | `scripts/flat_timing.sh` on top-k and lane-full-g |
+| partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-k |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 8.3% (3,786 of 45,372) | `scripts/checks/slvt_share.tcl`, lane-full-g and top-k |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 1,778 router violations | `signoff run` (routing) |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-g, top-k, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 295.9 mW in all (279.4 mW in macros), workload at TT | lane-full-g, top-k |
+| cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
+| cells, top | about 14,000 (bar 28,000) | 25,833 synthesised (23,706 logic cells, each lane one cell), 45,372 placed; 185,234 over all levels | top-k |
+| outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
 
@@ -106,13 +114,14 @@ runs.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It has not been
-run whole yet: this session's lane and top were built stage by stage (run records).
+run as one command yet: runs lane-full-g and top-k ran its parts one by one through the
+same targets (Status).
 
 | target | what it does |
 |---|---|
 | `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
-| `make top-place`, `make top-final` | the top with the placed lane's views, then to GDS with the routed lane's |
+| `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
 | `make cases` | regenerates the bench cases from the model |
