@@ -502,6 +502,13 @@ commit names the report that called for it. From here an RTL change needs a reas
 from a report, a review or a failing test, and its commit says which. The one planned
 change is the anti-ringing limiter, which goes into the same outlines and pins.
 
+Since the freeze, run top-k's setup report has called for one change at the top. Its
+worst paths after the skid buffer ended on clock gate enables that are decided late in
+the cycle, while each gate's clock pin leads its registers by its subtree. The sheet
+register, the input set and the input row count now load through an enable instead of a
+gate, and the sheet FIFO's entry gates no longer see the late pop, since a bypassed step
+may be written into the free entry at the write pointer.
+
 Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):
 
 ==========================  ==================================  ===========

@@ -82,19 +82,12 @@ module scl_input_stage (
     else
       beat_valid <= accept;
 
-  // input set, gated open during the reset so that the reset values load (8 by 1,
-  // steps 1.0, first positions 0.5)
-  logic set_clk;
-
-  scl_clock_gate u_set_gate (
-    .clk         (clk),
-    .enable      (rst || set_load),
-    .test_enable (test_enable),
-    .gated_clk   (set_clk)
-  );
-
-  always_ff @(posedge set_clk)
-    in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : commit_set;
+  // input set, loaded with the reset values during the reset (8 by 1, steps 1.0, first
+  // positions 0.5)
+  // A load enable and not a clock gate, because set_load comes from the port.
+  always_ff @(posedge clk)
+    if (rst || set_load)
+      in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : commit_set;
 
   // Sizes derived from both sets, one cycle behind them. The committed set is still
   // while it is offered, and a loaded set is not used in the cycle after its load

@@ -440,18 +440,11 @@ module scl_row_seq (
     end else
       {in_frame, ahead, hold, hold_last, hold_frame_last, in_origin, kind, in_macro} <= side_next;
 
-  // The input row count sits behind a clock gate so that the late accept only opens it.
-  logic in_row_clk;
-
-  scl_clock_gate u_in_row_gate (
-    .clk         (clk),
-    .enable      (rst || frame_start || in_row_end),
-    .test_enable (test_enable),
-    .gated_clk   (in_row_clk)
-  );
-
-  always_ff @(posedge in_row_clk)
-    in_row <= (rst || frame_start) ? 14'd0 : in_row + 14'd1;
+  // input row count
+  // A load enable and not a clock gate, because the accept comes from the port.
+  always_ff @(posedge clk)
+    if (rst || frame_start || in_row_end)
+      in_row <= (rst || frame_start) ? 14'd0 : in_row + 14'd1;
 
   // ready for the next cycle
   // Both outcomes are formed from the state, one for a cycle without a beat and one for a

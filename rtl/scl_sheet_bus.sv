@@ -87,20 +87,19 @@ module scl_sheet_bus #(
   logic [PW-1:0]  write_pointer;
   logic [PW-1:0]  read_pointer;
   logic [PW:0]    count;
-  logic           bypass;
-  logic           push;
   logic [127:0]   entry [DEPTH];
 
   assign real_available = count != '0 || tag_valid[2];
-  assign bypass         = pop && count == '0;
-  assign push           = tag_valid[2] && !bypass;
 
+  // A step is written into the entry at the write pointer even when it bypasses the
+  // FIFO. That entry is free then, because the FIFO is empty, and the pointer stays, so
+  // the late pop never reaches the entries' clock gates.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == PW'(e)),
+      .enable      (tag_valid[2] && write_pointer == PW'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -148,22 +147,18 @@ module scl_sheet_bus #(
       {write_pointer, read_pointer, count} <= update;
 
   // stage 5 sheet register
+  // A load enable and not a clock gate: present is decided late in the cycle, and a
+  // gate's clock pin would lead the register by its own subtree.
   logic [127:0] padding;
-  logic         sheet_clk;
 
   assign padding = {4{sheet_data[127:120], sheet_data[119:112], sheet_data[111:104], sheet_data[119:112]}};
 
-  scl_clock_gate u_sheet_gate (
-    .clk         (clk),
-    .enable      (present),
-    .test_enable (test_enable),
-    .gated_clk   (sheet_clk)
-  );
-
-  always_ff @(posedge sheet_clk)
-    if (present_padding)
-      sheet_data <= padding;
-    else
-      sheet_data <= (count == '0) ? incoming : entry[read_pointer];
+  always_ff @(posedge clk)
+    if (present) begin
+      if (present_padding)
+        sheet_data <= padding;
+      else
+        sheet_data <= (count == '0) ? incoming : entry[read_pointer];
+    end
 
 endmodule
