@@ -62,12 +62,13 @@ INPUTS_lane-abstract = flow/scripts/write_abstract.tcl
 INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
 INPUTS_top-place = $(TOP_PLACE_IN)
-INPUTS_top-cts = $(CTS_IN)
+INPUTS_top-cts = $(CTS_IN) flow/scripts/top_pre_cts.tcl
 INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
+INPUTS_top-eco = flow/scripts/eco_timing.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -190,7 +191,16 @@ $(TOP_RESULTS)/route.done: $(TOP_RESULTS)/cts.done $(STAMPS)/top-route.sha
 
 top-final: $(TOP_RESULTS)/final.done
 $(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
+	rm -f $(TOP_RESULTS)/6_final_pre_eco.*
 	$(TOP_LATE) do-finish do-gds
+	touch $@
+
+# Timing ECO on the routed top, then the final report and GDS again. The hold margin is
+# the tree stage's 10 ps, which left -17.0 ps at FF after routing in run top-k.
+top-eco: $(TOP_RESULTS)/eco.done
+$(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 RUN_LOG_NAME_STEM=eco_timing
+	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
 top-clean:

@@ -67,6 +67,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18
 export SCAN_BAND_UM = 8
 
+# Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
+
 # Repair after the tree
 # Hold repair stopped at the resizer's buffer limit in runs top-g and top-h, so the top
 # may use buffers up to 40% of its instances. Setup repair works on the worst 5% of the
@@ -84,11 +87,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 
-# Detailed routing stops after its second iteration (iterations 0 and 1). In run top-j
-# each iteration took 35 to 45 minutes on 8 threads with about 21 GB, and the second
-# left 1,983 violations; the remaining ones are reported by sign-off's routing check,
-# not waived.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs until it is clean, for at most 30 iterations. Run top-k stopped
+# after the second iteration (36 min on 8 threads) with 2,146 violations, 197 of them
+# shorts, which sign-off's routing and LVS checks failed; the later iterations only
+# work on the boxes around the remaining violations.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # GDS: the lanes' layout goes into the top's
 export ADDITIONAL_GDS += $(LANE_RESULTS)/6_final.gds
