@@ -505,8 +505,8 @@ change is the anti-ringing limiter, which goes into the same outlines and pins.
 Since the freeze, run top-k's setup report has called for one change at the top. Its
 worst paths after the skid buffer ended on clock gate enables that are decided late in
 the cycle, while each gate's clock pin leads its registers by its subtree. The sheet
-register, the input set and the input row count now load through an enable instead of a
-gate, and the sheet FIFO's entry gates no longer see the late pop, since a bypassed step
+register and the input row count now take the late decision as the last pick in front of
+the register, the input set loads through an enable instead of a gate, and the sheet FIFO's entry gates no longer see the late pop, since a bypassed step
 may be written into the free entry at the write pointer.
 
 Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):

@@ -441,10 +441,22 @@ module scl_row_seq (
       {in_frame, ahead, hold, hold_last, hold_frame_last, in_origin, kind, in_macro} <= side_next;
 
   // input row count
-  // A load enable and not a clock gate, because the accept comes from the port.
+  // No clock gate here, because the row end comes from the port's accept. The late pick
+  // keeps the row end out of the incrementer, where synthesis had put it as the carry in.
+  logic [13:0] in_row_next;
+
+  scl_late_pick #(.WIDTH(14)) u_in_row_pick (
+    .pick      (in_row_end),
+    .when_high (in_row + 14'd1),
+    .when_low  (in_row),
+    .value     (in_row_next)
+  );
+
   always_ff @(posedge clk)
-    if (rst || frame_start || in_row_end)
-      in_row <= (rst || frame_start) ? 14'd0 : in_row + 14'd1;
+    if (rst || frame_start)
+      in_row <= 14'd0;
+    else
+      in_row <= in_row_next;
 
   // ready for the next cycle
   // Both outcomes are formed from the state, one for a cycle without a beat and one for a

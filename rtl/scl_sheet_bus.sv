@@ -147,18 +147,23 @@ module scl_sheet_bus #(
       {write_pointer, read_pointer, count} <= update;
 
   // stage 5 sheet register
-  // A load enable and not a clock gate: present is decided late in the cycle, and a
-  // gate's clock pin would lead the register by its own subtree.
+  // A late pick and not a clock gate: present is decided late in the cycle, and a gate's
+  // clock pin would lead the register by its own subtree.
   logic [127:0] padding;
+  logic [127:0] presented;
+  logic [127:0] sheet_next;
 
-  assign padding = {4{sheet_data[127:120], sheet_data[119:112], sheet_data[111:104], sheet_data[119:112]}};
+  assign padding   = {4{sheet_data[127:120], sheet_data[119:112], sheet_data[111:104], sheet_data[119:112]}};
+  assign presented = present_padding ? padding : (count == '0) ? incoming : entry[read_pointer];
+
+  scl_late_pick #(.WIDTH(128)) u_sheet_pick (
+    .pick      (present),
+    .when_high (presented),
+    .when_low  (sheet_data),
+    .value     (sheet_next)
+  );
 
   always_ff @(posedge clk)
-    if (present) begin
-      if (present_padding)
-        sheet_data <= padding;
-      else
-        sheet_data <= (count == '0) ? incoming : entry[read_pointer];
-    end
+    sheet_data <= sheet_next;
 
 endmodule
