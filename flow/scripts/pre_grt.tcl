@@ -105,23 +105,3 @@ foreach entry $pins {
   if {$dx > $worst} { set worst $dx }
 }
 puts [format "pre_grt: worst buffer pin %.3f um off its north pin in x" [expr {double($worst) / $grt_micron}]]
-
-# Congestion left at the centre channel's mouth
-# In run top-l the global router left 11 overflowing cells on M4 and M6 at the north
-# edge, on six register port nets whose pins stand within 6 um of the centre channel
-# (cfg_addr[2], [3] and [11], cfg_wdata[3], cfg_rdata[13] and [15]): it ran them down
-# the channel and stepped sideways over the lanes' top rows, although M7 over the lane
-# carries one or two nets a column there. The stage then stopped (GRT-0116). The global
-# route is kept with that congestion, and the detailed router, whose result sign-off's
-# routing check judges, routes those nets. The stage's later incremental routes take
-# the same option, since each global_route call sets it anew.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
-if {[info commands ::grt_global_route_stock] eq ""} {
-  rename ::global_route ::grt_global_route_stock
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::grt_global_route_stock {*}$args
-  }
-}
