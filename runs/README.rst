@@ -234,6 +234,16 @@ table.
      - 1,778 router violations
      - 45,372
      - 5,729
+   * - top-l
+     - feshie_scl
+     - global route, stopped (11 overflows at the north edge)
+     - -110.8
+     - -16,755
+     - +3.6
+     - 11
+     - not run
+     - 27,296
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -249,7 +259,7 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 (top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f), "Lane rebuilt from an empty build folder" (lane-full-g), "Lane rebuilt on a slower machine" (lane-full-h) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
-(top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j) and "Top rebuilt with the RAW and skid changes" (top-k).
+(top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

@@ -67,10 +67,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18
 export SCAN_BAND_UM = 8
 
-# Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl), and its
-# late and mixed leaves are hung anew before the balancing (flow/scripts/top_post_cts.tcl)
-export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/top_pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
+# Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
 
 # Repair after the tree
 # Hold repair stopped at the resizer's buffer limit in runs top-g and top-h, so the top

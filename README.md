@@ -20,12 +20,16 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The lane is signed off; the top is not. Figures are from runs lane-full-g and top-k,
-both built from an empty build folder at commit f0b5e35 (RTL of commit 2160b5a; run
-records "Lane rebuilt from an empty build folder" and "Top rebuilt with the RAW and skid
-changes"). Commits after f0b5e35 change the top's flow for its next run and have not
-been run yet: fd2d8c2 (top synthesised with the routed lane's views, no clock gates
-from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
+The lane is signed off; the top is not. The lane's figures are from run lane-full-h,
+built from an empty build folder at commit 9299836 on a slower machine, which repeats
+run lane-full-g's figures exactly. The top's sign-off figures are still those of run
+top-k (commit f0b5e35, RTL of commit 2160b5a), the last top that was routed. Run top-l
+(RTL of commit 1ced742, run record "Top with late enables off the clock gates, stopped
+at global route") took the late enables off the top's clock gates and placed at -93.3
+ps (top-k: -78.9 ps), but its global route stopped with 11 overflowing cells at the
+north edge beside the centre channel, so it has no routed result. The flow changes of
+commits eed7e11 (gates sized to ICGx4 before the tree, detailed routing until clean,
+a timing ECO stage `make top-eco`) have not reached detailed routing yet.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -33,13 +37,15 @@ from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
   chains stitched at both levels and the scan shift simulation passing on the final
   netlists of both levels (run top-k).
 - Closed: RTL freeze, declared in the plan (section "RTL freeze") from commit 2160b5a,
-  with the frozen outlines: die 711.94 x 238.14 um (169,540 um2), lane 171.99 x
+  with one change since, at the top, from run top-k's setup report (commits be8e931
+  and 1ced742; bench 16 of 16, coverage and mutants pass on it), and the frozen
+  outlines: die 711.94 x 238.14 um (169,540 um2), lane 171.99 x
   65.61 um with a core of 11,052 um2 (5,985 um2 without macros).
-- Closed: the lane (`scl_lane`), run lane-full-g. `signoff run` (both modes) said
+- Closed: the lane (`scl_lane`), runs lane-full-g and lane-full-h. `signoff run` (both modes) said
   `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS, hold +7.5 ps at FF,
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
-  50.4% (own check). The build repeats run lane-full-f's figures exactly.
+  50.4% (own check). The builds repeat run lane-full-f's figures exactly.
 - Open: the top (`feshie_scl`), run top-k: `SIGNOFF FAIL feshie_scl (not signed off):
   22 passed; failed: macros, routing, slack, clocks, electrical, record` and, in its
   second part, `drc` and `lvs`. Each miss is a row in signoff/pending with its figure:
@@ -55,9 +61,17 @@ from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
-- Open: the timing ECO stage (`make lane-eco`), whose incremental global route ended
-  congested (run record "Lane timing ECO"). The lane does not need it; the top has no
-  ECO stage yet.
+- Open: the timing ECO stages. `make lane-eco` ended with a congested incremental
+  global route (run record "Lane timing ECO"), and the lane does not need it. `make
+  top-eco` (hold and setup repair on the routed top, the same script) is written and
+  has not been run.
+- Open: the top's global route in run top-l, 11 overflowing cells on M4 and M6 where
+  six register port nets beside the centre channel step sideways over the lanes' top
+  rows; the cause is not understood yet (run top-l's record). Run top-k, with the same
+  pins and grid, had none.
+- Open: the top's tree needs about 9,700 hold buffers (3,101 endpoints, mostly scan
+  hops between branches); a trial that narrowed the leaves' spread did not reduce
+  them and was taken out (run top-l's record).
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
@@ -65,7 +79,8 @@ from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
   Makefile targets from an empty build folder: the lane's flow 27.5 min, the lane's
   `signoff run` 10 min, the top's flow 112 min, the top's `signoff run` 16.5 min and
   46.5 min (drc and lvs) side by side, and the own checks about 10 min, on 8 threads
-  at a time on this 15-core machine.
+  at a time on a 15-core machine (runs lane-full-g and top-k). On the slower machine
+  of run lane-full-h the lane's flow took 58.5 min and its `signoff run` 18 min.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -76,8 +91,8 @@ from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
 | function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-k and lane-full-g |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-k |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-k |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors, also on the RTL of commit 1ced742 | lane-full-g; top-k; `signoff run --only mutants` at 1ced742 |
+| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7%, the same on the RTL of commit 1ced742 | lane-full-g; top-k; `signoff run --only coverage` at 1ced742 |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
 | setup, top | 909 ps at SS with OCV | -130.7 ps at SS (108 endpoints), +33.5 ps at TT, +112.8 ps at FF; output setup -61.7 ps at SS | top-k |
@@ -90,7 +105,7 @@ from synthesis at the top) and bc00d87 (V6 cut pitch in the spine's grid).
 | static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-g, top-k, `scripts/checks/ir_sum.py` |
 | power | none | 34.9 mW a lane, 295.9 mW in all (279.4 mW in macros), workload at TT | lane-full-g, top-k |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 25,833 synthesised (23,706 logic cells, each lane one cell), 45,372 placed; 185,234 over all levels | top-k |
+| cells, top | about 14,000 (bar 28,000) | 25,833 synthesised (23,706 logic cells, each lane one cell), 45,372 placed; 185,234 over all levels; 27,296 synthesised in run top-l, without clock gates from synthesis | top-k; top-l |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
