@@ -57,9 +57,14 @@ congestion kept and the guides written, shows ``cfg_addr[2]`` leaving its pin (x
 345.86 um) on M6 along the strip above the lanes, stepping down M7 for three cells at
 x = 350 um and then running sideways on M6 over lane 2's top rows into the channel,
 down M5 in the channel and back along M4 in the spine to its buffer, which stands right
-under the pin. M7 over lane 2 carries only one or two nets a column there, so the
-router's refusal of the straight M7 path is not understood yet. Run top-k, with the
-same pins and grid, had no overflow.
+under the pin. Other nets of the pin row spread along that strip as well before they
+turn down M7 (``cfg_addr[1]``, pinned at x = 345.6 um, runs down M7 at x = 334.0 um),
+and M7 over lane 2 carries only one or two nets a column there, so the router seems to
+see far less M7 capacity over the lanes than the 0.064 um tracks give. That is not
+confirmed yet. Run top-k, with the same pins and grid, had no overflow, so the north
+row has little margin either way. The next changes to judge at global route are the
+M7 capacity that the router reads over a lane, and a north pin row with the pins
+near the centre channel moved away from its mouth.
 
 Two ways round it were tried and taken out again (commits 81bc3ee, c99e9d3 and
 f69eb53): keeping the congestion with ``-allow_congestion`` let the first global route
