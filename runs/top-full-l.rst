@@ -107,8 +107,11 @@ the hold repair reported as worst on its way are scan inputs (SI pins), and in r
 top-h 1,310 of 1,879 endpoints below -10 ps were scan hops. With 5% derates on about
 900 ps of insertion, a hop between registers of different branches carries tens of
 picoseconds of hold pessimism, so stitching each chain leaf by leaf is the next change
-to judge at the tree stage. The split of this run's 3,101 hold endpoints was not
-read.
+to judge at the tree stage. This run's tree, read before repair in a scratch session
+at SS alone (the flow repairs at SS and FF together), missed hold on 1,747 endpoints:
+1,351 scan inputs (worst -220.8 ps, median -23.4 ps), 374 data pins (105 RAW output
+registers, 74 of the row sequencer's output set, 64 of the input stage's beat
+registers behind the port's zero minimum delay) and 22 scan enables.
 
 What was not run
 ----------------

@@ -69,9 +69,9 @@ a timing ECO stage `make top-eco`) have not reached detailed routing yet.
   six register port nets beside the centre channel step sideways over the lanes' top
   rows; the cause is not understood yet (run top-l's record). Run top-k, with the same
   pins and grid, had none.
-- Open: the top's tree needs about 9,700 hold buffers (3,101 endpoints, mostly scan
-  hops between branches); a trial that narrowed the leaves' spread did not reduce
-  them and was taken out (run top-l's record).
+- Open: the top's tree needs about 9,700 hold buffers (3,101 endpoints; at SS alone
+  1,351 of 1,747 are scan hops); a trial that narrowed the leaves' spread did not
+  reduce them and was taken out (run top-l's record).
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
