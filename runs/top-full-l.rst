@@ -62,9 +62,19 @@ turn down M7 (``cfg_addr[1]``, pinned at x = 345.6 um, runs down M7 at x = 334.0
 and M7 over lane 2 carries only one or two nets a column there, so the router seems to
 see far less M7 capacity over the lanes than the 0.064 um tracks give. That is not
 confirmed yet. Run top-k, with the same pins and grid, had no overflow, so the north
-row has little margin either way. The next changes to judge at global route are the
-M7 capacity that the router reads over a lane, and a north pin row with the pins
-near the centre channel moved away from its mouth.
+row has little margin either way. A trial on the same database points the
+same way: with 10% of M8's capacity given back to the global router (adjustment 0.9
+instead of 1.0 in ``pre_grt.tcl``), it finished with no overflow and used M8 on only
+28 cell edges::
+
+    M7             2850076         11335            0.40%             0 /  0 /  0
+    M8              463008            28            0.01%             0 /  0 /  0
+    Total         13622703       1322605            9.71%             0 /  0 /  0
+
+So an M8 without capacity costs M7 over the lanes much of its room. The detailed
+router stays on M7, so the next change to judge is a small M8 capacity whose few M8
+guides are checked before detailed routing, or else a north pin row that keeps the
+pins near the centre channel away from its mouth.
 
 Two ways round it were tried and taken out again (commits 81bc3ee, c99e9d3 and
 f69eb53): keeping the congestion with ``-allow_congestion`` let the first global route
@@ -101,7 +111,8 @@ trial, after repair          -166.8        -18.91        +1.7          9,428
 
 The trial narrowed the leaves (the registers then spread from 893 to 977 ps, with 52
 registers earlier, 36 of them RAW output registers), but it needed almost as many hold
-buffers and left setup 56 ps worse, so the step was taken out again. The hold buffers
+buffers and left setup 56 ps worse, so the step was taken out again. Its global route stopped as
+well, with 5 overflowing cells at the same place. The hold buffers
 therefore do not come mainly from the leaves' spread. Six of the seven endpoints that
 the hold repair reported as worst on its way are scan inputs (SI pins), and in run
 top-h 1,310 of 1,879 endpoints below -10 ps were scan hops. With 5% derates on about
