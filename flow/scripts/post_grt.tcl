@@ -62,6 +62,19 @@ report_worst_slack -min
 report_worst_slack -max
 write_guides $::env(RESULTS_DIR)/route.guide
 
+# Guides above the top routing layer, which the detailed router must route below it
+set grt_tech [[ord::get_db_block] getTech]
+set grt_above [[$grt_tech findRoutingLayer [expr {[[$grt_tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
+set guide_file [open $::env(RESULTS_DIR)/route.guide]
+set above_guides 0
+while {[gets $guide_file line] >= 0} {
+  if {[lindex $line end] eq $grt_above} {
+    incr above_guides
+  }
+}
+close $guide_file
+puts "post_grt: $above_guides guide rectangles on $grt_above"
+
 # Routing range
 # pre_grt.tcl gave the global router one layer above the top routing layer, with no
 # capacity on it. The range goes back to the top routing layer before the database
