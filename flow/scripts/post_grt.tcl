@@ -62,18 +62,32 @@ report_worst_slack -min
 report_worst_slack -max
 write_guides $::env(RESULTS_DIR)/route.guide
 
-# Guides above the top routing layer, which the detailed router must route below it
+# Guides above the top routing layer
+# With some of M8's capacity given to the global router (pre_grt.tcl), a few nets
+# beside the centre channel step across a lane's edge on M8, and the detailed router
+# refuses guides outside its range (DRT-0155 in run top-l, 11 rectangles). Those
+# rectangles move to the highest layer of the same direction in the range (M6),
+# which is free over the channel and above the lanes' top edge.
 set grt_tech [[ord::get_db_block] getTech]
-set grt_above [[$grt_tech findRoutingLayer [expr {[[$grt_tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
+set above_level [expr {[[$grt_tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]
+set grt_above [[$grt_tech findRoutingLayer $above_level] getName]
+set grt_same [[$grt_tech findRoutingLayer [expr {$above_level - 2}]] getName]
 set guide_file [open $::env(RESULTS_DIR)/route.guide]
+set guides [split [read $guide_file] "\n"]
+close $guide_file
 set above_guides 0
-while {[gets $guide_file line] >= 0} {
-  if {[lindex $line end] eq $grt_above} {
+set rewritten {}
+foreach line $guides {
+  if {[llength $line] == 5 && [lindex $line end] eq $grt_above} {
+    set line [join [lreplace $line end end $grt_same] " "]
     incr above_guides
   }
+  lappend rewritten $line
 }
+set guide_file [open $::env(RESULTS_DIR)/route.guide w]
+puts -nonewline $guide_file [join $rewritten "\n"]
 close $guide_file
-puts "post_grt: $above_guides guide rectangles on $grt_above"
+puts "post_grt: $above_guides guide rectangles moved from $grt_above to $grt_same"
 
 # Routing range
 # pre_grt.tcl gave the global router one layer above the top routing layer, with no
