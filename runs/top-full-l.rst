@@ -71,10 +71,21 @@ instead of 1.0 in ``pre_grt.tcl``), it finished with no overflow and used M8 on 
     M8              463008            28            0.01%             0 /  0 /  0
     Total         13622703       1322605            9.71%             0 /  0 /  0
 
-So an M8 without capacity costs M7 over the lanes much of its room. The detailed
-router stays on M7, so the next change to judge is a small M8 capacity whose few M8
-guides are checked before detailed routing, or else a north pin row that keeps the
-pins near the centre channel away from its mouth.
+So an M8 without capacity costs M7 over the lanes much of its room. Commit 4f1c0a8's
+predecessors put that setting into ``pre_grt.tcl``, and the route stage was run again
+from this run's tree: the global route then ended with no overflow, 618 hold buffers
+(hold +10.0 ps, setup -176.0 ps with routed-wire estimates), and 11 guides left on M8,
+all short steps across a lane's edge beside the centre channel. The detailed router
+stopped on them before its first iteration::
+
+    [ERROR DRT-0155] Guide in net cfg_rdata[9] uses layer M8 (16) that is outside the
+    allowed routing range [M2 (4), M7 (14)] with via access on [M1 (2)].
+
+Rewriting the guide file did not help, since the router reads the guides from the
+database. ``post_grt.tcl`` now moves those guides to M6 in the database (and the M7
+guides that climbed to them step down to M6 instead); on this run's global route
+database that left no guide on M8, but detailed routing was not run again in this
+session.
 
 Two ways round it were tried and taken out again (commits 81bc3ee, c99e9d3 and
 f69eb53): keeping the congestion with ``-allow_congestion`` let the first global route
@@ -127,5 +138,5 @@ registers behind the port's zero minimum delay) and 22 scan enables.
 What was not run
 ----------------
 
-Detailed routing, GDS, ``signoff run``, the timing ECO stage (``make top-eco``, new in
+Detailed routing (it stopped at DRT-0155 before its first iteration), GDS, ``signoff run``, the timing ECO stage (``make top-eco``, new in
 commit eed7e11 and not yet run) and the own checks on a routed top.

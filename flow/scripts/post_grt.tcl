@@ -65,29 +65,38 @@ write_guides $::env(RESULTS_DIR)/route.guide
 # Guides above the top routing layer
 # With some of M8's capacity given to the global router (pre_grt.tcl), a few nets
 # beside the centre channel step across a lane's edge on M8, and the detailed router
-# refuses guides outside its range (DRT-0155 in run top-l, 11 rectangles). Those
-# rectangles move to the highest layer of the same direction in the range (M6),
-# which is free over the channel and above the lanes' top edge.
+# refuses guides outside its range (DRT-0155 in run top-l, 11 guides). The router
+# reads the guides from the database, so each such guide moves there to the highest
+# layer of the same direction in the range (M6), and the guides that climbed to it
+# step down to that layer instead.
 set grt_tech [[ord::get_db_block] getTech]
 set above_level [expr {[[$grt_tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]
-set grt_above [[$grt_tech findRoutingLayer $above_level] getName]
-set grt_same [[$grt_tech findRoutingLayer [expr {$above_level - 2}]] getName]
-set guide_file [open $::env(RESULTS_DIR)/route.guide]
-set guides [split [read $guide_file] "\n"]
-close $guide_file
+set grt_above [$grt_tech findRoutingLayer $above_level]
+set grt_same [$grt_tech findRoutingLayer [expr {$above_level - 2}]]
 set above_guides 0
-set rewritten {}
-foreach line $guides {
-  if {[llength $line] == 5 && [lindex $line end] eq $grt_above} {
-    set line [join [lreplace $line end end $grt_same] " "]
-    incr above_guides
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    if {$layer eq $grt_above} {
+      set layer $grt_same
+      set via_layer $grt_same
+      incr above_guides
+    } elseif {$via_layer eq $grt_above} {
+      set via_layer $grt_same
+    } else {
+      continue
+    }
+    set box [$guide getBox]
+    set congested [$guide isCongested]
+    set at_term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set moved [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $moved setIsConnectedToTerm $at_term
   }
-  lappend rewritten $line
 }
-set guide_file [open $::env(RESULTS_DIR)/route.guide w]
-puts -nonewline $guide_file [join $rewritten "\n"]
-close $guide_file
-puts "post_grt: $above_guides guide rectangles moved from $grt_above to $grt_same"
+write_guides $::env(RESULTS_DIR)/route.guide
+puts "post_grt: $above_guides guides moved from [$grt_above getName] to [$grt_same getName]"
 
 # Routing range
 # pre_grt.tcl gave the global router one layer above the top routing layer, with no

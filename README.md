@@ -67,9 +67,10 @@ a timing ECO stage `make top-eco`) have not reached detailed routing yet.
   has not been run.
 - Open: the top's global route in run top-l, 11 overflowing cells on M4 and M6 where
   six register port nets beside the centre channel step sideways over the lanes' top
-  rows (run top-l's record). Run top-k, with the same pins and grid, had none. A
-  trial that gave M8 10% of its capacity for the global router routed with no
-  overflow and 28 M8 edges; the fix is not in the flow yet.
+  rows (run top-l's record). Run top-k, with the same pins and grid, had none. With
+  10% of M8's capacity for the global router (now in the flow) it routes with no
+  overflow, and the 11 guides it leaves on M8 are moved to M6 for the detailed
+  router; detailed routing has not been run with that change.
 - Open: the top's tree needs about 9,700 hold buffers (3,101 endpoints; at SS alone
   1,351 of 1,747 are scan hops); a trial that narrowed the leaves' spread did not
   reduce them and was taken out (run top-l's record).
