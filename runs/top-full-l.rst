@@ -71,8 +71,8 @@ instead of 1.0 in ``pre_grt.tcl``), it finished with no overflow and used M8 on 
     M8              463008            28            0.01%             0 /  0 /  0
     Total         13622703       1322605            9.71%             0 /  0 /  0
 
-So an M8 without capacity costs M7 over the lanes much of its room. Commit 4f1c0a8's
-predecessors put that setting into ``pre_grt.tcl``, and the route stage was run again
+So an M8 without capacity costs M7 over the lanes much of its room. Commit 1df3c2f put
+that setting into ``pre_grt.tcl``, and the route stage was run again
 from this run's tree: the global route then ended with no overflow, 618 hold buffers
 (hold +10.0 ps, setup -176.0 ps with routed-wire estimates), and 11 guides left on M8,
 all short steps across a lane's edge beside the centre channel. The detailed router
