@@ -84,8 +84,12 @@ stopped on them before its first iteration::
 Rewriting the guide file did not help, since the router reads the guides from the
 database. ``post_grt.tcl`` now moves those guides to M6 in the database (and the M7
 guides that climbed to them step down to M6 instead); on this run's global route
-database that left no guide on M8, but detailed routing was not run again in this
-session.
+database that left no guide on M8. The same step, applied to that database by a
+scratch script, let the detailed router (14 threads) start: its first iteration took
+about 25 min and left 14,101 violations, its second about 50 min and left 27 (run
+top-k: 2,146 after two iterations). The run was stopped there, in the third
+iteration, because the session ended; the routed database was not written, and the
+top has no GDS or sign-off from this run.
 
 Two ways round it were tried and taken out again (commits 81bc3ee, c99e9d3 and
 f69eb53): keeping the congestion with ``-allow_congestion`` let the first global route
@@ -138,5 +142,5 @@ registers behind the port's zero minimum delay) and 22 scan enables.
 What was not run
 ----------------
 
-Detailed routing (it stopped at DRT-0155 before its first iteration), GDS, ``signoff run``, the timing ECO stage (``make top-eco``, new in
+Detailed routing to its end (stopped in its third iteration with 27 violations), GDS, ``signoff run``, the timing ECO stage (``make top-eco``, new in
 commit eed7e11 and not yet run) and the own checks on a routed top.

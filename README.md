@@ -70,7 +70,8 @@ a timing ECO stage `make top-eco`) have not reached detailed routing yet.
   rows (run top-l's record). Run top-k, with the same pins and grid, had none. With
   10% of M8's capacity for the global router (now in the flow) it routes with no
   overflow, and the 11 guides it leaves on M8 are moved to M6 for the detailed
-  router; detailed routing has not been run with that change.
+  router; with that change the detailed router left 27 violations after its second
+  iteration (run top-k: 2,146) and was stopped in its third when the session ended.
 - Open: the top's tree needs about 9,700 hold buffers (3,101 endpoints; at SS alone
   1,351 of 1,747 are scan hops); a trial that narrowed the leaves' spread did not
   reduce them and was taken out (run top-l's record).
