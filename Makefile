@@ -264,6 +264,8 @@ checks-bad-inputs:
 	scripts/checks/test_checks.sh
 	scripts/test_flat.sh
 	bash tests/cases/scan_cut/run.sh SI $(LANE_RESULTS)/6_final.v
+	bash tests/cases/scan_cut/run.sh SE $(LANE_RESULTS)/6_final.v
+	bash tests/cases/scan_cut/run.sh D $(LANE_RESULTS)/6_final.v
 
 signoff: signoff-lane signoff-top
 	-$(MAKE) --no-print-directory checks

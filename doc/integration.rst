@@ -88,7 +88,8 @@ chains 16 and 17 through the top's ``isp_clk`` registers and chain 18 through it
 ``cfg_clk`` registers. ``scan_en`` high shifts every chain and enables every clock gate.
 ``scan_mode`` high holds both reset synchronisers released, and must be high for the
 whole of a scan test. Shift runs at 100 MHz on both clocks. In functional mode both
-``scan_en`` and ``scan_mode`` are tied low.
+``scan_en`` and ``scan_mode`` are tied low, and the functional constraints do not time
+``scan_in``, because every ``scan_in`` port reaches only the SI pins of scan flops.
 
 Power
 -----

@@ -432,6 +432,44 @@ class Design:
                     pending.append((pins[role["output"]], inverted ^ role["invert"], buffers + 1))
         return found
 
+    def stray_loads(self, start):
+        """Pins other than SI that a net drives through buffers and inverters."""
+        stray = []
+        pending = [start]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for index, pin in self.loads.get(net, []):
+                name, cell, pins = self.cells[index]
+                role = self.roles[cell]
+                if role["kind"] == "scan" and pin == "SI":
+                    continue
+                if role["kind"] == "buffer" and pin == role["input"] and role["output"] in pins:
+                    pending.append(pins[role["output"]])
+                    continue
+                stray.append(f"{name}/{pin}")
+        return stray
+
+    def buffered_root(self, net):
+        """Port behind a net through buffers and inverters, and whether it is inverted."""
+        inverted = False
+        for _ in range(1000):
+            source = self.driver.get(net)
+            if source is None:
+                return f"undriven net {net}", inverted
+            if source[0] == "port":
+                return source[1], inverted
+            name, cell, pins = self.cells[source[0]]
+            role = self.roles[cell]
+            if role["kind"] != "buffer" or role["input"] not in pins:
+                return f"{cell} {name}", inverted
+            inverted ^= role["invert"]
+            net = pins[role["input"]]
+        return f"a loop of buffers at {net}", inverted
+
     def trace(self, chain):
         """Flops of one chain in shift order, its inversion, its buffers and what broke it."""
         start = f"scan_in[{chain}]"
@@ -584,6 +622,23 @@ def main():
     plain = sorted(name for name, cell, _ in design.cells if roles[cell]["kind"] == "flop")
     if plain:
         print(f"scan: {len(plain)} flops without scan, first {plain[0]}")
+
+    # Test ports
+    # Functional mode holds scan_en low and does not time the scan_in ports. That holds
+    # only while each scan_in port reaches SI pins alone and every SE pin follows scan_en.
+    for chain in range(args.chains):
+        stray = design.stray_loads(design.nets.find(f"scan_in[{chain}]"))
+        if stray:
+            problems.append(f"scan_in[{chain}] reaches {len(stray)} pins besides SI, first {stray[0]}")
+    enables = defaultdict(list)
+    for index in sorted(scan_flops):
+        name, _, pins = design.cells[index]
+        root, inverted = design.buffered_root(pins["SE"]) if "SE" in pins else ("no net", False)
+        enables[("~" if inverted else "") + root].append(name)
+    for root, names in sorted(enables.items()):
+        if root != "scan_en":
+            problems.append(f"{len(names)} SE pins on {root}, not scan_en, first {names[0]}")
+    print(f"scan: SE pins on scan_en: {len(enables.get('scan_en', []))} of {len(scan_flops)}")
 
     write_include(args.include, lengths, inverts)
     for problem in problems:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a gate netlist with one pin of one scan flop disconnected."""
+"""Copy a gate netlist with one pin of one scan flop disconnected or misconnected."""
 
 import argparse
 import re
@@ -13,7 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--pin", default="SI", choices=["SI", "SE"])
+    parser.add_argument("--pin", default="SI", choices=["SI", "SE", "D"])
     parser.add_argument("--instance", help="scan flop to edit, by default the middle one by name")
     args = parser.parse_args()
 
@@ -25,8 +25,9 @@ def main():
         sys.exit(f"cut: no scan flops in {args.netlist}")
     target = args.instance or flops[len(flops) // 2]
 
-    # SI is left open, SE is tied low, so the flop takes D while the chain shifts
-    replacement = f".{args.pin}()" if args.pin == "SI" else f".{args.pin}(1'b0)"
+    # SI is left open, SE is tied low, so the flop takes D while the chain shifts. D is
+    # tied to scan_in[0], so that a scan input reaches a functional pin.
+    replacement = {"SI": ".SI()", "SE": ".SE(1'b0)", "D": r".D(scan_in[0])"}[args.pin]
     edited = 0
 
     def edit(match):

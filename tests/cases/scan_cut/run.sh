@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Broken-chain case: the scan check must fail on a lane netlist with one SI (or SE) cut
-# Usage: tests/cases/scan_cut/run.sh [SI|SE] [LANE_NETLIST]
+# Bad-netlist case: the scan check must fail on a lane netlist with one scan flop's SI cut,
+# its SE tied low, or its D on a scan input
+# Usage: tests/cases/scan_cut/run.sh [SI|SE|D] [LANE_NETLIST]
 set -u -o pipefail
 
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
