@@ -156,10 +156,7 @@ proc flat::load {} {
   # The top's port budgets count from the mean clock arrival at its own registers, as in the
   # top's sign-off where each lane is one cell. The lane registers stay out of that mean.
   flat::step "reading constraints"
-  set sdc [list [flat::readable constraints [flat::setting FLAT_SDC $repo/flow/constraints/feshie_scl.sdc]]]
-  if {$mode eq "func"} {
-    lappend sdc [flat::readable constraints [flat::setting FLAT_FUNC_SDC $repo/flow/constraints/feshie_scl_func.sdc]]
-  }
+  set sdc [flat::readable constraints [flat::setting FLAT_SDC $repo/flow/constraints/feshie_scl.sdc]]
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
@@ -172,7 +169,7 @@ proc flat::load {} {
   }
   set here [pwd]
   cd $repo
-  set failed [catch {foreach file $sdc { uplevel #0 [list source $file] }} message]
+  set failed [catch {uplevel #0 [list source $sdc]} message]
   cd $here
   rename ::sta::all_registers {}
   rename ::sta::all_registers_everywhere ::sta::all_registers

@@ -27,7 +27,7 @@ lib = { slow = "$lane_views/scl_lane_slow.lib", typical = "$lane_views/scl_lane_
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/feshie_scl.sdc", "flow/constraints/feshie_scl_func.sdc"]
+sdc = ["flow/constraints/feshie_scl.sdc"]
 
 [[mode]]
 name = "shift"

@@ -126,6 +126,20 @@ set_max_delay -ignore_clock_latency [expr {2 * $cfg_period + [reference_arrival 
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 
+# Scan inputs
+# The scan check of the final netlists (tests/scan/scan_chains.py) fails unless every
+# scan_in port reaches SI pins alone and every SE pin follows scan_en. With scan_en held
+# low no SI pin is selected, so in the functional mode no path starts at a scan_in port,
+# and in the flow their setup gets one shift period, as for scan_en. Timed at isp_clk,
+# the ports' nets to the far lanes' chains were the worst setup endpoints of run top-m
+# after global routing (-174.4 ps at u_lane7/scan_in[0]).
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+}
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+}
+
 # Scan enable and test mode in the flow
 if {$mode eq "flow"} {
   # scan_en only changes around a 10 ns shift and is held in both sign-off modes, so in the
