@@ -39,6 +39,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
+# The functional mode does not time scan_in (feshie_scl.sdc), so the ports count as
+# asynchronous inputs there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, captured only through SI pins while scan_en is high, which the functional mode holds low; the scan check of the final netlists fails if a scan_in port reaches any other pin"
+
 # Clock-domain crossings between cfg_clk and isp_clk
 [[crossing]]
 scheme = "synchroniser"
