@@ -1,14 +1,24 @@
-# Clock gate and SRAM balancing, after the tree is built and before timing repair
+# Clock gate, SRAM, block and leaf balancing, after the tree is built and before timing
+# repair
 #
 # The tree builder balances gated branches against the free registers only coarsely,
 # and keeps the SRAMs on an early branch of their own. In run lane-full-c the lane's
 # gated branches reached their registers 277 to 368 ps after the clock pin and its
 # SRAMs 116 ps after it, and the worst setup path lost 100 ps to that skew. Here each
-# gate's branch, each SRAM clock pin and each leaf of the free tree is brought to the
-# mean arrival of its clock's ungated registers: an early one gets buffers in front of
-# it, and a late one is hung one stage further up the tree, as long as that brings it
-# nearer. Leaf buffers far from their registers are moved to them first, since such a
-# leaf gave 107 ps of clock slew at TT.
+# gate's branch, each SRAM clock pin, each block and each leaf of the free tree is
+# brought to one target: an early one gets buffers in front of it, and a late gate or
+# SRAM is hung one stage further up the tree, as long as that brings it nearer.
+#
+# Leaves are only ever delayed, and the target is the 90th percentile of the ungated
+# registers' arrivals, fixed at the first pass. Hanging leaves higher up the tree made
+# them swing by 130 ps from pass to pass in trial top-tree-m, because the stage that a
+# leaf skips does not include the wire to its new driver, and a target taken as each
+# pass's mean crept up with the buffers added. A leaf also counts when it drives gates
+# beside its registers: in runs top-l and top-m such leaves were left out, and the input set's leaf
+# stayed 180 ps early. Blocks with trees of their own (the top's lanes) move with the
+# target, so that their registers keep their place against the top's. Leaf buffers far
+# from their registers are moved to them first, since such a leaf gave 107 ps of clock
+# slew at TT.
 
 set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::balance_count 0
@@ -225,7 +235,13 @@ proc balance_step {clock_pin early name} {
   return $steps
 }
 
-# Leaf buffers of the free tree: buffers whose loads are all registers
+# Leaf buffers of the free tree: buffers with registers among their loads, which may
+# also drive gates and further buffers
+proc balance_is_register {iterm} {
+  set inst [$iterm getInst]
+  return [expr {![balance_is_buffer $inst] && ![balance_is_gate $inst] && ![[$inst getMaster] isBlock]}]
+}
+
 proc balance_leaf_buffers {net} {
   set found {}
   foreach iterm [balance_loads $net] {
@@ -237,15 +253,22 @@ proc balance_leaf_buffers {net} {
     if {$out eq "NULL" || [llength [balance_loads $out]] == 0} {
       continue
     }
-    set registers_only 1
+    # A buffer whose buffer loads lead to registers other than through a gate is a
+    # branch, and moving it would move those registers too.
+    set registers 0
+    set branch 0
     foreach load [balance_loads $out] {
       set load_inst [$load getInst]
-      if {[balance_is_buffer $load_inst] || [balance_is_gate $load_inst] || [[$load_inst getMaster] isBlock]} {
-        set registers_only 0
-        break
+      if {[balance_is_register $load]} {
+        incr registers
+      } elseif {[balance_is_buffer $load_inst]} {
+        set load_out [balance_output $load_inst]
+        if {$load_out ne "NULL" && [llength [balance_registers $load_out]] > 0} {
+          set branch 1
+        }
       }
     }
-    if {$registers_only} {
+    if {$registers > 0 && !$branch} {
       lappend found $inst
     } else {
       lappend found {*}[balance_leaf_buffers $out]
@@ -254,16 +277,112 @@ proc balance_leaf_buffers {net} {
   return $found
 }
 
+proc balance_register_loads {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    if {[balance_is_register $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Blocks other than SRAMs (the top's lanes) below a net, through buffers
+proc balance_blocks {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    } elseif {[balance_is_buffer $inst]} {
+      set out [balance_output $inst]
+      if {$out ne "NULL"} {
+        lappend found {*}[balance_blocks $out]
+      }
+    }
+  }
+  return $found
+}
+
+proc balance_percentile {iterms fraction} {
+  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
+  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+}
+
+proc balance_median {iterms} {
+  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# A pin whose tree above already changed in this pass waits for the next pass, since
+# its arrival is stale until the parasitics are estimated again.
+proc balance_touched {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::balance_changed [$net getName]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc balance_apply {clock_pin early name} {
+  if {[balance_touched $clock_pin]} {
+    return 0
+  }
+  set changes [balance_step $clock_pin $early $name]
+  if {$changes > 0} {
+    dict set ::balance_changed [[$clock_pin getNet] getName] 1
+    set driver [[$clock_pin getInst] getFirstOutput]
+    if {$driver ne "NULL" && [$driver getNet] ne "NULL"} {
+      dict set ::balance_changed [[$driver getNet] getName] 1
+    }
+  }
+  return $changes
+}
+
 proc balance_pass {} {
   estimate_parasitics -placement
+  set ::balance_changed [dict create]
   set changes 0
   foreach root_net [balance_roots] {
     set registers [balance_registers $root_net]
     if {[llength $registers] == 0} {
       continue
     }
-    set target [balance_mean $registers]
-    puts [format "clock_balance: %s, %d ungated registers at %.1f ps" [$root_net getName] [llength $registers] $target]
+    set root [$root_net getName]
+    if {![dict exists $::balance_target $root]} {
+      set median [balance_median $registers]
+      set late [balance_percentile $registers 0.9]
+      dict set ::balance_target $root $late
+      set blocks [balance_blocks $root_net]
+      if {[llength $blocks] > 1} {
+        dict set ::balance_block_target $root [expr {[balance_median $blocks] + $late - $median}]
+      }
+    }
+    set target [dict get $::balance_target $root]
+    puts [format "clock_balance: %s, %d ungated registers, median %.1f ps, target %.1f ps" $root [llength $registers] [balance_median $registers] $target]
+
+    # leaves of the free tree, by the mean arrival of their registers
+    foreach leaf [balance_leaf_buffers $root_net] {
+      set sinks [balance_register_loads [balance_output $leaf]]
+      set early [expr {$target - [balance_mean $sinks]}]
+      if {$early > 0} {
+        incr changes [balance_apply [$leaf findITerm A] $early [$leaf getName]]
+      }
+    }
 
     # gates, by the mean arrival of their registers, or of their SRAM
     foreach gate [balance_gates $root_net] {
@@ -276,20 +395,24 @@ proc balance_pass {} {
         continue
       }
       set early [expr {$target - [balance_mean $sinks]}]
-      incr changes [balance_step [$gate findITerm CLK] $early [$gate getName]]
+      incr changes [balance_apply [$gate findITerm CLK] $early [$gate getName]]
     }
 
     # SRAMs on the free tree
     foreach clock_pin [balance_macros $root_net] {
       set early [expr {$target - [balance_arrival $clock_pin]}]
-      incr changes [balance_step $clock_pin $early [[$clock_pin getInst] getName]]
+      incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
     }
 
-    # leaves of the free tree, by the mean arrival of their registers
-    foreach leaf [balance_leaf_buffers $root_net] {
-      set sinks [balance_loads [balance_output $leaf]]
-      set early [expr {$target - [balance_mean $sinks]}]
-      incr changes [balance_step [$leaf findITerm A] $early [$leaf getName]]
+    # blocks with trees of their own, to the median of the blocks
+    if {[dict exists $::balance_block_target $root]} {
+      set block_target [dict get $::balance_block_target $root]
+      foreach clock_pin [balance_blocks $root_net] {
+        set early [expr {$block_target - [balance_arrival $clock_pin]}]
+        if {$early > 0} {
+          incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
+        }
+      }
     }
   }
   return $changes
@@ -312,7 +435,9 @@ proc balance_roots {} {
 puts "clock_balance: [balance_leaves] leaf buffers moved"
 # one BUFx4 with its wire, at SS
 set ::balance_step 30.0
-for {set pass 1} {$pass <= 4} {incr pass} {
+set ::balance_target [dict create]
+set ::balance_block_target [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
   set changes [balance_pass]
   puts "clock_balance: pass $pass, $changes buffers added or taken out"
   if {$changes == 0} {

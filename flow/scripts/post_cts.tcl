@@ -39,6 +39,24 @@ global_connect
 source $::env(REPO_ROOT)/flow/scripts/clock_balance.tcl
 global_connect
 
+# Clock cells stay where the balancing left them
+# At the top the repair below adds thousands of hold buffers, and the clock buffers are
+# fixed first, so that legalising those does not move them off their balanced wires.
+detailed_placement
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  incr firm
+}
+puts "post_cts: $firm clock cells firm"
+
 # The SDC measures the mean register arrival once the tree exists, so it is read again here.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

@@ -1,4 +1,4 @@
-// Simulation model of the ASAP7 clock gate ICGx1_ASAP7_75t_R
+// Simulation models of the ASAP7 clock gates ICGx1_ASAP7_75t_R and ICGx4_ASAP7_75t_R
 module ICGx1_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   output GCLK;
   input  CLK;
@@ -13,5 +13,16 @@ module ICGx1_ASAP7_75t_R (GCLK, CLK, ENA, SE);
       enable_latched <= ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// The top's gates with eight or more registers are sized to ICGx4 before the tree.
+module ICGx4_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input  CLK;
+  input  ENA;
+  input  SE;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
 
 endmodule
