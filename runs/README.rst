@@ -244,6 +244,26 @@ table.
      - not run
      - 27,296
      - not kept
+   * - top-m
+     - feshie_scl
+     - routed, GDS, sign-off (tree of top-l)
+     - -117.8
+     - -18,280
+     - -65.5
+     - 0
+     - 18 router violations (M6 shorts); rule deck not finished
+     - 46,812
+     - 5,867
+   * - top-tree-m
+     - feshie_scl
+     - global route (trial of the tree, placement of top-l)
+     - -80.5
+     - -8,396
+     - +9.8
+     - 0
+     - not run
+     - 27,296
+     - not kept
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -259,7 +279,9 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 (top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f), "Lane rebuilt from an empty build folder" (lane-full-g), "Lane rebuilt on a slower machine" (lane-full-h) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
-(top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l).
+(top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l), "Top
+routed with the M8 guides moved to M6" (top-m) and "Top tree balanced to a fixed late
+target" (top-tree-m).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check
