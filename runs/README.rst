@@ -251,7 +251,7 @@ table.
      - -18,280
      - -65.5
      - 0
-     - 18 router violations (M6 shorts); rule deck not finished
+     - 18 router violations (M6 shorts); rule deck 0 in 346 of 1,728 windows
      - 46,812
      - 5,867
    * - top-tree-m

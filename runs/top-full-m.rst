@@ -89,8 +89,16 @@ clock pin slews come from ``clkbuf_leaf_101_isp_clk_top_regs``, whose input net 
 from a branch far away. All of these come back to the top's tree, and trial top-tree-m
 takes them up.
 
-The second part (``--only drc,lvs``, ``-j 5``, its own output folder) traced two
-shorts in LVS, the two groups of port nets above tied to VDD and VSS (run top-k: 98).
+The second part (``--only drc,lvs``, ``-j 5``, its own output folder, 89 min)::
+
+    SIGNOFF FAIL feshie_scl (not signed off): 0 passed; failed: drc; open: lvs
+
+In the 346 of 1,728 windows that it drew, the rule deck found no error in the rules
+that it judges (263,311 markers lie in 21 rules that stock blocks break too), so
+``drc`` failed only on its pending row (run top-k: 59,626 V6 spacing errors in the
+spine's grid stacks, which the 78 nm cut pitch of commit bc00d87 has removed); the row
+is gone. LVS traced two shorts, the two groups of port nets above tied to VDD and VSS
+(run top-k: 98).
 
 Own checks on this run are in the README's table.
 
