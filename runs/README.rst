@@ -254,6 +254,16 @@ table.
      - 18 router violations (M6 shorts); rule deck 0 in 346 of 1,728 windows
      - 46,812
      - 5,867
+   * - lane-n
+     - scl_lane
+     - tree (trial of the late target, stopped in detailed routing)
+     - -52.3
+     - -267
+     - +11.2
+     - not run
+     - not run
+     - 21,452
+     - not kept
    * - top-tree-m
      - feshie_scl
      - global route (trial of the tree, placement of top-l)
@@ -281,7 +291,7 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
 (top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l), "Top
 routed with the M8 guides moved to M6" (top-m) and "Top tree balanced to a fixed late
-target" (top-tree-m).
+target" (top-tree-m, with lane-n).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

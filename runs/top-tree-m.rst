@@ -3,7 +3,8 @@ Top tree balanced to a fixed late target (top-tree-m)
 
 Trial top-tree-m builds the top's tree again from run top-l's placed database (the same
 ``3_place.odb``), in ``build/flow/feshie_scl_b`` on 2 threads, with the balancing that
-commit 61e8948 puts into ``clock_balance.tcl`` and ``post_cts.tcl``, and then runs the
+commit 61e8948 put into ``clock_balance.tcl`` and ``post_cts.tcl`` (since commit
+LATE_COMMIT the top's alone), and then runs the
 route stage's global route with the committed hooks. Both stages read the flow
 constraints of commit 1ced742, as run top-l did, so ``scan_in`` is still timed at
 isp_clk there. It was judged at the tree stage and at global route, and not routed.
@@ -79,6 +80,20 @@ credit between an input delay's reference pin and a register, so 5% derates on a
 spine's centre (x = 343 um), 343 um from ``pix_in_valid``'s pin, with about 120 ps of
 wire before its enable logic. Shorter insertion at the top, or the input stage's
 registers at the west edge, is the next change to judge.
+
+The lane
+--------
+
+The script is shared, so the lane's tree was built again with the late target in a
+scratch build folder (run lane-n, 8 threads, from synthesis, same inputs as run
+lane-full-h otherwise). The lane has only 74 ungated registers, and its gates and SRAMs
+kept moving: eight passes changed 48, 14, 30, 17, 28, 3, 19 and 11 pins without
+settling. Its tree stage read -60.7 ps and hold -173.6 ps before repair (lane-full-h:
+-47.5 ps and -70.2 ps), and -52.3 ps with 1,040 hold buffers after it (lane-full-h:
+-0.4 ps with 113). The late target is therefore the top's alone
+(``CLOCK_BALANCE_LATE = 0.9`` in its settings), and the lane keeps the mean. With the
+committed script the lane's tree stage, built again from run lane-n's placement,
+prints the same balancing, slack and buffer lines as run lane-full-h.
 
 What was not run
 ----------------

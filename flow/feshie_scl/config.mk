@@ -67,8 +67,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export SCAN_CHAINS  = isp_clk:16 isp_clk:17 cfg_clk:18
 export SCAN_BAND_UM = 8
 
-# Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl)
+# Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl), and
+# its leaves are balanced to the 90th percentile of its registers' arrivals
+# (flow/scripts/clock_balance.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
+export CLOCK_BALANCE_LATE = 0.9
 
 # Repair after the tree
 # Hold repair stopped at the resizer's buffer limit in runs top-g and top-h, so the top

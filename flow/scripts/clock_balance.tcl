@@ -9,16 +9,19 @@
 # brought to one target: an early one gets buffers in front of it, and a late gate or
 # SRAM is hung one stage further up the tree, as long as that brings it nearer.
 #
-# Leaves are only ever delayed, and the target is the 90th percentile of the ungated
-# registers' arrivals, fixed at the first pass. Hanging leaves higher up the tree made
-# them swing by 130 ps from pass to pass in trial top-tree-m, because the stage that a
-# leaf skips does not include the wire to its new driver, and a target taken as each
-# pass's mean crept up with the buffers added. A leaf also counts when it drives gates
-# beside its registers: in runs top-l and top-m such leaves were left out, and the input set's leaf
-# stayed 180 ps early. Blocks with trees of their own (the top's lanes) move with the
-# target, so that their registers keep their place against the top's. Leaf buffers far
-# from their registers are moved to them first, since such a leaf gave 107 ps of clock
-# slew at TT.
+# The lane brings every pin to its clock's mean arrival, taken again at each pass,
+# and a late leaf too is hung higher up the tree. At the top (CLOCK_BALANCE_LATE, a
+# fraction) leaves are only ever delayed, to a target fixed at the first pass at that
+# fraction of the ungated registers' arrivals. Hanging leaves higher up made them swing
+# by 130 ps from pass to pass in trial top-tree-m, because the stage that a leaf skips
+# does not include the wire to its new driver, and the mean crept up with the buffers
+# added (834.7 to 873.0 ps in run top-l). There a leaf also counts when it drives gates
+# beside its registers: in runs top-l and top-m such leaves were left out, and the
+# input set's leaf stayed 180 ps early. The top's lanes move with the target, so that
+# their registers keep their place against the top's. The lane keeps the mean, because
+# its tree is mostly gates and SRAMs, and with the late target its passes did not
+# settle (run lane-n: 1,040 hold buffers against 113). Leaf buffers far from their
+# registers are moved to them first, since such a leaf gave 107 ps of clock slew at TT.
 
 set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::balance_count 0
@@ -235,14 +238,43 @@ proc balance_step {clock_pin early name} {
   return $steps
 }
 
-# Leaf buffers of the free tree: buffers with registers among their loads, which may
+# Leaf buffers of the free tree: buffers whose loads are all registers
+proc balance_leaf_buffers {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {![balance_is_buffer $inst]} {
+      continue
+    }
+    set out [balance_output $inst]
+    if {$out eq "NULL" || [llength [balance_loads $out]] == 0} {
+      continue
+    }
+    set registers_only 1
+    foreach load [balance_loads $out] {
+      set load_inst [$load getInst]
+      if {[balance_is_buffer $load_inst] || [balance_is_gate $load_inst] || [[$load_inst getMaster] isBlock]} {
+        set registers_only 0
+        break
+      }
+    }
+    if {$registers_only} {
+      lappend found $inst
+    } else {
+      lappend found {*}[balance_leaf_buffers $out]
+    }
+  }
+  return $found
+}
+
+# Leaf buffers for the late target: buffers with registers among their loads, which may
 # also drive gates and further buffers
 proc balance_is_register {iterm} {
   set inst [$iterm getInst]
   return [expr {![balance_is_buffer $inst] && ![balance_is_gate $inst] && ![[$inst getMaster] isBlock]}]
 }
 
-proc balance_leaf_buffers {net} {
+proc balance_late_leaves {net} {
   set found {}
   foreach iterm [balance_loads $net] {
     set inst [$iterm getInst]
@@ -271,7 +303,7 @@ proc balance_leaf_buffers {net} {
     if {$registers > 0 && !$branch} {
       lappend found $inst
     } else {
-      lappend found {*}[balance_leaf_buffers $out]
+      lappend found {*}[balance_late_leaves $out]
     }
   }
   return $found
@@ -355,6 +387,47 @@ proc balance_apply {clock_pin early name} {
 
 proc balance_pass {} {
   estimate_parasitics -placement
+  set changes 0
+  foreach root_net [balance_roots] {
+    set registers [balance_registers $root_net]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set target [balance_mean $registers]
+    puts [format "clock_balance: %s, %d ungated registers at %.1f ps" [$root_net getName] [llength $registers] $target]
+
+    # gates, by the mean arrival of their registers, or of their SRAM
+    foreach gate [balance_gates $root_net] {
+      set gclk [[$gate findITerm GCLK] getNet]
+      set sinks [balance_registers $gclk]
+      if {[llength $sinks] == 0} {
+        set sinks [balance_macros $gclk]
+      }
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set early [expr {$target - [balance_mean $sinks]}]
+      incr changes [balance_step [$gate findITerm CLK] $early [$gate getName]]
+    }
+
+    # SRAMs on the free tree
+    foreach clock_pin [balance_macros $root_net] {
+      set early [expr {$target - [balance_arrival $clock_pin]}]
+      incr changes [balance_step $clock_pin $early [[$clock_pin getInst] getName]]
+    }
+
+    # leaves of the free tree, by the mean arrival of their registers
+    foreach leaf [balance_leaf_buffers $root_net] {
+      set sinks [balance_loads [balance_output $leaf]]
+      set early [expr {$target - [balance_mean $sinks]}]
+      incr changes [balance_step [$leaf findITerm A] $early [$leaf getName]]
+    }
+  }
+  return $changes
+}
+
+proc balance_late_pass {} {
+  estimate_parasitics -placement
   set ::balance_changed [dict create]
   set changes 0
   foreach root_net [balance_roots] {
@@ -365,7 +438,7 @@ proc balance_pass {} {
     set root [$root_net getName]
     if {![dict exists $::balance_target $root]} {
       set median [balance_median $registers]
-      set late [balance_percentile $registers 0.9]
+      set late [balance_percentile $registers $::env(CLOCK_BALANCE_LATE)]
       dict set ::balance_target $root $late
       set blocks [balance_blocks $root_net]
       if {[llength $blocks] > 1} {
@@ -376,7 +449,7 @@ proc balance_pass {} {
     puts [format "clock_balance: %s, %d ungated registers, median %.1f ps, target %.1f ps" $root [llength $registers] [balance_median $registers] $target]
 
     # leaves of the free tree, by the mean arrival of their registers
-    foreach leaf [balance_leaf_buffers $root_net] {
+    foreach leaf [balance_late_leaves $root_net] {
       set sinks [balance_register_loads [balance_output $leaf]]
       set early [expr {$target - [balance_mean $sinks]}]
       if {$early > 0} {
@@ -435,13 +508,23 @@ proc balance_roots {} {
 puts "clock_balance: [balance_leaves] leaf buffers moved"
 # one BUFx4 with its wire, at SS
 set ::balance_step 30.0
-set ::balance_target [dict create]
-set ::balance_block_target [dict create]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set changes [balance_pass]
-  puts "clock_balance: pass $pass, $changes buffers added or taken out"
-  if {$changes == 0} {
-    break
+if {[info exists ::env(CLOCK_BALANCE_LATE)]} {
+  set ::balance_target [dict create]
+  set ::balance_block_target [dict create]
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set changes [balance_late_pass]
+    puts "clock_balance: pass $pass, $changes buffers added or taken out"
+    if {$changes == 0} {
+      break
+    }
+  }
+} else {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set changes [balance_pass]
+    puts "clock_balance: pass $pass, $changes buffers added or taken out"
+    if {$changes == 0} {
+      break
+    }
   }
 }
 estimate_parasitics -placement

@@ -39,23 +39,25 @@ global_connect
 source $::env(REPO_ROOT)/flow/scripts/clock_balance.tcl
 global_connect
 
-# Clock cells stay where the balancing left them
-# At the top the repair below adds thousands of hold buffers, and the clock buffers are
+# Clock cells at the top stay where the balancing left them
+# The top's repair below adds thousands of hold buffers, and its clock buffers are
 # fixed first, so that legalising those does not move them off their balanced wires.
-detailed_placement
-set firm 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
+if {[info exists ::env(CLOCK_BALANCE_LATE)]} {
+  detailed_placement
+  set firm 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$output getNet] getSigType] ne "CLOCK" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    incr firm
   }
-  if {[[$output getNet] getSigType] ne "CLOCK" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  $inst setPlacementStatus FIRM
-  incr firm
+  puts "post_cts: $firm clock cells firm"
 }
-puts "post_cts: $firm clock cells firm"
 
 # The SDC measures the mean register arrival once the tree exists, so it is read again here.
 set ::clock_tree_built 1
