@@ -4,7 +4,7 @@ Top tree balanced to a fixed late target (top-tree-m)
 Trial top-tree-m builds the top's tree again from run top-l's placed database (the same
 ``3_place.odb``), in ``build/flow/feshie_scl_b`` on 2 threads, with the balancing that
 commit 61e8948 put into ``clock_balance.tcl`` and ``post_cts.tcl`` (since commit
-LATE_COMMIT the top's alone), and then runs the
+4fca1f6 the top's alone), and then runs the
 route stage's global route with the committed hooks. Both stages read the flow
 constraints of commit 1ced742, as run top-l did, so ``scan_in`` is still timed at
 isp_clk there. It was judged at the tree stage and at global route, and not routed.

@@ -25,10 +25,11 @@ built from an empty build folder at commit 9299836, which repeats run lane-full-
 figures exactly; its `signoff run` was repeated at commit 1e06e53 with the same
 verdict. The top's figures are from run top-m (run record "Top routed with the M8
 guides moved to M6"): synthesis, placement and tree from commit 1ced742's inputs
-(run top-l), routed by the flow of commit 4e42657, signed off at commit 1e06e53. Commit
-61e8948 then changed the clock tree balancing at both levels (trial top-tree-m,
-judged at global route and not routed), so neither level's build has been repeated
-with the current flow.
+(run top-l), routed by the flow of commit 4e42657, signed off at commit 1e06e53.
+Commits 61e8948 and 4fca1f6 then changed the top's clock tree balancing (trial
+top-tree-m, judged at global route and not routed), and commit 1e06e53 its flow
+constraints, so the top has not been built with the current flow. The lane's tree
+stage with the current flow repeats run lane-full-h's exactly.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -66,11 +67,11 @@ with the current flow.
   drop (2.34% on VDD, 2.19% on VSS, limit 3%), and the top's scan shift simulation.
 - Open: the top's tree. Its port paths lose about 150 ps to leaves ahead of the port
   budget's reference register, and its scan hops need thousands of hold buffers. The
-  balancing of commit 61e8948 (trial top-tree-m) takes the tree stage from -110.8 ps
-  and 9,712 hold buffers to -80.5 ps and 6,895, and global route from -149.2 ps to
-  -128.2 ps in the functional mode; the two port paths that stay (`pix_in_valid` to
-  the input set, `pix_out_ready` to the skid buffer) lose about 90 ps to the derates
-  on 900 ps of insertion, which leaves cannot give back.
+  top's balancing of commits 61e8948 and 4fca1f6 (trial top-tree-m) takes the tree
+  stage from -110.8 ps and 9,712 hold buffers to -80.5 ps and 6,895, and global route
+  from -149.2 ps to -128.2 ps in the functional mode; the two port paths that stay
+  (`pix_in_valid` to the input set, `pix_out_ready` to the skid buffer) lose about
+  90 ps to the derates on 900 ps of insertion, which leaves cannot give back.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
