@@ -180,17 +180,19 @@ proc balance_insert {clock_pin} {
   $buffer setPlacementStatus PLACED
 }
 
-# Clock pins of the SRAMs below a net, through buffers, stopping at gates
-proc balance_macros {net} {
+# Clock pins of the SRAMs below a net, or of the other blocks (the top's lanes), through
+# buffers, stopping at gates
+proc balance_macros {net {srams 1}} {
   set found {}
   foreach iterm [balance_loads $net] {
     set inst [$iterm getInst]
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set sram [string match fakeram* [[$inst getMaster] getName]]
+    if {$srams ? $sram : [[$inst getMaster] isBlock] && !$sram} {
       lappend found $iterm
     } elseif {[balance_is_buffer $inst]} {
       set out [balance_output $inst]
       if {$out ne "NULL"} {
-        lappend found {*}[balance_macros $out]
+        lappend found {*}[balance_macros $out $srams]
       }
     }
   }
@@ -238,43 +240,37 @@ proc balance_step {clock_pin early name} {
   return $steps
 }
 
-# Leaf buffers of the free tree: buffers whose loads are all registers
-proc balance_leaf_buffers {net} {
-  set found {}
-  foreach iterm [balance_loads $net] {
-    set inst [$iterm getInst]
-    if {![balance_is_buffer $inst]} {
-      continue
-    }
-    set out [balance_output $inst]
-    if {$out eq "NULL" || [llength [balance_loads $out]] == 0} {
-      continue
-    }
-    set registers_only 1
-    foreach load [balance_loads $out] {
-      set load_inst [$load getInst]
-      if {[balance_is_buffer $load_inst] || [balance_is_gate $load_inst] || [[$load_inst getMaster] isBlock]} {
-        set registers_only 0
-        break
-      }
-    }
-    if {$registers_only} {
-      lappend found $inst
-    } else {
-      lappend found {*}[balance_leaf_buffers $out]
-    }
-  }
-  return $found
-}
-
-# Leaf buffers for the late target: buffers with registers among their loads, which may
-# also drive gates and further buffers
+# Leaf buffers of the free tree. A leaf drives registers alone, or with the late target
+# registers beside gates and buffers that lead to no register but through a gate. A
+# buffer whose buffer loads reach registers is a branch, and moving it would move those
+# registers too.
 proc balance_is_register {iterm} {
   set inst [$iterm getInst]
   return [expr {![balance_is_buffer $inst] && ![balance_is_gate $inst] && ![[$inst getMaster] isBlock]}]
 }
 
-proc balance_late_leaves {net} {
+proc balance_is_leaf {net late} {
+  set registers 0
+  foreach load [balance_loads $net] {
+    if {[balance_is_register $load]} {
+      incr registers
+      continue
+    }
+    if {!$late} {
+      return 0
+    }
+    set load_inst [$load getInst]
+    if {[balance_is_buffer $load_inst]} {
+      set load_out [balance_output $load_inst]
+      if {$load_out ne "NULL" && [llength [balance_registers $load_out]] > 0} {
+        return 0
+      }
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+proc balance_leaf_buffers {net {late 0}} {
   set found {}
   foreach iterm [balance_loads $net] {
     set inst [$iterm getInst]
@@ -285,25 +281,10 @@ proc balance_late_leaves {net} {
     if {$out eq "NULL" || [llength [balance_loads $out]] == 0} {
       continue
     }
-    # A buffer whose buffer loads lead to registers other than through a gate is a
-    # branch, and moving it would move those registers too.
-    set registers 0
-    set branch 0
-    foreach load [balance_loads $out] {
-      set load_inst [$load getInst]
-      if {[balance_is_register $load]} {
-        incr registers
-      } elseif {[balance_is_buffer $load_inst]} {
-        set load_out [balance_output $load_inst]
-        if {$load_out ne "NULL" && [llength [balance_registers $load_out]] > 0} {
-          set branch 1
-        }
-      }
-    }
-    if {$registers > 0 && !$branch} {
+    if {[balance_is_leaf $out $late]} {
       lappend found $inst
     } else {
-      lappend found {*}[balance_late_leaves $out]
+      lappend found {*}[balance_leaf_buffers $out $late]
     }
   }
   return $found
@@ -314,23 +295,6 @@ proc balance_register_loads {net} {
   foreach iterm [balance_loads $net] {
     if {[balance_is_register $iterm]} {
       lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# Blocks other than SRAMs (the top's lanes) below a net, through buffers
-proc balance_blocks {net} {
-  set found {}
-  foreach iterm [balance_loads $net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
-      lappend found $iterm
-    } elseif {[balance_is_buffer $inst]} {
-      set out [balance_output $inst]
-      if {$out ne "NULL"} {
-        lappend found {*}[balance_blocks $out]
-      }
     }
   }
   return $found
@@ -385,6 +349,29 @@ proc balance_apply {clock_pin early name} {
   return $changes
 }
 
+# Gates, by the mean arrival of their registers or of their SRAM, and the SRAMs on the
+# free tree, each moved by the given step
+proc balance_gates_and_macros {root_net target step} {
+  set changes 0
+  foreach gate [balance_gates $root_net] {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks [balance_registers $gclk]
+    if {[llength $sinks] == 0} {
+      set sinks [balance_macros $gclk]
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set early [expr {$target - [balance_mean $sinks]}]
+    incr changes [$step [$gate findITerm CLK] $early [$gate getName]]
+  }
+  foreach clock_pin [balance_macros $root_net] {
+    set early [expr {$target - [balance_arrival $clock_pin]}]
+    incr changes [$step $clock_pin $early [[$clock_pin getInst] getName]]
+  }
+  return $changes
+}
+
 proc balance_pass {} {
   estimate_parasitics -placement
   set changes 0
@@ -396,25 +383,7 @@ proc balance_pass {} {
     set target [balance_mean $registers]
     puts [format "clock_balance: %s, %d ungated registers at %.1f ps" [$root_net getName] [llength $registers] $target]
 
-    # gates, by the mean arrival of their registers, or of their SRAM
-    foreach gate [balance_gates $root_net] {
-      set gclk [[$gate findITerm GCLK] getNet]
-      set sinks [balance_registers $gclk]
-      if {[llength $sinks] == 0} {
-        set sinks [balance_macros $gclk]
-      }
-      if {[llength $sinks] == 0} {
-        continue
-      }
-      set early [expr {$target - [balance_mean $sinks]}]
-      incr changes [balance_step [$gate findITerm CLK] $early [$gate getName]]
-    }
-
-    # SRAMs on the free tree
-    foreach clock_pin [balance_macros $root_net] {
-      set early [expr {$target - [balance_arrival $clock_pin]}]
-      incr changes [balance_step $clock_pin $early [[$clock_pin getInst] getName]]
-    }
+    incr changes [balance_gates_and_macros $root_net $target balance_step]
 
     # leaves of the free tree, by the mean arrival of their registers
     foreach leaf [balance_leaf_buffers $root_net] {
@@ -440,7 +409,7 @@ proc balance_late_pass {} {
       set median [balance_median $registers]
       set late [balance_percentile $registers $::env(CLOCK_BALANCE_LATE)]
       dict set ::balance_target $root $late
-      set blocks [balance_blocks $root_net]
+      set blocks [balance_macros $root_net 0]
       if {[llength $blocks] > 1} {
         dict set ::balance_block_target $root [expr {[balance_median $blocks] + $late - $median}]
       }
@@ -449,7 +418,7 @@ proc balance_late_pass {} {
     puts [format "clock_balance: %s, %d ungated registers, median %.1f ps, target %.1f ps" $root [llength $registers] [balance_median $registers] $target]
 
     # leaves of the free tree, by the mean arrival of their registers
-    foreach leaf [balance_late_leaves $root_net] {
+    foreach leaf [balance_leaf_buffers $root_net 1] {
       set sinks [balance_register_loads [balance_output $leaf]]
       set early [expr {$target - [balance_mean $sinks]}]
       if {$early > 0} {
@@ -457,30 +426,12 @@ proc balance_late_pass {} {
       }
     }
 
-    # gates, by the mean arrival of their registers, or of their SRAM
-    foreach gate [balance_gates $root_net] {
-      set gclk [[$gate findITerm GCLK] getNet]
-      set sinks [balance_registers $gclk]
-      if {[llength $sinks] == 0} {
-        set sinks [balance_macros $gclk]
-      }
-      if {[llength $sinks] == 0} {
-        continue
-      }
-      set early [expr {$target - [balance_mean $sinks]}]
-      incr changes [balance_apply [$gate findITerm CLK] $early [$gate getName]]
-    }
-
-    # SRAMs on the free tree
-    foreach clock_pin [balance_macros $root_net] {
-      set early [expr {$target - [balance_arrival $clock_pin]}]
-      incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
-    }
+    incr changes [balance_gates_and_macros $root_net $target balance_apply]
 
     # blocks with trees of their own, to the median of the blocks
     if {[dict exists $::balance_block_target $root]} {
       set block_target [dict get $::balance_block_target $root]
-      foreach clock_pin [balance_blocks $root_net] {
+      foreach clock_pin [balance_macros $root_net 0] {
         set early [expr {$block_target - [balance_arrival $clock_pin]}]
         if {$early > 0} {
           incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
