@@ -81,6 +81,12 @@ spine's centre (x = 343 um), 343 um from ``pix_in_valid``'s pin, with about 120 
 wire before its enable logic. Shorter insertion at the top, or the input stage's
 registers at the west edge, is the next change to judge.
 
+After the script was tidied (commit e4ec4d4), the tree was built a third time from the
+same placement with the committed flow and constraints (``build/flow/feshie_scl_c``, 2
+threads). Its balancing printed the same lines as the trial's, with the two clocks'
+lines in the other order, and the tree stage read -120.7 ps and hold -145.2 ps before
+repair (the trial: -125.8 ps with ``scan_in`` still timed).
+
 The lane
 --------
 
