@@ -559,18 +559,18 @@ branch of the lane within about 25 ps. Leaf buffers that stand more than 12 um f
 the middle of their registers are moved there first, since one of them gave 107 ps of
 clock slew at TT.
 
-At the top the mean did not hold still. Its tree left about 50 leaves 75 to 105 ps
-early, the mean crept up with the buffers that the passes added, and a late leaf hung
-higher up the tree swung by more than 100 ps from one pass to the next, because the
-wire to its new driver is not in the stage's delay. The top therefore balances to a
-target fixed at the first pass, the 90th percentile of its ungated registers'
-arrivals, and only ever delays a leaf. A leaf there may also drive clock gates (the
-input set's leaf did, and stayed 180 ps early in run top-l). The lane clock pins move
-by the same amount as the target, so the lanes' registers keep their place against
-the top's, and the clock cells are fixed before the hold repair, so that legalising
-several thousand hold buffers does not move them. Three passes settle (trial
-top-tree-m). The lane keeps the mean, because with the fixed target its gates and
-SRAMs did not settle in eight passes.
+At the top the mean did not hold still. Its tree left about 45 leaves 75 to 105 ps
+before the median, the mean crept up with the buffers that the passes added, and a
+late leaf hung higher up the tree swung by more than 100 ps from one pass to the next,
+because the wire to its new driver is not in the stage's delay. The top therefore
+balances to a target fixed at the first pass, the 90th percentile of its ungated
+registers' arrivals, and only ever delays a leaf. A leaf there may also drive clock
+gates (the input set's leaf did, and stayed 180 ps early in run top-l). The lane clock
+pins move by the same amount as the target, so the lanes' registers keep their place
+against the top's, and the clock cells are fixed before the hold repair, so that
+legalising several thousand hold buffers does not move them. Three passes settle
+(trial top-tree-m). The lane keeps the mean, because with the fixed target its gates
+and SRAMs did not settle in eight passes.
 
 Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
