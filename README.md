@@ -26,9 +26,9 @@ figures exactly; its `signoff run` was repeated at commit 1e06e53 with the same
 verdict. The top's figures are from run top-m (run record "Top routed with the M8
 guides moved to M6"): synthesis, placement and tree from commit 1ced742's inputs
 (run top-l), routed by the flow of commit 4e42657, signed off at commit 1e06e53.
-Commits 61e8948 and 4fca1f6 then changed the top's clock tree balancing (trial
-top-tree-m, judged at global route and not routed), and commit 1e06e53 its flow
-constraints, so the top has not been built with the current flow. The lane's tree
+Commits 61e8948, 4fca1f6 and e4ec4d4 then changed the top's clock tree balancing
+(trial top-tree-m, judged at global route and not routed), and commit 1e06e53 its flow
+constraints, so the top has not been routed with the current flow. The lane's tree
 stage with the current flow repeats run lane-full-h's exactly.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
@@ -50,17 +50,17 @@ stage with the current flow repeats run lane-full-h's exactly.
 - Open: the top (`feshie_scl`), run top-m. Its first part said `SIGNOFF FAIL
   feshie_scl (not signed off): 20 passed; failed: crossings, macros, levels; open:
   routing, slack, clocks, electrical, record`; crossings (with the `scan_in` entry of
-  commit 3e470b5), macros (its pending row removed) and levels (once the lane's run had
-  written its report) then passed alone. Its second part found no DRC error of the
-  judged rules in the 346 of 1,728 windows that it drew (run top-k: 59,626 V6 spacing errors in the spine's grid
-  stacks), so drc passes once its pending row is gone, and LVS traced two shorts. Each
-  miss is a row in signoff/pending with
-  its figure: setup -117.8 ps at SS (450 endpoints, worst `pix_out_ready` to the skid
-  buffer's head), output setup -34.5 ps, removal -5.2 ps, hold -65.5 ps at SS and
-  -32.8 ps at FF (scan hops); port skew 115.2 ps and clock slew 169.5 ps at TT; three
-  clock pins at 306.2 ps of slew; 18 M6 shorts where six register port nets cross the
-  lanes' edges beside the centre channel, and the two shorts that LVS traces from them;
-  no recorded top run.
+  commit 3e470b5), macros (its pending row removed) and levels (once the lane's run
+  had written its report) then passed alone. Its second part found no DRC error of the
+  judged rules in the 346 of 1,728 windows that it drew (run top-k: 59,626 V6 spacing
+  errors in the spine's grid stacks), so drc passes once its pending row is gone, and
+  LVS traced two shorts. Each miss is a row in signoff/pending with its figure: setup
+  -117.8 ps at SS (450 endpoints, worst `pix_out_ready` to the skid buffer's head),
+  output setup -34.5 ps, removal -5.2 ps, hold -65.5 ps at SS and -32.8 ps at FF (scan
+  hops); port skew 115.2 ps and clock slew 169.5 ps at TT; three clock pins at 306.2
+  ps of slew; 18 M6 shorts where six register port nets cross the lanes' edges beside
+  the centre channel, and the two shorts that LVS traces from them; no recorded top
+  run.
 - Open: the own check that fails on run top-m: flat timing (setup -117.8 ps at SS, hold
   -65.5 ps at SS and -32.8 ps at FF; the lane boundary check passes). Passing on run
   top-m: channels (7.96 to 8.01 um), SLVT share (top 9.3%, lane 8.5%), the summed IR
