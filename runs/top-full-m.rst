@@ -14,7 +14,7 @@ Stages
 ==========================  ==========  ===================================================
 stage                       time        result
 ==========================  ==========  ===================================================
-global route with hooks     28 min      no overflow, 28 cell edges on M8; 287 output
+global route with hooks     28 min      no overflow, M8 demand 28 of 463,008; 287 output
                                         buffers, then 618 hold buffers (hold +10.0 ps,
                                         setup -176.0 ps with routed-wire estimates);
                                         11 guides moved from M8 to M6
@@ -100,7 +100,22 @@ spine's grid stacks, which the 78 nm cut pitch of commit bc00d87 has removed); t
 is gone. LVS traced two shorts, the two groups of port nets above tied to VDD and VSS
 (run top-k: 98).
 
-Own checks on this run are in the README's table.
+Own checks on this run, each run alone:
+
+==========================  ===============================================================
+check                       result
+==========================  ===============================================================
+channels                    PASS, 7.96 to 8.01 um between lanes, limit 12 um
+SLVT share                  PASS, top 9.3% (4,346 of 46,812 cells), lane 8.5%
+summed IR drop              PASS, VDD 0.419 + 1.917 = 2.34%, VSS 0.326 + 1.866 = 2.19%
+                            (limit 3%), from the second run of ``power`` and ``ir``
+scan shift, top             PASS, 19 chains on the final netlists, every ``scan_in``
+                            reaching SI pins alone and all 18,241 SE pins on ``scan_en``
+                            (first run stopped on the missing ICGx4 model, now added)
+flat timing                 FAIL: setup -117.8 ps at SS (func), hold -65.5 ps at SS and
+                            -32.8 ps at FF in both modes; lane boundary hold +31.8 ps at
+                            SS and +0.7 ps at FF (passes); 16 min, 4 sessions, 2 at a time
+==========================  ===============================================================
 
 What was not run
 ----------------
