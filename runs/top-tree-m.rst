@@ -85,7 +85,11 @@ After the script was tidied (commit e4ec4d4), the tree was built a third time fr
 same placement with the committed flow and constraints (``build/flow/feshie_scl_c``, 2
 threads). Its balancing printed the same lines as the trial's, with the two clocks'
 lines in the other order, and the tree stage read -120.7 ps and hold -145.2 ps before
-repair (the trial: -125.8 ps with ``scan_in`` still timed).
+repair (the trial: -125.8 ps with ``scan_in`` still timed). After repair it read
+-48.6 ps, TNS -9.44 ns (setup repair alone: -48.4 ps on ``u_input.in_set[83]``), but
+hold repair stopped with -66.5 ps on ``u_skid.head[116]``'s SI pin (RSZ-0064, "Unable
+to repair all hold checks within margin"), where the trial had ended at +9.8 ps. Why
+the repair stopped there was not traced before the session ended.
 
 The lane
 --------
