@@ -29,10 +29,10 @@ Pins
 =======  =======================================================================
 edge     pins
 =======  =======================================================================
-west     ``pix_in_*`` and ``raw_in_*``, on M4 and M6 along the middle 93 um
-east     ``pix_out_*`` and ``raw_out_*``, on M4 and M6 along the middle 93 um
+west     ``pix_in_*`` and ``raw_in_*``, on M4 along the middle 93 um
+east     ``pix_out_*`` and ``raw_out_*``, on M4 along the middle 93 um
 north    ``cfg_*``, ``isp_clk``, ``cfg_clk``, both resets and the test ports,
-         on M5 and M7 near the middle of the edge
+         on M7 in two groups 20 to 40 um either side of the middle of the edge
 south    none
 =======  =======================================================================
 

@@ -364,10 +364,10 @@ Pins by edge:
 =======  ============================================================================
 edge     pins
 =======  ============================================================================
-west     ``pix_in_*`` (132) and ``raw_in_*`` (289), on the spine's 93 um, M4 and M6
-east     ``pix_out_*`` (132) and ``raw_out_*`` (289), on the spine's 93 um, M4 and M6
-north    ``cfg_*`` (81), both clocks, both resets and the test ports, above the centre
-         channel on M5 and M7
+west     ``pix_in_*`` (132) and ``raw_in_*`` (289), on the spine's 93 um, M4
+east     ``pix_out_*`` (132) and ``raw_out_*`` (289), on the spine's 93 um, M4
+north    ``cfg_*`` (81), both clocks, both resets and the test ports, on M7 over
+         lanes 2 and 4, from 20 um either side of the centre channel's middle
 south    none
 =======  ============================================================================
 

@@ -69,7 +69,7 @@ export SCAN_BAND_UM = 8
 
 # Clock tree: the top's gates are sized up first (flow/scripts/top_pre_cts.tcl), and
 # its leaves are balanced to the 90th percentile of its registers' arrivals
-# (flow/scripts/clock_balance.tcl)
+# (flow/scripts/clock_balance_late.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
 export CLOCK_BALANCE_LATE = 0.9
 

@@ -10,17 +10,8 @@
 # SRAM is hung one stage further up the tree, as long as that brings it nearer.
 #
 # The lane brings every pin to its clock's mean arrival, taken again at each pass,
-# and a late leaf too is hung higher up the tree. At the top (CLOCK_BALANCE_LATE, a
-# fraction) leaves are only ever delayed, to a target fixed at the first pass at that
-# fraction of the ungated registers' arrivals. Hanging leaves higher up made them swing
-# by 130 ps from pass to pass in trial top-tree-m, because the stage that a leaf skips
-# does not include the wire to its new driver, and the mean crept up with the buffers
-# added (834.7 to 873.0 ps in run top-l). There a leaf also counts when it drives gates
-# beside its registers: in runs top-l and top-m such leaves were left out, and the
-# input set's leaf stayed 180 ps early. The top's lanes move with the target, so that
-# their registers keep their place against the top's. The lane keeps the mean, because
-# its tree is mostly gates and SRAMs, and with the late target its passes did not
-# settle (run lane-n: 1,040 hold buffers against 113). Leaf buffers far from their
+# and a late leaf too is hung higher up the tree. The top balances to a late target
+# instead (CLOCK_BALANCE_LATE, clock_balance_late.tcl). Leaf buffers far from their
 # registers are moved to them first, since such a leaf gave 107 ps of clock slew at TT.
 
 set ::balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -290,65 +281,6 @@ proc balance_leaf_buffers {net {late 0}} {
   return $found
 }
 
-proc balance_register_loads {net} {
-  set found {}
-  foreach iterm [balance_loads $net] {
-    if {[balance_is_register $iterm]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc balance_percentile {iterms fraction} {
-  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
-  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
-}
-
-proc balance_median {iterms} {
-  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-# A pin whose tree above already changed in this pass waits for the next pass, since
-# its arrival is stale until the parasitics are estimated again.
-proc balance_touched {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-    if {[dict exists $::balance_changed [$net getName]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      set input [[$driver getInst] findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-proc balance_apply {clock_pin early name} {
-  if {[balance_touched $clock_pin]} {
-    return 0
-  }
-  set changes [balance_step $clock_pin $early $name]
-  if {$changes > 0} {
-    dict set ::balance_changed [[$clock_pin getNet] getName] 1
-    set driver [[$clock_pin getInst] getFirstOutput]
-    if {$driver ne "NULL" && [$driver getNet] ne "NULL"} {
-      dict set ::balance_changed [[$driver getNet] getName] 1
-    }
-  }
-  return $changes
-}
-
 # Gates, by the mean arrival of their registers or of their SRAM, and the SRAMs on the
 # free tree, each moved by the given step
 proc balance_gates_and_macros {root_net target step} {
@@ -395,53 +327,6 @@ proc balance_pass {} {
   return $changes
 }
 
-proc balance_late_pass {} {
-  estimate_parasitics -placement
-  set ::balance_changed [dict create]
-  set changes 0
-  foreach root_net [balance_roots] {
-    set registers [balance_registers $root_net]
-    if {[llength $registers] == 0} {
-      continue
-    }
-    set root [$root_net getName]
-    if {![dict exists $::balance_target $root]} {
-      set median [balance_median $registers]
-      set late [balance_percentile $registers $::env(CLOCK_BALANCE_LATE)]
-      dict set ::balance_target $root $late
-      set blocks [balance_macros $root_net 0]
-      if {[llength $blocks] > 1} {
-        dict set ::balance_block_target $root [expr {[balance_median $blocks] + $late - $median}]
-      }
-    }
-    set target [dict get $::balance_target $root]
-    puts [format "clock_balance: %s, %d ungated registers, median %.1f ps, target %.1f ps" $root [llength $registers] [balance_median $registers] $target]
-
-    # leaves of the free tree, by the mean arrival of their registers
-    foreach leaf [balance_leaf_buffers $root_net 1] {
-      set sinks [balance_register_loads [balance_output $leaf]]
-      set early [expr {$target - [balance_mean $sinks]}]
-      if {$early > 0} {
-        incr changes [balance_apply [$leaf findITerm A] $early [$leaf getName]]
-      }
-    }
-
-    incr changes [balance_gates_and_macros $root_net $target balance_apply]
-
-    # blocks with trees of their own, to the median of the blocks
-    if {[dict exists $::balance_block_target $root]} {
-      set block_target [dict get $::balance_block_target $root]
-      foreach clock_pin [balance_macros $root_net 0] {
-        set early [expr {$block_target - [balance_arrival $clock_pin]}]
-        if {$early > 0} {
-          incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
-        }
-      }
-    }
-  }
-  return $changes
-}
-
 # Nets driven by the clock ports
 proc balance_roots {} {
   set roots {}
@@ -460,15 +345,7 @@ puts "clock_balance: [balance_leaves] leaf buffers moved"
 # one BUFx4 with its wire, at SS
 set ::balance_step 30.0
 if {[info exists ::env(CLOCK_BALANCE_LATE)]} {
-  set ::balance_target [dict create]
-  set ::balance_block_target [dict create]
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    set changes [balance_late_pass]
-    puts "clock_balance: pass $pass, $changes buffers added or taken out"
-    if {$changes == 0} {
-      break
-    }
-  }
+  source $::env(REPO_ROOT)/flow/scripts/clock_balance_late.tcl
 } else {
   for {set pass 1} {$pass <= 4} {incr pass} {
     set changes [balance_pass]

@@ -57,7 +57,12 @@ proc top_pin_row {names edge layer centre track_offset track_pitch} {
 # the top grid's M7 strap pairs. In run top-e a pin under a strap needed a step on M2,
 # M4 or M6 to reach a free track, and above a lane those layers have no room (30
 # overflows at the north edge).
-proc top_north_row {names centre} {
+# No pin stands within keep_out of the centre either. In run top-m the six register
+# port nets whose pins stood within 6 um of the centre channel's edges stepped sideways
+# into the channel on M8, which the detailed router cannot use, and their guides moved
+# to M6 left 12 shorts with the lanes' M6 pins. Further away, a net can run straight
+# down M7 over its lane into the spine.
+proc top_north_row {names centre keep_out} {
   set die [[ord::get_db_block] getDieArea]
   set micron [[ord::get_db_block] getDefUnits]
   set die_height [expr {double([$die yMax]) / $micron}]
@@ -72,6 +77,9 @@ proc top_north_row {names centre} {
   set free {}
   for {set i 0} {[llength $free] < [llength $names]} {incr i} {
     foreach position [lsort -unique [list [expr {$first + $i * $pitch}] [expr {$first - $i * $pitch}]]] {
+      if {abs($position - $centre) < $keep_out} {
+        continue
+      }
       set phase [expr {fmod($position - $strap_offset + 10 * $strap_pitch, $strap_pitch)}]
       if {$phase > -0.1 && $phase < $pair + 0.1 || $phase > $strap_pitch - 0.1} {
         continue
@@ -93,7 +101,7 @@ incr placed [top_pin_row [top_pin_group {pix_in_valid pix_in_ready pix_in_sof pi
 incr placed [top_pin_row [top_pin_group {pix_out_valid pix_out_ready pix_out_sof pix_out_eol pix_out_data raw_out_valid raw_out_data}] \
   east M4 $spine_centre 0.012 0.048]
 incr placed [top_north_row [top_pin_group {scan_in scan_en scan_mode isp_rst_n isp_clk cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr cfg_wdata cfg_ack cfg_rdata scan_out}] \
-  [expr {$die_width / 2.0}]]
+  [expr {$die_width / 2.0}] [expr {$::env(LANE_CHANNEL) / 2.0 + 16.0}]]
 
 set signal_pins 0
 foreach bterm [$block getBTerms] {

@@ -1,0 +1,167 @@
+# Late clock balancing at the top (CLOCK_BALANCE_LATE, a fraction), sourced by
+# clock_balance.tcl
+#
+# Leaves, gates and blocks are only ever delayed, to a target fixed at the first pass at
+# that fraction of the ungated registers' arrivals, and a pin past the target gives back
+# only the balancing buffers right in front of it. Hanging pins higher up made them
+# swing from pass to pass, and a target taken again at each pass crept up with the
+# buffers added (834.7 to 873.0 ps in run top-l). A leaf also counts when it drives
+# gates beside its registers: in runs top-l and top-m such leaves were left out, and
+# the input set's leaf stayed 180 ps early. The lanes move with the target, so that
+# their registers keep their place against the top's. The lane keeps the mean, because
+# its tree is mostly gates and SRAMs, and with the late target its passes did not
+# settle (run lane-n: 1,040 hold buffers against 113).
+
+proc balance_register_loads {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    if {[balance_is_register $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc balance_percentile {iterms fraction} {
+  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
+  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+}
+
+proc balance_median {iterms} {
+  set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# A pin whose tree above already changed in this pass waits for the next pass, since
+# its arrival is stale until the parasitics are estimated again.
+proc balance_touched {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::balance_changed [$net getName]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# An early pin gets whole buffers up to its lateness and no more, so that it comes up
+# from below over the passes: in trial top-tree-m the first buffer in front of a leaf
+# with a long input wire added 54 ps, not 30, and the skid buffer's head, six buffers
+# in front, ended 64 ps past the target. A late pin gives back buffers of its own that
+# stand right in front of it, and is never hung elsewhere, because the stage that a pin
+# skips does not include the wire to its new driver (swings of 130 ps from pass to
+# pass in the same trial).
+proc balance_late_step {clock_pin early name} {
+  if {$early > $::balance_step / 2} {
+    set count [expr {max(1, int($early / $::balance_step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      balance_insert $clock_pin
+    }
+    puts [format "clock_balance: %-48s %+6.1f ps, %d buffers added" $name [expr {-$early}] $count]
+    return $count
+  }
+  set late [expr {-$early}]
+  set removed 0
+  while {$late > $::balance_step / 2} {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match clock_balance_* [$buffer getName]] || [llength [balance_loads $net]] != 1} {
+      break
+    }
+    set stage [expr {[balance_arrival $driver] - [balance_arrival [$buffer findITerm A]]}]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set late [expr {$late - $stage}]
+    incr removed
+  }
+  if {$removed > 0} {
+    puts [format "clock_balance: %-48s %+6.1f ps, %d buffers taken out" $name [expr {-$early}] $removed]
+  }
+  return $removed
+}
+
+proc balance_apply {clock_pin early name} {
+  if {[balance_touched $clock_pin]} {
+    return 0
+  }
+  set changes [balance_late_step $clock_pin $early $name]
+  if {$changes > 0} {
+    dict set ::balance_changed [[$clock_pin getNet] getName] 1
+    set driver [[$clock_pin getInst] getFirstOutput]
+    if {$driver ne "NULL" && [$driver getNet] ne "NULL"} {
+      dict set ::balance_changed [[$driver getNet] getName] 1
+    }
+  }
+  return $changes
+}
+
+proc balance_late_pass {} {
+  estimate_parasitics -placement
+  set ::balance_changed [dict create]
+  set changes 0
+  foreach root_net [balance_roots] {
+    set registers [balance_registers $root_net]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set root [$root_net getName]
+    if {![dict exists $::balance_target $root]} {
+      set median [balance_median $registers]
+      set late [balance_percentile $registers $::env(CLOCK_BALANCE_LATE)]
+      dict set ::balance_target $root $late
+      set blocks [balance_macros $root_net 0]
+      if {[llength $blocks] > 1} {
+        dict set ::balance_block_target $root [expr {[balance_median $blocks] + $late - $median}]
+      }
+    }
+    set target [dict get $::balance_target $root]
+    puts [format "clock_balance: %s, %d ungated registers, median %.1f ps, target %.1f ps" $root [llength $registers] [balance_median $registers] $target]
+
+    # leaves of the free tree, by the mean arrival of their registers
+    foreach leaf [balance_leaf_buffers $root_net 1] {
+      set sinks [balance_register_loads [balance_output $leaf]]
+      set early [expr {$target - [balance_mean $sinks]}]
+      incr changes [balance_apply [$leaf findITerm A] $early [$leaf getName]]
+    }
+
+    incr changes [balance_gates_and_macros $root_net $target balance_apply]
+
+    # blocks with trees of their own, to the median of the blocks
+    if {[dict exists $::balance_block_target $root]} {
+      set block_target [dict get $::balance_block_target $root]
+      foreach clock_pin [balance_macros $root_net 0] {
+        set early [expr {$block_target - [balance_arrival $clock_pin]}]
+        incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
+      }
+    }
+  }
+  return $changes
+}
+
+set ::balance_target [dict create]
+set ::balance_block_target [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set changes [balance_late_pass]
+  puts "clock_balance: pass $pass, $changes buffers added or taken out"
+  if {$changes == 0} {
+    break
+  }
+}
