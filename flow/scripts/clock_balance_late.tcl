@@ -22,6 +22,26 @@ proc balance_register_loads {net} {
   return $found
 }
 
+# Registers on the nets of the free tree that are not leaves. The tree builder hangs a
+# few registers on a branch beside its buffers, and no leaf moves them: in the third
+# build of run top-l's placement the registered pix_out_ready (u_skid.credit_return)
+# sat on a branch 140 ps ahead of the mean, and its scan hop needed 13 hold buffers.
+proc balance_branch_registers {net} {
+  set found {}
+  foreach iterm [balance_loads $net] {
+    set inst [$iterm getInst]
+    if {![balance_is_buffer $inst]} {
+      continue
+    }
+    set out [balance_output $inst]
+    if {$out eq "NULL" || [llength [balance_loads $out]] == 0 || [balance_is_leaf $out 1]} {
+      continue
+    }
+    lappend found {*}[balance_register_loads $out] {*}[balance_branch_registers $out]
+  }
+  return $found
+}
+
 proc balance_percentile {iterms fraction} {
   set arrivals [lsort -real [lmap iterm $iterms {balance_arrival $iterm}]]
   return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
@@ -142,6 +162,12 @@ proc balance_late_pass {} {
       incr changes [balance_apply [$leaf findITerm A] $early [$leaf getName]]
     }
 
+    # registers hung on a branch beside its buffers, one by one
+    foreach clock_pin [concat [balance_register_loads $root_net] [balance_branch_registers $root_net]] {
+      set early [expr {$target - [balance_arrival $clock_pin]}]
+      incr changes [balance_apply $clock_pin $early [[$clock_pin getInst] getName]]
+    }
+
     incr changes [balance_gates_and_macros $root_net $target balance_apply]
 
     # blocks with trees of their own, to the median of the blocks
@@ -165,3 +191,6 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     break
   }
 }
+
+# Scan chains by leaf, now that the leaves stand
+source $::env(REPO_ROOT)/flow/scripts/scan_restitch.tcl
