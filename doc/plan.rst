@@ -564,13 +564,18 @@ before the median, the mean crept up with the buffers that the passes added, and
 late leaf hung higher up the tree swung by more than 100 ps from one pass to the next,
 because the wire to its new driver is not in the stage's delay. The top therefore
 balances to a target fixed at the first pass, the 90th percentile of its ungated
-registers' arrivals, and only ever delays a leaf. A leaf there may also drive clock
-gates (the input set's leaf did, and stayed 180 ps early in run top-l). The lane clock
+registers' arrivals (``clock_balance_late.tcl``). An early pin gets whole buffers up
+to its lateness and no more, because the first buffer in front of a long wire adds up
+to twice the usual 30 ps, and a pin past the target gives back only the balancing
+buffers right in front of it. A leaf there may also drive clock gates (the input set's
+leaf did, and stayed 180 ps early in run top-l), and the few registers that the
+builder hangs on a branch beside its buffers are balanced one by one. The lane clock
 pins move by the same amount as the target, so the lanes' registers keep their place
 against the top's, and the clock cells are fixed before the hold repair, so that
-legalising several thousand hold buffers does not move them. Three passes settle
-(trial top-tree-m). The lane keeps the mean, because with the fixed target its gates
-and SRAMs did not settle in eight passes.
+legalising several thousand hold buffers does not move them. Four passes settle, and
+in run top-n the top's registers then sat between 825 and 903 ps at SS (mean 871 ps,
+midway between early and late). The lane keeps the mean, because with the fixed
+target its gates and SRAMs did not settle in eight passes.
 
 Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
@@ -607,7 +612,11 @@ Synthesis maps every register to ``DFFHQN``, and the flow replaces each with the
 ``SDFH`` of the same drive and threshold after the floorplan. After global placement
 the scan registers of each clock are ordered along a serpentine over horizontal bands
 (5 um in a lane, 8 um at the top) and cut into that clock's chains in turn, so
-neighbours in a chain are neighbours on the die. ``SDFH`` has only an inverting output,
+neighbours in a chain are neighbours on the die. At the top the chains are stitched
+again once the clock tree is built, with the registers grouped by the leaf that clocks
+them, because a hop between leaves whose clocks part high in the tree needs hold
+buffers for the derates of the unshared part. The groups and the registers within
+each follow the same serpentine, and each chain keeps its length. ``SDFH`` has only an inverting output,
 so each stage inverts and a pattern leaves a chain inverted when the chain is odd in
 length. The synchroniser registers have an asynchronous reset, which no ASAP7 scan
 register has, so they stay off the chains (20 registers at the top, none in a lane).
@@ -617,8 +626,8 @@ A chain that would end on a synchroniser's first stage gets that register moved 
 chain  clock           level        registers
 =====  ==============  ===========  ===============
 0, 1   ``isp_clk``     each lane    831 each
-16     ``isp_clk``     top          1,874
-17     ``isp_clk``     top          1,875
+16     ``isp_clk``     top          1,876
+17     ``isp_clk``     top          1,877
 18     ``cfg_clk``     top          552
 =====  ==============  ===========  ===============
 

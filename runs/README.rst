@@ -274,6 +274,16 @@ table.
      - not run
      - 27,296
      - not kept
+   * - top-n
+     - feshie_scl
+     - routed, GDS, sign-off
+     - -93.5
+     - -12,370
+     - -18.4
+     - 0
+     - 0 router violations; rule deck clean
+     - 27,288
+     - 5,384
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -291,7 +301,8 @@ pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock t
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
 (top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l), "Top
 routed with the M8 guides moved to M6" (top-m) and "Top tree balanced to a fixed late
-target" (top-tree-m, with lane-n).
+target" (top-tree-m, with lane-n) and "Top from synthesis with balanced leaves and
+chains by leaf" (top-n).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

@@ -11,7 +11,7 @@ the register port.
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
 The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-m, lanes as abstracts, in
+edge), and the top as routed in run top-n, lanes as abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
 
@@ -22,20 +22,16 @@ the interface (ports, registers, resets), the design review and the integration 
 
 The lane is signed off; the top is not. The lane's figures are from run lane-full-h,
 built from an empty build folder at commit 9299836, which repeats run lane-full-g's
-figures exactly; its `signoff run` was repeated at commit 1e06e53 with the same
-verdict. The top's figures are from run top-m (run record "Top routed with the M8
-guides moved to M6"): synthesis, placement and tree from commit 1ced742's inputs
-(run top-l), routed by the flow of commit 4e42657, signed off at commit 1e06e53.
-Commits 61e8948, 4fca1f6 and e4ec4d4 then changed the top's clock tree balancing
-(trial top-tree-m, judged at global route and not routed), and commit 1e06e53 its flow
-constraints, so the top has not been routed with the current flow. The lane's tree
-stage with the current flow repeats run lane-full-h's exactly.
+figures exactly; the lane's tree, route and views were redone at commit d16fc62 and
+its `signoff run` repeated with the same figures. The top's figures are from run top-n
+(run record "Top from synthesis with balanced leaves and chains by leaf"), built from
+synthesis to GDS and signed off at commit aba91ff.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
   branches), the mutation check at both levels, the four-state reset check, and scan:
   chains stitched at both levels and the scan shift simulation passing on the final
-  netlists of both levels (run top-m), with the check that every `scan_in` port
+  netlists of both levels (run top-n), with the check that every `scan_in` port
   reaches SI pins alone and every SE pin follows `scan_en`.
 - Closed: RTL freeze, declared in the plan (section "RTL freeze") from commit 2160b5a,
   with one change since, at the top, from run top-k's setup report (commits be8e931
@@ -47,43 +43,31 @@ stage with the current flow repeats run lane-full-h's exactly.
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Open: the top (`feshie_scl`), run top-m. Its first part said `SIGNOFF FAIL
-  feshie_scl (not signed off): 20 passed; failed: crossings, macros, levels; open:
-  routing, slack, clocks, electrical, record`; crossings (with the `scan_in` entry of
-  commit 3e470b5), macros (its pending row removed) and levels (once the lane's run
-  had written its report) then passed alone. Its second part found no DRC error of the
-  judged rules in the 346 of 1,728 windows that it drew (run top-k: 59,626 V6 spacing
-  errors in the spine's grid stacks), so drc passes once its pending row is gone, and
-  LVS traced two shorts. Each miss is a row in signoff/pending with its figure: setup
-  -117.8 ps at SS (450 endpoints, worst `pix_out_ready` to the skid buffer's head),
-  output setup -34.5 ps, removal -5.2 ps, hold -65.5 ps at SS and -32.8 ps at FF (scan
-  hops); port skew 115.2 ps and clock slew 169.5 ps at TT; three clock pins at 306.2
-  ps of slew; 18 M6 shorts where six register port nets cross the lanes' edges beside
-  the centre channel, and the two shorts that LVS traces from them; no recorded top
-  run.
-- Open: the own check that fails on run top-m: flat timing (setup -117.8 ps at SS, hold
-  -65.5 ps at SS and -32.8 ps at FF; the lane boundary check passes). Passing on run
-  top-m: channels (7.96 to 8.01 um), SLVT share (top 9.3%, lane 8.5%), the summed IR
+- Open: the top (`feshie_scl`), run top-n. `signoff run` said `SIGNOFF FAIL
+  feshie_scl (not signed off): 24 passed; failed: routing, lvs; open: slack, clocks,
+  electrical, record`; routing (0 violations) and LVS (clean) failed only on their
+  pending rows, which are now gone, and DRC passed. Each miss is a row in
+  signoff/pending with its figure: setup -93.5 ps at SS (439 endpoints, worst inside
+  the horizontal control), output setup -30.6 ps, hold -18.4 ps at SS and -15.2 ps at
+  FF (scan hops between leaves); port skew 73.6 ps on one register of 1,041 and clock
+  pin slew 106.7 ps at TT; 13 pins over the 200 ps slew limit (the RAW gate's leaf
+  inputs and two north output ports); no recorded top run.
+- Open: the own check that fails on run top-n: flat timing (setup -93.5 ps at SS, hold
+  -18.4 ps at SS and -15.2 ps at FF; the lane boundary check passes). Passing on run
+  top-n: channels (7.96 to 8.01 um), SLVT share (top 9.9%, lane 8.5%), the summed IR
   drop (2.34% on VDD, 2.19% on VSS, limit 3%), and the top's scan shift simulation.
-- Open: the top's tree. Its port paths lose about 150 ps to leaves ahead of the port
-  budget's reference register, and its scan hops need thousands of hold buffers. The
-  top's balancing of commits 61e8948 and 4fca1f6 (trial top-tree-m) takes the tree
-  stage from -110.8 ps and 9,712 hold buffers to -80.5 ps and 6,895, and global route
-  from -149.2 ps to -128.2 ps in the functional mode; the two port paths that stay
-  (`pix_in_valid` to the input set, `pix_out_ready` to the skid buffer) lose about
-  90 ps to the derates on 900 ps of insertion, which leaves cannot give back.
+- Open: the top's tree. Balanced to a fixed late target with the chains stitched
+  again by leaf, its registers sit within 78 ps of each other at the tree stage and
+  its hold repair needs 3,162 buffers (run top-l's tree: 9,712). What is left is the
+  clock slew of a few leaves (the horizontal phase registers, the RAW gate's leaves)
+  and the 5% derates on about 830 ps of insertion, which every port path pays twice.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
 - Open: the timing ECO stages. `make lane-eco` ended with a congested incremental
   global route (run record "Lane timing ECO"), and the lane does not need it. `make
-  top-eco` (hold and setup repair on the routed top, the same script) is written and
-  has not been run: after the constraints change of commit 1e06e53 it would rebuild
-  the top from synthesis first.
-- Open: the route of six register port nets beside the centre channel. The global
-  router needs a little of M8 for them (10% of its capacity, as in the flow since
-  commit 1df3c2f; none gave 11 overflows in run top-l), and moving those steps to M6
-  for the detailed router (commit 50e4f0f) leaves the M6 shorts of run top-m.
+  top-eco` (hold and setup repair on the routed top, the same script) has not yet
+  been run to its end on run top-n.
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
@@ -95,7 +79,10 @@ stage with the current flow repeats run lane-full-h's exactly.
   of runs lane-full-h and top-m the lane's flow took 58.5 min and its `signoff run`
   18 min; the top's route stage (global and detailed routing, 12 threads) and finish
   took 160 min, and its `signoff run` 37 min (all but drc and lvs, 6 threads) and
-  89 min (drc and lvs, 5 threads) side by side, the flat timing 16 min.
+  89 min (drc and lvs, 5 threads) side by side, the flat timing 16 min. In run top-n
+  the top's flow from synthesis to GDS took 188 min on 12 threads (detailed routing
+  104 min) and its whole `signoff run` 61 min with `-j 12`; the lane's tree, route and
+  views took 49 min on 8 threads and its `signoff run` 31 min with `-j 3`.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -103,24 +90,24 @@ stage with the current flow repeats run lane-full-h's exactly.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-m and lane-full-g |
+| function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-n and lane-full-h |
 | latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-m |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-m |
+| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-n |
+| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-n |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
-| setup, top | 909 ps at SS with OCV | -117.8 ps at SS (450 endpoints), +35.0 ps at TT, +108.7 ps at FF; output setup -34.5 ps at SS; removal -5.2 ps at SS | top-m |
-| hold, top | met at FF | -32.8 ps at FF, -65.5 ps at SS, -45.0 ps at TT (both modes) | top-m |
-| flat timing across the levels | setup and hold met at SS and FF | setup -117.8 ps at SS, hold -65.5 ps at SS and -32.8 ps at FF; lane boundary hold +0.7 ps at FF (passes) | `scripts/flat_timing.sh` on top-m and lane-full-h |
+| setup, top | 909 ps at SS with OCV | -93.5 ps at SS (439 endpoints), +61.3 ps at TT, +117.9 ps at FF; output setup -30.6 ps at SS; removal met | top-n |
+| hold, top | met at FF | -15.2 ps at FF, -18.4 ps at SS, -17.2 ps at TT (both modes) | top-n |
+| flat timing across the levels | setup and hold met at SS and FF | setup -93.5 ps at SS, hold -18.4 ps at SS and -15.2 ps at FF; lane boundary hold +10.4 ps at FF (passes) | `scripts/flat_timing.sh` on top-n and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-m |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 9.3% (4,346 of 46,812) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-m |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 18 M6 shorts; rule deck clean in 346 of 1,728 windows | `signoff run` (routing, drc), lane-full-h and top-m |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-m, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 296.7 mW in all (279.4 mW in macros), workload at TT | lane-full-h, top-m |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-n |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 9.9% (3,975 of 40,121) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-n |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-n |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-n, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 296.9 mW in all, workload at TT | lane-full-h, top-n |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 46,812 placed | top-m |
+| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 40,121 routed | top-n |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
