@@ -123,5 +123,16 @@ flat timing                 FAIL: setup -93.5 ps at SS (func), hold -18.4 ps at 
 What was not run
 ----------------
 
-The timing ECO on this database is the next step; it had not finished when this record
-was written. ``make signoff`` was not run as one command.
+The timing ECO (``flow/scripts/eco_timing.tcl``, the recipe of ``make NUM_CORES=12
+top-eco``) was run on a copy of this database in ``build/flow/feshie_scl_eco`` and did
+not finish. Its repair read, with the flow's parasitics::
+
+    before   setup -93.52 ps, hold -20.10 ps, TNS -16.88 ns
+    after    setup -28.1 ps (70 endpoints), 803 cells resized (560 to a faster
+             threshold), 3 hold buffers; 1,629 nets to route again
+
+The detailed router's first pass left 3,323 violations (30 min), and 28 min into the
+second it stopped with DRT-1231 on ``u_raw.raw_out_data[175]$_DFF_P_/SE``, a pin of
+the untouched ``scan_en`` net without an access point (why was not traced).
+The script does not yet handle that case, so no routed ECO database exists and the
+sign-off figures above are the flow's. ``make signoff`` was not run as one command.

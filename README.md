@@ -65,9 +65,12 @@ synthesis to GDS and signed off at commit aba91ff.
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
 - Open: the timing ECO stages. `make lane-eco` ended with a congested incremental
-  global route (run record "Lane timing ECO"), and the lane does not need it. `make
-  top-eco` (hold and setup repair on the routed top, the same script) has not yet
-  been run to its end on run top-n.
+  global route (run record "Lane timing ECO"), and the lane does not need it. The same
+  script on a copy of run top-n (the recipe of `make top-eco`) resized 803 cells and
+  took the flow's setup estimate from -93.5 to -28.1 ps, but its detailed route
+  stopped in the second pass with DRT-1231 on an SE pin of the untouched `scan_en`
+  net, not traced (run record "Top from synthesis with balanced leaves and
+  chains by leaf"), so there is no routed ECO database yet.
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
