@@ -45,7 +45,7 @@ LAYOUT_IN      = flow/layout.mk
 CTS_IN         = flow/layout.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_insert.tcl
 TOP_SYNTH_IN   = $(RTL_FILES) $(FLOW_COMMON) flow/feshie_scl/config.mk flow/constraints/feshie_scl.sdc
 TOP_FLOOR_IN   = flow/scripts/scan_swap.tcl flow/scripts/tie_cells.tcl flow/scripts/top_lanes.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_IN   = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
+TOP_PLACE_IN   = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/top_raw_place.tcl flow/scripts/report_place.tcl flow/scripts/check_flow.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE

@@ -58,6 +58,12 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement: the spine holds little logic for its size
 export PLACE_DENSITY = 0.35
+# The RAW pass-through's two stages move to a third and two thirds of the width after
+# global placement, in 16 um bands (flow/scripts/top_raw_place.tcl, which then stitches
+# the scan chains as in every level)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_raw_place.tcl
+export RAW_STAGE_FRACTION    = 0.3
+export RAW_BAND_UM           = 16
 # The north pins' input buffers start at their pins above the north lanes and must move
 # down into the spine, up to 67 um (250 rows), which the default 100 rows do not allow
 # (68 cells left unplaced, DPL-0036). The limits below are in um.
@@ -75,9 +81,11 @@ export CLOCK_BALANCE_LATE = 0.9
 # Clock loads further than 80 um from their driver get repeaters (BUFx8) first
 export CLOCK_REPEAT_UM   = 80
 export CLOCK_REPEAT_CELL = BUFx8_ASAP7_75t_L
-# Clock buffers whose loads read more than 90 ps of slew at SS are sized up (run top-o:
-# the RAW gate's branch buffer, 158 ps on placement estimates, 227 ps on global route's)
-export CLOCK_NET_SLEW    = 90
+# Clock buffers whose loads read more than 60 ps of slew at SS on placement estimates
+# are sized up. Run top-o's RAW gate branch buffer read 158 ps there and 227 ps on the
+# global route's wires, and six horizontal phase registers' clock pins read 73.7 ps at
+# TT at sign-off (limit 60), so the TT limit is used at SS.
+export CLOCK_NET_SLEW    = 60
 
 # Repair after the tree
 # Hold repair stopped at the resizer's buffer limit in runs top-g and top-h, so the top

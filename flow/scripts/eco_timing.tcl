@@ -41,8 +41,14 @@ source $::env(REPO_ROOT)/flow/scripts/clock_insert.tcl
 set clock_sized [clock_size_up_slow_drivers $::env(ECO_CLOCK_SLEW) 2 eco_timing]
 puts "eco_timing: $clock_sized clock buffers sized up"
 
+# Slew with routed wires
+# In run top-o six data pins read 205 to 321 ps at SS (limit 200) at the ends of long
+# routed wires, such as sheet_data[26] from an INVx4 over about 300 um to three lanes'
+# buffers. Design repair buffers them; its new nets are routed below.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
 
 # Only new and resized cells may move while they are legalised

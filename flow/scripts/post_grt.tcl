@@ -188,6 +188,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# Slew once more, because the timing repair takes buffers out and moves cells. In run
+# top-o six data pins read 205 to 321 ps at sign-off, such as sheet_data[26], driven by
+# an INVx4 over about 300 um.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -min
 report_worst_slack -max
 report_tns
