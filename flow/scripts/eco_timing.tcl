@@ -51,14 +51,20 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -sk
   -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
 
-# Only new and resized cells may move while they are legalised
+# Only new and resized cells may move while they are legalised. The tree's buffers are
+# FIRM, so a clock buffer sized up is freed here, or it stays on the cells it now
+# overlaps (DPL-0033 on a copy of run top-o).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set status [$inst getPlacementStatus]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {$status eq "FIRM"} {
+    $inst setPlacementStatus PLACED
   }
 }
 set_placement_padding -global -left 0 -right 0
