@@ -133,6 +133,19 @@ proc balance_apply {clock_pin early name} {
   return $changes
 }
 
+# Registers behind the gates of a root. They count towards the target, because only
+# delays are added and their gates' subtrees cannot come earlier: in run top-p, whose
+# tree stage sized up the slow clock drivers, the 90th percentile of the ungated
+# registers alone fell to 866.9 ps (run top-o: 965.9 ps), the gated input registers
+# stayed up to 68 ps after the mean of all registers, and the port skew limit is 45 ps.
+proc balance_gated_registers {root_net} {
+  set found {}
+  foreach gate [balance_gates $root_net] {
+    lappend found {*}[balance_registers [[$gate findITerm GCLK] getNet]]
+  }
+  return $found
+}
+
 proc balance_late_pass {} {
   estimate_parasitics -placement
   set ::balance_changed [dict create]
@@ -145,7 +158,7 @@ proc balance_late_pass {} {
     set root [$root_net getName]
     if {![dict exists $::balance_target $root]} {
       set median [balance_median $registers]
-      set late [balance_percentile $registers $::env(CLOCK_BALANCE_LATE)]
+      set late [balance_percentile [concat $registers [balance_gated_registers $root_net]] $::env(CLOCK_BALANCE_LATE)]
       dict set ::balance_target $root $late
       set blocks [balance_macros $root_net 0]
       if {[llength $blocks] > 1} {
@@ -254,6 +267,67 @@ proc balance_repeat_long_wires {limit_um} {
   return $added
 }
 
+# Leaves hung from a far branch
+# The tree builder shares the leaves out evenly among the last branches, not by
+# distance. In run top-p a leaf of the RAW pass-through's first stage at x = 210 um hung
+# from a branch at x = 489 um and came out 130 ps late after its repeaters, which the
+# balancing, adding delay only, cannot mend. A leaf further than CLOCK_REPEAT_UM from
+# its branch moves to the nearest branch of the same depth (input arrival within one
+# balancing step) that is nearer, as long as its own branch keeps another load.
+proc balance_rehang_far_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set micron [$block getDefUnits]
+  estimate_parasitics -placement
+  set moved 0
+  foreach root_net [balance_roots] {
+    set leaves [balance_leaf_buffers $root_net 1]
+    set branches {}
+    foreach leaf $leaves {
+      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $branches [$driver getInst]] < 0} {
+        lappend branches [$driver getInst]
+      }
+    }
+    foreach leaf $leaves {
+      set input [$leaf findITerm A]
+      set net [$input getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [balance_loads $net]] < 2} {
+        continue
+      }
+      lassign [$input getAvgXY] found x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+      if {$distance <= $limit_um} {
+        continue
+      }
+      set driver_arrival [balance_arrival [[$driver getInst] findITerm A]]
+      set best NULL
+      set best_distance $distance
+      foreach branch $branches {
+        if {$branch eq [$driver getInst]} continue
+        if {abs([balance_arrival [$branch findITerm A]] - $driver_arrival) > $::balance_step} continue
+        lassign [[$branch getFirstOutput] getAvgXY] found branch_x branch_y
+        set branch_distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($micron)}]
+        if {$branch_distance < $best_distance} {
+          set best $branch
+          set best_distance $branch_distance
+        }
+      }
+      if {$best eq "NULL"} {
+        continue
+      }
+      $input disconnect
+      $input connect [[$best getFirstOutput] getNet]
+      puts [format "clock_balance: %s moved from %s (%.1f um) to %s (%.1f um)" \
+        [$leaf getName] [[$driver getInst] getName] $distance [$best getName] $best_distance]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+puts "clock_balance: [balance_rehang_far_leaves $::env(CLOCK_REPEAT_UM)] leaves moved to a nearer branch"
 balance_repeat_long_wires $::env(CLOCK_REPEAT_UM)
 global_connect
 
