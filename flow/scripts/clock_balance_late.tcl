@@ -269,11 +269,31 @@ proc balance_repeat_long_wires {limit_um} {
 
 # Leaves hung from a far branch
 # The tree builder shares the leaves out evenly among the last branches, not by
-# distance. In run top-p a leaf of the RAW pass-through's first stage at x = 210 um hung
-# from a branch at x = 489 um and came out 130 ps late after its repeaters, which the
-# balancing, adding delay only, cannot mend. A leaf further than CLOCK_REPEAT_UM from
-# its branch moves to the nearest branch of the same depth (input arrival within one
-# balancing step) that is nearer, as long as its own branch keeps another load.
+# distance, and the flow's clock net repair then buffers the long wires. In run top-p a
+# leaf of the RAW pass-through's first stage at x = 210 um hung from a branch at
+# x = 489 um behind three such buffers, and came out 130 ps late, which the balancing,
+# adding delay only, cannot mend. A leaf further than CLOCK_REPEAT_UM from its branch
+# moves to the nearest branch of the same depth (input arrival within one balancing
+# step) that is nearer, as long as its own branch keeps another load, and the repair
+# buffers left without a load are taken out.
+proc balance_branch_above {leaf} {
+  set chain {}
+  set net [[$leaf findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list NULL $chain]
+    }
+    set inst [$driver getInst]
+    if {[balance_is_buffer $inst] && [string match wire* [$inst getName]]} {
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list $driver $chain]
+  }
+}
+
 proc balance_rehang_far_leaves {limit_um} {
   set block [ord::get_db_block]
   set micron [$block getDefUnits]
@@ -281,20 +301,25 @@ proc balance_rehang_far_leaves {limit_um} {
   set moved 0
   foreach root_net [balance_roots] {
     set leaves [balance_leaf_buffers $root_net 1]
+    set above [dict create]
+    set below [dict create]
     set branches {}
     foreach leaf $leaves {
-      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [lsearch -exact $branches [$driver getInst]] < 0} {
+      set found [balance_branch_above $leaf]
+      dict set above [$leaf getName] $found
+      set driver [lindex $found 0]
+      if {$driver eq "NULL"} continue
+      dict incr below [[$driver getInst] getName]
+      if {[lsearch -exact $branches [$driver getInst]] < 0} {
         lappend branches [$driver getInst]
       }
     }
     foreach leaf $leaves {
-      set input [$leaf findITerm A]
-      set net [$input getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [balance_loads $net]] < 2} {
+      lassign [dict get $above [$leaf getName]] driver chain
+      if {$driver eq "NULL" || [dict get $below [[$driver getInst] getName]] < 2} {
         continue
       }
+      set input [$leaf findITerm A]
       lassign [$input getAvgXY] found x y
       lassign [$driver getAvgXY] found driver_x driver_y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
@@ -319,8 +344,18 @@ proc balance_rehang_far_leaves {limit_um} {
       }
       $input disconnect
       $input connect [[$best getFirstOutput] getNet]
-      puts [format "clock_balance: %s moved from %s (%.1f um) to %s (%.1f um)" \
-        [$leaf getName] [[$driver getInst] getName] $distance [$best getName] $best_distance]
+      dict incr below [[$driver getInst] getName] -1
+      dict incr below [$best getName]
+      set removed 0
+      foreach buffer $chain {
+        set output [[$buffer getFirstOutput] getNet]
+        if {[llength [balance_loads $output]] > 0} break
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+      puts [format "clock_balance: %s moved from %s (%.1f um) to %s (%.1f um), %d repair buffers taken out" \
+        [$leaf getName] [[$driver getInst] getName] $distance [$best getName] $best_distance $removed]
       incr moved
     }
   }
