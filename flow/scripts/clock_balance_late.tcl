@@ -274,8 +274,8 @@ proc balance_repeat_long_wires {limit_um} {
 # x = 489 um behind three such buffers, and came out 130 ps late, which the balancing,
 # adding delay only, cannot mend. A leaf further than CLOCK_REPEAT_UM from its branch
 # moves to the nearest branch of the same depth (input arrival within one balancing
-# step) that is nearer, as long as its own branch keeps another load, and the repair
-# buffers left without a load are taken out.
+# step) within that reach, in the free tree and behind each gate, and the buffers left
+# without a load above it are taken out.
 proc balance_branch_above {leaf} {
   set chain {}
   set net [[$leaf findITerm A] getNet]
@@ -299,70 +299,87 @@ proc balance_rehang_far_leaves {limit_um} {
   set micron [$block getDefUnits]
   estimate_parasitics -placement
   set moved 0
+  set trees {}
   foreach root_net [balance_roots] {
+    lappend trees $root_net
+    foreach gate [balance_gates $root_net] {
+      lappend trees [[$gate findITerm GCLK] getNet]
+    }
+  }
+  foreach root_net $trees {
     set leaves [balance_leaf_buffers $root_net 1]
     set above [dict create]
-    set below [dict create]
     set branches {}
     foreach leaf $leaves {
-      set found [balance_branch_above $leaf]
-      dict set above [$leaf getName] $found
-      set driver [lindex $found 0]
+      lassign [balance_branch_above $leaf] driver chain
       if {$driver eq "NULL"} continue
-      dict incr below [[$driver getInst] getName]
-      if {[lsearch -exact $branches [$driver getInst]] < 0} {
-        lappend branches [$driver getInst]
+      set branch [[$driver getInst] getName]
+      dict set above [$leaf getName] [list $branch [lmap buffer $chain {$buffer getName}]]
+      if {[lsearch -exact $branches $branch] < 0} {
+        lappend branches $branch
       }
     }
     foreach leaf $leaves {
-      lassign [dict get $above [$leaf getName]] driver chain
-      if {$driver eq "NULL" || [dict get $below [[$driver getInst] getName]] < 2} {
-        continue
-      }
+      if {![dict exists $above [$leaf getName]]} continue
+      lassign [dict get $above [$leaf getName]] branch chain
+      set driver [$block findInst $branch]
       set input [$leaf findITerm A]
       lassign [$input getAvgXY] found x y
-      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [[$driver getFirstOutput] getAvgXY] found driver_x driver_y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
       if {$distance <= $limit_um} {
         continue
       }
-      set driver_arrival [balance_arrival [[$driver getInst] findITerm A]]
+      set driver_arrival [balance_arrival [$driver findITerm A]]
       set best NULL
-      set best_distance $distance
-      foreach branch $branches {
-        if {$branch eq [$driver getInst]} continue
-        if {abs([balance_arrival [$branch findITerm A]] - $driver_arrival) > $::balance_step} continue
-        lassign [[$branch getFirstOutput] getAvgXY] found branch_x branch_y
-        set branch_distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($micron)}]
-        if {$branch_distance < $best_distance} {
-          set best $branch
-          set best_distance $branch_distance
+      set best_distance $limit_um
+      foreach name $branches {
+        set other [$block findInst $name]
+        if {$other eq "NULL" || $other eq $driver} continue
+        if {abs([balance_arrival [$other findITerm A]] - $driver_arrival) > $::balance_step} continue
+        lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($micron)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
         }
       }
+      # with no branch in reach, a leaf hung straight from its branch comes back to
+      # just inside the reach, so that it needs no repeater
       if {$best eq "NULL"} {
+        if {[llength $chain] == 0 && $distance <= 2 * $limit_um} {
+          set fraction [expr {1.0 - ($limit_um - 1.0) / $distance}]
+          lassign [$leaf getLocation] leaf_x leaf_y
+          $leaf setLocation [expr {int($leaf_x - $fraction * ($x - $driver_x))}] [expr {int($leaf_y - $fraction * ($y - $driver_y))}]
+          puts [format "clock_balance: %s drawn back from %.1f um to %.1f um of %s" [$leaf getName] $distance [expr {$limit_um - 1.0}] $branch]
+          incr moved
+        }
         continue
       }
       $input disconnect
       $input connect [[$best getFirstOutput] getNet]
-      dict incr below [[$driver getInst] getName] -1
-      dict incr below [$best getName]
+
+      # buffers above that now drive nothing, up to the first that still does
       set removed 0
-      foreach buffer $chain {
-        set output [[$buffer getFirstOutput] getNet]
+      set current [$block findInst [lindex [concat $chain [list $branch]] 0]]
+      while {$current ne "NULL" && [balance_is_buffer $current]} {
+        set output [[$current getFirstOutput] getNet]
         if {[llength [balance_loads $output]] > 0} break
-        odb::dbInst_destroy $buffer
+        set up [[[$current findITerm A] getNet] getFirstOutput]
+        odb::dbInst_destroy $current
         odb::dbNet_destroy $output
         incr removed
+        set current [expr {$up eq "NULL" ? "NULL" : [$up getInst]}]
       }
-      puts [format "clock_balance: %s moved from %s (%.1f um) to %s (%.1f um), %d repair buffers taken out" \
-        [$leaf getName] [[$driver getInst] getName] $distance [$best getName] $best_distance $removed]
+      puts [format "clock_balance: %s moved from %s (%.1f um) to %s (%.1f um), %d buffers taken out" \
+        [$leaf getName] $branch $distance [$best getName] $best_distance $removed]
       incr moved
     }
   }
   return $moved
 }
 
-puts "clock_balance: [balance_rehang_far_leaves $::env(CLOCK_REPEAT_UM)] leaves moved to a nearer branch"
+puts "clock_balance: [balance_rehang_far_leaves $::env(CLOCK_REPEAT_UM)] leaves moved to a nearer branch or drawn back"
 balance_repeat_long_wires $::env(CLOCK_REPEAT_UM)
 global_connect
 
