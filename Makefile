@@ -195,11 +195,20 @@ $(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
 	$(TOP_LATE) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed top, then the final report and GDS again. The hold margin is
-# the tree stage's 10 ps, which left -17.0 ps at FF after routing in run top-k.
+# Timing ECO on the routed top, then the final report and GDS again. Its extracted
+# timing read hold as sign-off did on run top-o (-18.7 ps at SS) and setup about 20 ps
+# worse, so the margins are 10 ps for hold and none for setup. Only the changed cells'
+# nets and those of the cells they touch are routed again: with every cell within 2 um,
+# 16,162 nets went back to the router on a copy of run top-o, and 2,966 with only the
+# cells they touch.
+# Clock buffers are sized up only past 180 ps of slew at SS: on the copy of run top-o,
+# sizing at 75 ps moved six branch buffers of the free tree and did not reach the
+# horizontal phase registers' clock pins. Design repair is left out of the ECO, since
+# without routed-wire estimates it split nets with the smallest buffers on that copy,
+# and setup fell from -42.3 to -97.7 ps at sign-off.
 top-eco: $(TOP_RESULTS)/eco.done
 $(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
-	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 RUN_LOG_NAME_STEM=eco_timing
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 RUN_LOG_NAME_STEM=eco_timing
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
@@ -253,7 +262,7 @@ OWN_CHECKS = \
 signoff-lane: lane-abstract
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-final
+signoff-top: top-eco
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 
 checks:

@@ -14,6 +14,9 @@ if {![file exists $results/6_final_pre_eco.odb]} {
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final_pre_eco.odb 6_final_pre_eco.sdc
+# The flow's stages set this themselves; without it a copy of run top-o got HB1xp67
+# buffers from design repair, one of them 98 ps on a lane's output path.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -40,12 +43,6 @@ global_route -start_incremental
 source $::env(REPO_ROOT)/flow/scripts/clock_insert.tcl
 set clock_sized [clock_size_up_slow_drivers $::env(ECO_CLOCK_SLEW) 2 eco_timing]
 puts "eco_timing: $clock_sized clock buffers sized up"
-
-# Slew with routed wires
-# In run top-o six data pins read 205 to 321 ps at SS (limit 200) at the ends of long
-# routed wires, such as sheet_data[26] from an INVx4 over about 300 um to three lanes'
-# buffers. Design repair buffers them; its new nets are routed below.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
   -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
