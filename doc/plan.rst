@@ -377,10 +377,10 @@ Units along the spine, west to east:
 position                           units
 =================================  =================================================
 west end (x = 0 to about 30 um)    input stage, input beat register (stage 1)
-one third (x = 237 um)             first RAW pass-through register
+0.3 of the width (x = 214 um)      first RAW pass-through register
 centre (x = 356 um)                horizontal control, sheet bus, crossbar, packer,
                                    credit count, register port, reset synchronisers
-two thirds (x = 475 um)            second RAW pass-through register
+0.7 of the width (x = 498 um)      second RAW pass-through register
 east end                           output beat register (stage 11), skid buffer
 =================================  =================================================
 
@@ -589,6 +589,17 @@ a repair of setup and hold with the global route's wires before detailed routing
 (``post_grt.tcl``), since run top-n reached detailed routing 91.6 ps short on those
 wires and missed hold by 18.4 ps at sign-off after a 10 ps margin there.
 
+Run top-p added three more. Clock drivers whose loads read more than 60 ps at SS are
+sized up before the passes. That made the free tree faster than the gated subtrees,
+so the target is now the 90th percentile over the gated and the ungated registers
+together, or the gated port registers would stand past the port skew limit. And the
+builder shares the leaves out evenly among the last branches rather than by distance
+(a RAW leaf at x = 210 um hung from a branch at x = 489 um), so a leaf more than 80 um
+from its branch moves to the nearest branch of the same depth within 80 um, the
+buffers above it that then drive nothing are taken out, and a leaf with no such branch
+and at most 160 um away is drawn back to 79 um from its branch, which saves its
+repeater.
+
 Both trees are built by the flow's clock tree synthesis with ``BUFx12f``, ``BUFx8``
 and ``BUFx4`` (LVT). The builder sizes the tree with M5's resistance
 (``set_wire_rc -clock -layer M5``), because the platform's default clock estimate
@@ -708,14 +719,18 @@ top port               external    left inside   path inside
 ``pix_in_ready``       360 ps      524 ps        register at the west end to the pin
 ``pix_out_*``          455 ps      429 ps        output beat register, east end, to the pins
 ``pix_out_ready``      455 ps      429 ps        pin to a register at the east end
-``raw_in_*``           400 ps      484 ps        237 um to the first pass-through register
-``raw_out_*``          400 ps      484 ps        237 um from the second register
+``raw_in_*``           400 ps      484 ps        214 um to the first pass-through register
+``raw_out_*``          400 ps      484 ps        214 um from the second register
 ``cfg_*``              4 ns        5.97 ns       about 120 um to the register port
 other ports            40%                       clocks, resets and test ports
 =====================  ==========  ============  ==========================================
 
-With the pass-through registers at one third and two thirds, every RAW hop is about
-237 um, about 230 ps at RVT, and the middle hop has a whole cycle.
+The pass-through registers stand at 0.3 and 0.7 of the width rather than at thirds,
+because the outer hops share the period with 400 ps outside and the derates on the
+insertion delay, while the middle hop (284 um) has a whole cycle. Global placement
+sees the same wire length for any position on the line between the pins and put both
+stages near the centre (run top-o), so they are moved into 16 um bands after it
+(``top_raw_place.tcl``).
 ``pix_out_ready`` is never used combinationally at the top.
 
 Power

@@ -122,6 +122,22 @@ dict for {name inst} $near {
     }
   }
 }
+# Nets that the flow's detailed route left with violations are routed again too. In
+# run top-p it ended after 30 passes with 16, all on cfg_addr[5], which it had taken
+# along M6 over lane 2.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      puts "eco_timing: [$net getName] had violations after the flow's route"
+    }
+  }
+  close $report
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
