@@ -122,20 +122,29 @@ dict for {name inst} $near {
     }
   }
 }
-# Nets that the flow's detailed route left with violations are routed again too. In
-# run top-p it ended after 30 passes with 16, all on cfg_addr[5], which it had taken
-# along M6 over lane 2.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
+# Signal nets named in a detailed route's violation report
+proc eco_report_nets {block report_file} {
+  set nets {}
+  if {![file exists $report_file]} {
+    return $nets
+  }
+  set report [open $report_file]
   foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]] {
     set net [$block findNet [string range $name 4 end]]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-      puts "eco_timing: [$net getName] had violations after the flow's route"
+      lappend nets $net
     }
   }
   close $report
+  return $nets
+}
+
+# Nets that the flow's detailed route left with violations are routed again too. In
+# run top-p it ended after 30 passes with 16, all on cfg_addr[5], which it had taken
+# along M6 over lane 2.
+foreach net [eco_report_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] {
+  dict set touched [$net getName] $net
+  puts "eco_timing: [$net getName] had violations after the flow's route"
 }
 
 dict for {name net} $touched {
@@ -149,10 +158,27 @@ puts "eco_timing: [llength $changed] cells changed, [dict size $near] with their
 global_route -end_incremental
 
 # A pin without an access point (DRT-1231) loses its net's wires too, and the route
-# starts again, at most ECO_ROUTE_TRIES times.
+# starts again, at most ECO_ROUTE_TRIES times. So do the nets of violations left at the
+# end of a route: in run top-p the ECO's first route still ended with violations on
+# cfg_addr[5].
+set eco_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    break
+  if {![catch {detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    set left [eco_report_nets $block $eco_drc]
+    if {[llength $left] == 0} {
+      break
+    }
+    if {$try >= $::env(ECO_ROUTE_TRIES)} {
+      puts "eco_timing: violations left on [llength $left] nets after $try routes"
+      break
+    }
+    foreach net $left {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco_timing: route $try left violations on [llength $left] nets, cleared, routing again"
+    continue
   }
   if {$try >= $::env(ECO_ROUTE_TRIES) || ![string match *DRT-1231* $message]} {
     error "eco_timing: detailed route failed after $try tries: $message"
