@@ -294,6 +294,16 @@ table.
      - 0 router violations; rule deck clean
      - 27,288
      - 5,436
+   * - top-p
+     - feshie_scl
+     - routed, GDS, sign-off before the ECO
+     - -51.1
+     - -1,542
+     - -16.3
+     - 0
+     - 20 violations on cfg_addr[5]; LVS short; rule deck clean
+     - 27,288
+     - 5,710
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -313,7 +323,8 @@ gates delayed for late enables" (top-g) and "Top tree with the routed lane's vie
 routed with the M8 guides moved to M6" (top-m) and "Top tree balanced to a fixed late
 target" (top-tree-m, with lane-n) and "Top from synthesis with balanced leaves and
 chains by leaf" (top-n) and "Top with clock repeaters and repair on global-route
-wires" (top-o).
+wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves moved"
+(top-p).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

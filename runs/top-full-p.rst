@@ -78,6 +78,41 @@ On that tree no RAW or input beat register stands more than 40 ps from the mean
 (placement estimates); the horizontal phase registers, which are not port registers,
 stand up to 74 ps after it.
 
+Stages
+------
+
+==========================  ==========  ===================================================
+stage                       time        result
+==========================  ==========  ===================================================
+synthesis                   1 min       27,288 cells, as in run top-o
+floorplan and placement     11 min      the RAW stages moved from x 256.7 to 465.2 um and
+                                        305.8 to 631.4 um into 205.6 to 221.6 um and 490.4
+                                        to 506.4 um; flow check clean; setup -134.6 ps at
+                                        placement (ideal clocks, ``u_hctrl.h_cpos``), the
+                                        RAW output ports at -92.0 ps before their port
+                                        buffers
+tree and repair (fourth)    16 min      15 leaves moved or drawn back, 16 clock drivers
+                                        sized up, target 919.9 ps, three passes; setup
+                                        -82.0 ps, hold +10.0 ps, 1,321 hold buffers (run
+                                        top-o: 2,769)
+global route                36 min      no overflow; useful skew 127 ``BUFx4`` in front
+                                        of 108 registers; setup and hold repair (20% of
+                                        1,147 failing endpoints), 677 hold buffers, then
+                                        design repair again (109 nets, 110 buffers);
+                                        setup -56.2 ps, TNS -11.0 ns, hold +14.8 ps with
+                                        routed-wire estimates (run top-o: -74.7 ps,
+                                        -22.0 ns, +14.4 ps)
+detailed route              63 min      30 passes (15,748, 3,476, 2,764, 275, 67 and then
+                                        between 13 and 26), ended with 16 violations, all
+                                        on ``cfg_addr[5]``: shorts on M6 over lane 2 and
+                                        two cut spacing errors
+fill, final report and GDS  8 min       ``6_final.gds``
+==========================  ==========  ===================================================
+
+``cfg_addr[5]`` enters on M7 at x = 327.68 um, in a row of north pins on every M7
+track, and must run down over lane 2, where only M7 is free. Run top-o's route found
+a clean way for the same pins.
+
 The ECO tried on run top-o
 --------------------------
 
@@ -115,3 +150,53 @@ put on long lane output and port nets: the script did not apply the flow's
 ``DONT_USE_CELLS`` and had no routed-wire estimates for the nets it split. The ECO
 now applies the list, leaves design repair to the global route stage, and sizes only
 clock buffers past 180 ps.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/feshie_scl.toml -j 6`` at commit e5032f7 on the database that
+``make top-final`` wrote, 59 minutes beside the ECO's second start::
+
+    SIGNOFF FAIL feshie_scl (not signed off): 24 passed; failed: routing, lvs; open:
+    slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+==========================  ==============================  ===============================
+check                       top-o                           top-p before the ECO
+==========================  ==============================  ===============================
+setup, func SS              -42.3 ps, 164 endpoints         -51.1 ps, 163 endpoints, 1.54 ns
+setup, func TT / FF         +78.1 / +142.3 ps               +61.3 / +118.3 ps
+output setup, func SS       met                             -31.5 ps, 14 RAW outputs
+hold, SS / TT / FF          -18.7 / -14.5 / -9.9 ps         -16.3 / -2.2 / -7.5 ps (input
+                                                            port paths)
+port skew                   35.5 ps (45.45)                 passes at every corner
+clock pin slew, TT          73.7 ps, 6 pins                 68.7 ps, 2 pins (60)
+data pin slew, SS           321.5 ps, 6 pins                247.0 ps, 4 pins (200)
+routing / LVS / DRC         0 / clean / clean               20 on cfg_addr[5] / one short /
+                                                            clean
+power, workload at TT       297.4 mW                        302.0 mW
+wire                        759,104 um                      869,950 um
+cell area                   5,436 um2                       5,710 um2
+==========================  ==============================  ===============================
+
+The first RAW stage now stands 214 um from its pins, but the wire still goes through
+eight repair buffers (406 ps at SS), and the port paths pay the derates on about
+920 ps of insertion. The ECO's repair reads the worst of them at -11.9 ps after sizing.
+
+The ECO
+-------
+
+The first ECO on this run (commit 8e8ca38) repaired setup from -54.35 to -11.87 ps
+with its own extracted timing (244 cells resized, 156 up and 88 to a faster threshold,
+five endpoints left, all ``u_raw.data_a``) and hold from -13.45 to +10.0 ps with 8
+buffers, and routed 1,780 nets again, ``cfg_addr[5]`` among them. Its route went on
+for 64 passes and ended with 6 violations, and the stage then stopped with a Tcl error,
+because the script had been edited while it ran. The second start (commit e5032f7)
+ends its routes at 30 passes and routes the nets with violations again; at the time of
+writing its first two routes had each left violations on one net and its third was
+running. Its sign-off has not been run.
+
+What was not run
+----------------
+
+The own checks (``make checks``) were not run on this run. ``make signoff`` was not
+run as one command.

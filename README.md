@@ -22,12 +22,13 @@ the interface (ports, registers, resets), the design review and the integration 
 
 The lane is signed off; the top is not. The lane's figures are from run lane-full-h,
 built from an empty build folder at commit 9299836, which repeats run lane-full-g's
-figures exactly; the lane was built again from an empty build folder at commit
-3c875c2 (`make NUM_CORES=8 lane-abstract`, 38 min) and its `signoff run` repeated with
-the same figures. The top's figures are from run top-o (run record "Top with clock
-repeaters and repair on global-route wires"), built from synthesis to the clock tree
-at commit 0661bbd and from global routing to GDS at commit c479f0d (the tree stage's
-inputs are the same at both), and signed off at commit c479f0d.
+figures exactly; the lane's tree, route and views were built again at commit c11586c
+(`make NUM_CORES=8 lane-abstract`, views byte for byte the same) and its `signoff run`
+repeated with the same figures. The top's figures are from run top-p (run record "Top
+with the RAW stages placed and the tree's far leaves moved"), synthesised and placed at
+commit c11586c, built from the clock tree to GDS at commit 4f1f184 and signed off at
+commit e5032f7, before its timing ECO; run top-o's figures are given where they were
+better.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -45,35 +46,44 @@ inputs are the same at both), and signed off at commit c479f0d.
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Open: the top (`feshie_scl`), run top-o. `signoff run` said `SIGNOFF OPEN
-  feshie_scl (not signed off): 26 passed; open: slack, clocks, electrical, record`;
-  routing (0 violations), LVS and DRC pass. Each miss is a row in signoff/pending with
-  its figure: setup -42.3 ps at SS (164 endpoints, 2.12 ns in all; TT and FF pass),
-  worst from `raw_in_data[118]` to the first RAW stage, then `pix_in_valid` to the
-  input set and the row sequencer; hold -18.7 ps at SS, -14.5 ps at TT and -9.9 ps at
-  FF (7 to 10 scan hops from a free leaf to a sheet bus entry behind its clock gate);
-  clock pin slew 73.7 ps at TT against 60 on 6 of 4,325 pins; 6 data pins over the
-  200 ps slew limit (up to 321.5 ps); no recorded top run. Port skew passes (35.5 ps
-  against 45.45; run top-n: 73.6 ps), as does output setup (run top-n: -30.6 ps).
+- Open: the top (`feshie_scl`), run top-p before its ECO. `signoff run` said
+  `SIGNOFF FAIL`: routing and LVS fail on one net, `cfg_addr[5]`, which the detailed
+  route (30 passes, 16 violations left) took along M6 over lane 2 into the lane's
+  supply straps (run top-o routed the same pins clean). The other misses, each a row
+  in signoff/pending with its figure: setup -51.1 ps at SS (163 endpoints, 1.54 ns;
+  TT +61.3 ps, FF +118.3 ps), worst `raw_in_data[132]` to the first RAW stage through
+  eight repair buffers (run top-o: -42.3 ps); output setup -31.5 ps on 14 RAW outputs;
+  hold -16.3 ps at SS and -7.5 ps at FF on two input port paths (`pix_in_data[100]`,
+  `raw_in_data[85]`; run top-o: -18.7 ps at SS on scan hops); clock pin slew 68.7 ps at
+  TT on 2 of 4,325 pins (run top-o: 73.7 ps on 6); 4 data pins over the 200 ps slew
+  limit, up to 247.0 ps (run top-o: 321.5 ps on 6); no recorded top run. Port skew
+  passes on every corner.
+- Open: the top's timing ECO (`make top-eco`, on the routed top). On run top-p its
+  repair took the flow's setup from -54.4 to -11.9 ps (244 cells resized) and hold to
+  +10.0 ps (8 buffers), and it routes `cfg_addr[5]` and the changed cells' nets again
+  (1,780 nets). Its first try stopped after the route (the script was edited while it
+  ran) and it was started again at commit e5032f7; its result is not in these figures.
+  Tried first on a copy of run top-o, it made sign-off's setup worse (-97.7 ps), through
+  the smallest buffers that its design repair had used; the ECO now sizes cells and adds
+  hold buffers only (run record of top-p).
 - Open: the own check that fails on run top-o: flat timing (setup -48.5 ps at SS, hold
   -18.6 ps at SS and -9.9 ps at FF; the lane boundary check passes, +43.5 ps at SS and
   +10.6 ps at FF). Passing on run top-o: channels (7.96 to 8.01 um), SLVT share (top
   10.9%, lane 8.5%), the summed IR drop (2.34% on VDD, 2.19% on VSS, limit 3%), lane
   utilisation (50.4%), the scan shift simulation at both levels and the four-state
-  reset check.
-- Open: the top's port paths from the west edge. `pix_in_valid` reaches the input set
-  and `u_row_seq.in_row`, placed around x = 290 um, over about 230 ps of wire, and
-  the port paths also pay the 5% derates on about 870 ps of insertion at SS, early and
-  late. Squeezing both modules to the west end after global placement took the row
-  sequencer's paths from the spine centre to -733.6 ps at placement, and a placement
-  region for them stopped detailed placement with a vector range error (trials in
-  the run record). Only the cone from `pix_in_valid` to its registers belongs there.
-- Open: the top's tree. Its clock loads more than 80 um from their drivers get
-  repeaters, and the leaves behind clock gates are balanced one by one. What is left
-  is the clock slew of six horizontal phase registers and the RAW gate's branch buffer
-  (196 ps into its leaves on the flow's extraction, under the limit at sign-off); the
-  next run sizes such drivers up in the tree stage (committed after run top-o, tried on
-  its placement only).
+  reset check. The own checks were not run on run top-p.
+- Open: the top's port paths. The RAW stages now stand at 0.3 and 0.7 of the width
+  (run top-o: both near the centre), but the wire to the first stage still goes
+  through eight repair buffers, three of them `BUFx3`, about 406 ps from the port at
+  SS; the port paths also pay the 5% derates on about 920 ps of insertion, early and
+  late. `pix_in_valid` reaches the input set and `u_row_seq.in_row` over about 230 ps
+  of wire; only the cone from `pix_in_valid` to its registers belongs at the west end
+  (trials in run top-o's record).
+- Open: the top's tree. Clock drivers are sized up by their loads' slew, the balancing
+  target counts the gated registers, and far leaves move to a nearer branch of the
+  same depth or are drawn back within 80 um of theirs (run record of top-p). Two
+  horizontal phase registers' clock pins still read 68.7 ps at TT, on a `BUFx24` leaf
+  whose registers are spread along the spine.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
