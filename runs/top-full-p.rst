@@ -191,9 +191,19 @@ five endpoints left, all ``u_raw.data_a``) and hold from -13.45 to +10.0 ps with
 buffers, and routed 1,780 nets again, ``cfg_addr[5]`` among them. Its route went on
 for 64 passes and ended with 6 violations, and the stage then stopped with a Tcl error,
 because the script had been edited while it ran. The second start (commit e5032f7)
-ends its routes at 30 passes and routes the nets with violations again; at the time of
-writing its first two routes had each left violations on one net and its third was
-running. Its sign-off has not been run.
+ends its routes at 30 passes and routes the nets with violations again, three routes
+at most. Each of its three routes left violations on ``cfg_addr[5]`` alone, and the
+last left 38::
+
+    eco_timing: route 1 left violations on 1 nets, cleared, routing again
+    eco_timing: route 2 left violations on 1 nets, cleared, routing again
+    eco_timing: violations left on 1 nets after 3 routes
+
+Routing that net again does not mend it: its M7 track is blocked below the north pins
+and every track beside it carries another north pin's net, so the router steps onto M6
+over lane 2. The fix belongs in the floorplan (the north pins' M7 tracks kept clear of
+the top grid's straps down to the spine) or in a route of that net ahead of the
+others; neither has been tried. The ECO database's sign-off has not been run.
 
 What was not run
 ----------------

@@ -62,7 +62,9 @@ better.
   repair took the flow's setup from -54.4 to -11.9 ps (244 cells resized) and hold to
   +10.0 ps (8 buffers), and it routes `cfg_addr[5]` and the changed cells' nets again
   (1,780 nets). Its first try stopped after the route (the script was edited while it
-  ran) and it was started again at commit e5032f7; its result is not in these figures.
+  ran); started again at commit e5032f7, its three routes each left violations on
+  `cfg_addr[5]` (38 at the end), whose M7 track below the north pins is blocked, and
+  its database has not been signed off.
   Tried first on a copy of run top-o, it made sign-off's setup worse (-97.7 ps), through
   the smallest buffers that its design repair had used; the ECO now sizes cells and adds
   hold buffers only (run record of top-p).
