@@ -58,11 +58,13 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement: the spine holds little logic for its size
 export PLACE_DENSITY = 0.35
-# The RAW pass-through's two stages move to a third and two thirds of the width after
+# The RAW pass-through's two stages move to a fifth and four fifths of the width after
 # global placement, in 16 um bands (flow/scripts/top_raw_place.tcl, which then stitches
-# the scan chains as in every level)
+# the scan chains as in every level). At 0.3 (run top-p) the port paths missed setup by
+# up to 51.1 ps at SS while the path between the stages, 285 um long, had 398.8 ps to
+# spare. At 0.2 each port path is 71 um shorter and the middle one 142 um longer.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_raw_place.tcl
-export RAW_STAGE_FRACTION    = 0.3
+export RAW_STAGE_FRACTION    = 0.2
 export RAW_BAND_UM           = 16
 # The north pins' input buffers start at their pins above the north lanes and must move
 # down into the spine, up to 67 um (250 rows), which the default 100 rows do not allow

@@ -204,17 +204,24 @@ report_tns
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Guides above the top routing layer
-# With some of M8's capacity given to the global router (pre_grt.tcl), a few nets
-# beside the centre channel step across a lane's edge on M8, and the detailed router
-# refuses guides outside its range (DRT-0155 in run top-l, 11 guides). The router
-# reads the guides from the database, so each such guide moves there to the highest
-# layer of the same direction in the range (M6), and the guides that climbed to it
-# step down to that layer instead.
+# pre_grt.tcl gives M8 no capacity, so no guide should use it. The detailed router
+# refuses guides outside its range (DRT-0155 in run top-l, 11 guides), so any that
+# remain move to the highest layer of the same direction in the range (M6), and the
+# guides that climbed to them step down to that layer instead. Over a lane that layer
+# is blocked, and in run top-p such a guide on lane 2 left 20 violations and a short,
+# so the stage stops if a moved guide lies inside a lane.
 set grt_tech [[ord::get_db_block] getTech]
 set above_level [expr {[[$grt_tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] + 1}]
 set grt_above [$grt_tech findRoutingLayer $above_level]
 set grt_same [$grt_tech findRoutingLayer [expr {$above_level - 2}]]
+set lane_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
 set above_guides 0
+set guides_in_lanes 0
 foreach net [[ord::get_db_block] getNets] {
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
@@ -229,6 +236,13 @@ foreach net [[ord::get_db_block] getNets] {
       continue
     }
     set box [$guide getBox]
+    foreach lane_box $lane_boxes {
+      if {[$box xMax] > [$lane_box xMin] && [$box xMin] < [$lane_box xMax] && \
+          [$box yMax] > [$lane_box yMin] && [$box yMin] < [$lane_box yMax]} {
+        puts "post_grt: guide of [$net getName] moved to [$grt_same getName] inside lane box ([$lane_box xMin] [$lane_box yMin] [$lane_box xMax] [$lane_box yMax])"
+        incr guides_in_lanes
+      }
+    }
     set congested [$guide isCongested]
     set at_term [$guide isConnectedToTerm]
     odb::dbGuide_destroy $guide
@@ -238,6 +252,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 write_guides $::env(RESULTS_DIR)/route.guide
 puts "post_grt: $above_guides guides moved from [$grt_above getName] to [$grt_same getName]"
+if {$guides_in_lanes > 0} {
+  error "post_grt: $guides_in_lanes guides moved onto [$grt_same getName] over a lane"
+}
 
 # Routing range
 # pre_grt.tcl gave the global router one layer above the top routing layer, with no

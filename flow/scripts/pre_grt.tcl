@@ -5,12 +5,13 @@
 #    routing range. With M7 as the top layer it took M7 over every lane (all of M7's
 #    capacity there read as used), so every north pin's net ran along the north edge
 #    to the centre channel and down it (65 overflows in run top-i). M8 therefore joins
-#    the global router's range with 90% of its capacity taken away, so that few
-#    guides use it; post_grt.tcl sets the range back to M7 for the detailed router.
-#    With all of M8's capacity taken away, M7 over the lanes lost much of its room as
-#    well: run top-l's global route left 11 overflowing cells where six register
-#    port nets beside the centre channel stepped sideways over the lanes' top rows,
-#    and a trial with 10% of M8 left routed with no overflow and 28 M8 edges.
+#    the global router's range with none of its capacity, so that M7 over the lanes
+#    stays open and no guide uses M8; post_grt.tcl sets the range back to M7 for the
+#    detailed router. Run top-p still gave M8 a tenth of its capacity: 20 guides
+#    landed on it, and moved down to M6 one of them crossed lane 2, where the
+#    detailed router left 20 violations and a short on cfg_addr[5]. The north pins have
+#    kept clear of the M7 straps and the centre channel since run top-m, and a global
+#    route of run top-p's tree with no M8 capacity had no overflow and no M8 guide.
 #    M7 keeps its whole capacity too: at the top it carries only the north pins'
 #    straight runs, and with the stock quarter held back the columns under the pins
 #    filled and 24 nets still turned off to the channel (a trial on run top-i's tree).
@@ -25,9 +26,9 @@ set grt_micron [$grt_block getDefUnits]
 set grt_max $::env(MAX_ROUTING_LAYER)
 set grt_above [[$grt_tech findRoutingLayer [expr {[[$grt_tech findLayer $grt_max] getRoutingLevel] + 1}]] getName]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$grt_above -clock $::env(MIN_CLK_ROUTING_LAYER)-$grt_max
-set_global_routing_layer_adjustment $grt_above 0.9
+set_global_routing_layer_adjustment $grt_above 1.0
 set_global_routing_layer_adjustment $grt_max 0.0
-puts "pre_grt: global routing range $::env(MIN_ROUTING_LAYER)-$grt_above with 10% of $grt_above's capacity and all of $grt_max's"
+puts "pre_grt: global routing range $::env(MIN_ROUTING_LAYER)-$grt_above with none of $grt_above's capacity and all of $grt_max's"
 
 set die_top [[$grt_block getDieArea] yMax]
 

@@ -1,6 +1,6 @@
 # After global placement of the top (POST_GLOBAL_PLACE_TCL of feshie_scl only)
 
-# RAW pass-through stages at a third and two thirds of the die
+# RAW pass-through stages near each end of the die
 # Only wire lies between the pass-through's two register stages, so global placement
 # sees the same wire length anywhere on the line from the west pins to the east pins,
 # and in run top-o it put both stages in the middle (x 258 to 474 um). The first stage
