@@ -75,8 +75,8 @@ RAW pass-through
 ----------------
 
 ``raw_in_valid`` and the 288-bit ``raw_in_data`` come out two cycles later on
-``raw_out_valid`` and ``raw_out_data``, through two registers placed at 0.3 and
-0.7 of the block's width. There is no flow control. ``raw_out_valid`` is low
+``raw_out_valid`` and ``raw_out_data``, through two registers placed at 0.2 and
+0.8 of the block's width. There is no flow control. ``raw_out_valid`` is low
 during an isp reset and for two cycles after it, and ``raw_out_data`` holds the last
 valid word. The bus does not interact with the scaler in any other way.
 

@@ -377,10 +377,10 @@ Units along the spine, west to east:
 position                           units
 =================================  =================================================
 west end (x = 0 to about 30 um)    input stage, input beat register (stage 1)
-0.3 of the width (x = 214 um)      first RAW pass-through register
+0.2 of the width (x = 142 um)      first RAW pass-through register
 centre (x = 356 um)                horizontal control, sheet bus, crossbar, packer,
                                    credit count, register port, reset synchronisers
-0.7 of the width (x = 498 um)      second RAW pass-through register
+0.8 of the width (x = 570 um)      second RAW pass-through register
 east end                           output beat register (stage 11), skid buffer
 =================================  =================================================
 
@@ -719,15 +719,17 @@ top port               external    left inside   path inside
 ``pix_in_ready``       360 ps      524 ps        register at the west end to the pin
 ``pix_out_*``          455 ps      429 ps        output beat register, east end, to the pins
 ``pix_out_ready``      455 ps      429 ps        pin to a register at the east end
-``raw_in_*``           400 ps      484 ps        214 um to the first pass-through register
-``raw_out_*``          400 ps      484 ps        214 um from the second register
+``raw_in_*``           400 ps      484 ps        142 um to the first pass-through register
+``raw_out_*``          400 ps      484 ps        142 um from the second register
 ``cfg_*``              4 ns        5.97 ns       about 120 um to the register port
 other ports            40%                       clocks, resets and test ports
 =====================  ==========  ============  ==========================================
 
-The pass-through registers stand at 0.3 and 0.7 of the width rather than at thirds,
+The pass-through registers stand at 0.2 and 0.8 of the width rather than at thirds,
 because the outer hops share the period with 400 ps outside and the derates on the
-insertion delay, while the middle hop (284 um) has a whole cycle. Global placement
+insertion delay, while the middle hop (427 um) has a whole cycle. At 0.3 and 0.7
+(run top-p) the input hops missed setup by up to 51.1 ps with 398.8 ps to spare on the
+middle one. Global placement
 sees the same wire length for any position on the line between the pins and put both
 stages near the centre (run top-o), so they are moved into 16 um bands after it
 (``top_raw_place.tcl``).

@@ -304,6 +304,16 @@ table.
      - 20 violations on cfg_addr[5]; LVS short; rule deck clean
      - 27,288
      - 5,710
+   * - top-q
+     - feshie_scl
+     - routed, GDS, ECO, sign-off
+     - -50.6
+     - -706
+     - +5.9
+     - 0
+     - 0 router violations; LVS clean; rule deck clean (before the ECO)
+     - 27,288
+     - 5,965 (before the ECO)
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -324,7 +334,8 @@ routed with the M8 guides moved to M6" (top-m) and "Top tree balanced to a fixed
 target" (top-tree-m, with lane-n) and "Top from synthesis with balanced leaves and
 chains by leaf" (top-n) and "Top with clock repeaters and repair on global-route
 wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves moved"
-(top-p).
+(top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
+(top-q).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

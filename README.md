@@ -11,7 +11,7 @@ the register port.
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
 The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-o, lanes as abstracts, in
+edge), and the top as routed in run top-q after its timing ECO, lanes as abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
 
@@ -24,11 +24,11 @@ The lane is signed off; the top is not. The lane's figures are from run lane-ful
 built from an empty build folder at commit 9299836, which repeats run lane-full-g's
 figures exactly; the lane's tree, route and views were built again at commit c11586c
 (`make NUM_CORES=8 lane-abstract`, views byte for byte the same) and its `signoff run`
-repeated with the same figures. The top's figures are from run top-p (run record "Top
-with the RAW stages placed and the tree's far leaves moved"), synthesised and placed at
-commit c11586c, built from the clock tree to GDS at commit 4f1f184 and signed off at
-commit e5032f7, before its timing ECO; run top-o's figures are given where they were
-better.
+repeated with the same figures. The top's figures are from run top-q (run record "Top
+with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"), built from
+synthesis to GDS and through its timing ECO at commit 1f048fa, and signed off before
+the ECO at commit 1f048fa and after it at commit bd72900; figures of earlier runs are
+given where they were better.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -46,59 +46,52 @@ better.
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Open: the top (`feshie_scl`), run top-p before its ECO. `signoff run` said
-  `SIGNOFF FAIL`: routing and LVS fail on one net, `cfg_addr[5]`, which the detailed
-  route (30 passes, 16 violations left) took along M6 over lane 2 into the lane's
-  supply straps (run top-o routed the same pins clean). The other misses, each a row
-  in signoff/pending with its figure: setup -51.1 ps at SS (163 endpoints, 1.54 ns;
-  TT +61.3 ps, FF +118.3 ps), worst `raw_in_data[132]` to the first RAW stage through
-  eight repair buffers (run top-o: -42.3 ps); output setup -31.5 ps on 14 RAW outputs;
-  hold -16.3 ps at SS and -7.5 ps at FF on two input port paths (`pix_in_data[100]`,
-  `raw_in_data[85]`; run top-o: -18.7 ps at SS on scan hops); clock pin slew 68.7 ps at
-  TT on 2 of 4,325 pins (run top-o: 73.7 ps on 6); 4 data pins over the 200 ps slew
-  limit, up to 247.0 ps (run top-o: 321.5 ps on 6); no recorded top run. Port skew
-  passes on every corner.
-- Open: the top's timing ECO (`make top-eco`, on the routed top). On run top-p its
-  repair took the flow's setup from -54.4 to -11.9 ps (244 cells resized) and hold to
-  +10.0 ps (8 buffers), and it routes `cfg_addr[5]` and the changed cells' nets again
-  (1,780 nets). Its first try stopped after the route (the script was edited while it
-  ran); started again at commit e5032f7, its three routes each left violations on
-  `cfg_addr[5]` (38 at the end), whose M7 track below the north pins is blocked, and
-  its database has not been signed off.
-  Tried first on a copy of run top-o, it made sign-off's setup worse (-97.7 ps), through
-  the smallest buffers that its design repair had used; the ECO now sizes cells and adds
-  hold buffers only (run record of top-p).
+- Open: the top (`feshie_scl`), run top-q after its timing ECO. `signoff run` said
+  `SIGNOFF FAIL`, with routing and LVS failing only on the pending rows that run top-p
+  had left (`cfg_addr[5]`), which the run read before they were taken out: its route
+  is clean (0 violations after 10 passes) and LVS finds no short. The misses, each a
+  row in signoff/pending with its figure: setup -50.6 ps at SS (38 endpoints, 0.71 ns;
+  TT +36.0 ps, FF +84.2 ps), all `raw_in_data` to the first RAW stage (run top-o:
+  -42.3 ps); output setup -7.9 ps on 12 RAW outputs; clock pin slew 72.3 ps at TT on
+  2 of 4,325 pins (run top-p: 68.7 ps); 11 data pins over the 200 ps slew limit, up to
+  250.3 ps; fanout 33 against 32 on one tree branch; no recorded top run. Hold passes
+  at every corner in both modes (+5.9 ps at FF, +12.3 ps at SS), and so does port skew.
+- Open: the top's route. Run top-p's global route had put a guide on M8, to which the
+  stage gave a tenth of its capacity, and the guide moved to M6 over lane 2 left
+  `cfg_addr[5]` with 20 violations and a short. M8 now gets no capacity at global
+  route (no overflow, no M8 guide in run top-q), and the stage stops if a guide moved
+  from M8 lands on a lane.
+- Open: the top's timing ECO (`make top-eco`). On run top-q it resized 677 cells
+  (255 to a faster threshold), added 3 hold buffers and routed 3,768 nets again with
+  no violation left, in 34 minutes on 8 threads (final report and GDS 11 more).
+  Sign-off's setup went from -65.0 to -50.6 ps at SS (292 to 38 endpoints), output
+  setup from -39.9 to -7.9 ps, hold from -11.1 to +14.3 ps at SS and from -4.9 to
+  +5.9 ps at FF. Sizing alone cannot close the RAW input paths (below).
 - Open: the own check that fails on run top-o: flat timing (setup -48.5 ps at SS, hold
   -18.6 ps at SS and -9.9 ps at FF; the lane boundary check passes, +43.5 ps at SS and
   +10.6 ps at FF). Passing on run top-o: channels (7.96 to 8.01 um), SLVT share (top
   10.9%, lane 8.5%), the summed IR drop (2.34% on VDD, 2.19% on VSS, limit 3%), lane
   utilisation (50.4%), the scan shift simulation at both levels and the four-state
-  reset check. The own checks were not run on run top-p.
-- Open: the top's port paths. The RAW stages now stand at 0.3 and 0.7 of the width
-  (run top-o: both near the centre), but the wire to the first stage still goes
-  through eight repair buffers, three of them `BUFx3`, about 406 ps from the port at
-  SS; the port paths also pay the 5% derates on about 920 ps of insertion, early and
-  late. `pix_in_valid` reaches the input set and `u_row_seq.in_row` over about 230 ps
-  of wire; only the cone from `pix_in_valid` to its registers belongs at the west end
-  (trials in run top-o's record).
+  reset check. The own checks were not run on run top-q.
+- Open: the top's port paths. The RAW stages stand at 0.2 and 0.8 of the width
+  (run top-p: 0.3 and 0.7), 142 um from their pins, yet the input paths still miss.
+  On `u_raw.data_a[132]` the capture clock arrives 121 ps before the port's reference
+  arrival, about 84 ps of it from the 5% derates on about 860 ps of insertion and the
+  rest from the first stage's leaf coming early, and the wire takes 402 ps through
+  eight buffers (flow timing before the ECO). `pix_in_valid` reaches the input set and
+  `u_row_seq.in_row` over about 230 ps of wire; only the cone from `pix_in_valid` to
+  its registers belongs at the west end (trials in run top-o's record).
 - Open: the top's tree. Clock drivers are sized up by their loads' slew, the balancing
   target counts the gated registers, and far leaves move to a nearer branch of the
   same depth or are drawn back within 80 um of theirs (run record of top-p). Two
-  horizontal phase registers' clock pins still read 68.7 ps at TT, on a `BUFx24` leaf
-  whose registers are spread along the spine.
+  horizontal phase registers' clock pins still read 72.3 ps at TT, on a `BUFx24` leaf
+  whose registers are spread along the spine, and a leaf moved onto the branch
+  `clkbuf_3_3_0_isp_clk_top_regs` gave it 33 loads, since the move has no fanout limit.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
-- Open: the timing ECO stages. `make lane-eco` ended with a congested incremental
-  global route (run record "Lane timing ECO"), and the lane does not need it. The
-  script now also routes again the nets of the cells beside each changed one, retries
-  the detailed route after DRT-1231 with the named net's wires removed, and sizes up
-  clock buffers whose loads pass 180 ps of slew. On a copy of run top-o (the recipe of
-  `make top-eco`, 8 threads) its repair took the flow's setup from -61.9 to -25.2 ps
-  (401 cells resized, 10 hold buffers, the RAW gate's branch buffer to `BUFx16f`),
-  but with the neighbours' nets it sent 16,162 nets back to the router, most of a
-  full route; its detailed route was killed (exit 137) halfway through its second pass
-  while the test command ran beside it, so there is no ECO database.
+- Open: the lane's timing ECO. `make lane-eco` ended with a congested incremental
+  global route (run record "Lane timing ECO"), and the lane does not need it.
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
@@ -133,8 +126,8 @@ better.
 | coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-o |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
-| setup, top | 909 ps at SS with OCV | -42.3 ps at SS (164 endpoints), +78.1 ps at TT, +142.3 ps at FF; output setup and removal met | top-o |
-| hold, top | met at FF | -9.9 ps at FF, -18.7 ps at SS, -14.5 ps at TT (both modes) | top-o |
+| setup, top | 909 ps at SS with OCV | -50.6 ps at SS (38 endpoints, all RAW inputs), +36.0 ps at TT, +84.2 ps at FF; output setup -7.9 ps (12 RAW outputs); removal met | top-q after its ECO |
+| hold, top | met at FF | +5.9 ps at FF, +12.3 ps at SS, +9.4 ps at TT (worst of func and shift) | top-q after its ECO |
 | flat timing across the levels | setup and hold met at SS and FF | setup -48.5 ps at SS, hold -18.6 ps at SS and -9.9 ps at FF; lane boundary hold +10.6 ps at FF (passes) | `scripts/flat_timing.sh` on top-o and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-o |
