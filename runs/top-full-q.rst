@@ -144,9 +144,29 @@ step is on the tree: the first RAW stage's leaves must arrive at the reference, 
 before it, and the path between the two RAW stages, 427 um long, still has 285.9 ps
 to spare at SS after the ECO to pay for it.
 
+Own checks
+----------
+
+On the ECO's database (``scripts/flat_timing.sh -j 2`` on the ECO's sign-off folder,
+and ``scripts/run_checks.sh`` with every check of ``make checks`` but flat timing)::
+
+    FLAT func  SS  WNS   -50.6 ps  TNS    -814.3 ps  worst setup   -50.6 ps  worst hold    14.3 ps  FAIL
+    FLAT func  FF  WNS     0.0 ps  TNS       0.0 ps  worst setup    84.2 ps  worst hold     5.9 ps  PASS
+    FLAT shift SS  WNS     0.0 ps  TNS       0.0 ps  worst setup  5302.1 ps  worst hold    -6.3 ps  FAIL
+    FLAT shift FF  WNS     0.0 ps  TNS       0.0 ps  worst setup  5543.6 ps  worst hold     0.0 ps  PASS
+
+The shift mode's hold miss runs from ``scan_in[5]`` through two hold buffers in lane 2
+to its first chain register ``u_coef_store.vcoef_luma[33]``, whose clock arrives at
+946.6 ps against the port's 787.4 ps. Sign-off, which times the lane through its
+Liberty view, reads that port at +12.3 ps. Utilisation (50.4%), channels (7.96 to
+8.01 um), SLVT share (top 16.0%, lane 8.5%), the scan shift simulation at both levels
+and the four-state reset check passed. The summed IR drop, run on the sign-off before
+the ECO, gave 2.34% on VDD and 2.19% on VSS (pass); the ECO's own sign-off had not
+written its report when the checks ran, so that check failed there for want of it.
+Flat timing on the database before the ECO read setup -65.0 ps and hold -11.1 ps at
+SS.
+
 Not run
 -------
 
-The own checks (flat timing, utilisation, channels, SLVT share, summed IR drop,
-scan shift, four-state reset) were not run on this run. ``make signoff`` was not run as
-one command.
+``make signoff`` was not run as one command.

@@ -34,7 +34,7 @@ given where they were better.
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
   branches), the mutation check at both levels, the four-state reset check, and scan:
   chains stitched at both levels and the scan shift simulation passing on the final
-  netlists of both levels (run top-o), with the check that every `scan_in` port
+  netlists of both levels (runs top-o and top-q), with the check that every `scan_in` port
   reaches SI pins alone and every SE pin follows `scan_en`.
 - Closed: RTL freeze, declared in the plan (section "RTL freeze") from commit 2160b5a,
   with one change since, at the top, from run top-k's setup report (commits be8e931
@@ -67,12 +67,14 @@ given where they were better.
   Sign-off's setup went from -65.0 to -50.6 ps at SS (292 to 38 endpoints), output
   setup from -39.9 to -7.9 ps, hold from -11.1 to +14.3 ps at SS and from -4.9 to
   +5.9 ps at FF. Sizing alone cannot close the RAW input paths (below).
-- Open: the own check that fails on run top-o: flat timing (setup -48.5 ps at SS, hold
-  -18.6 ps at SS and -9.9 ps at FF; the lane boundary check passes, +43.5 ps at SS and
-  +10.6 ps at FF). Passing on run top-o: channels (7.96 to 8.01 um), SLVT share (top
-  10.9%, lane 8.5%), the summed IR drop (2.34% on VDD, 2.19% on VSS, limit 3%), lane
-  utilisation (50.4%), the scan shift simulation at both levels and the four-state
-  reset check. The own checks were not run on run top-q.
+- Open: the own check that fails on run top-q after its ECO: flat timing (setup
+  -50.6 ps at SS on the RAW input paths; hold met in func mode, +14.3 ps at SS and
+  +5.9 ps at FF, but -6.3 ps at SS in shift mode from `scan_in[5]` to lane 2's first
+  chain register, which sign-off through the lane's Liberty view reads as +12.3 ps).
+  Passing on run top-q: channels (7.96 to 8.01 um), SLVT share (top 16.0%, lane
+  8.5%), lane utilisation (50.4%), the scan shift simulation at both levels and the
+  four-state reset check (after the ECO), and the summed IR drop (2.34% on VDD, 2.19%
+  on VSS, limit 3%, from the sign-off before the ECO).
 - Open: the top's port paths. The RAW stages stand at 0.2 and 0.8 of the width
   (run top-p: 0.3 and 0.7), 142 um from their pins, yet the input paths still miss.
   On `u_raw.data_a[132]` the capture clock arrives 121 ps before the port's reference
@@ -128,15 +130,15 @@ given where they were better.
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
 | setup, top | 909 ps at SS with OCV | -50.6 ps at SS (38 endpoints, all RAW inputs), +36.0 ps at TT, +84.2 ps at FF; output setup -7.9 ps (12 RAW outputs); removal met | top-q after its ECO |
 | hold, top | met at FF | +5.9 ps at FF, +12.3 ps at SS, +9.4 ps at TT (worst of func and shift) | top-q after its ECO |
-| flat timing across the levels | setup and hold met at SS and FF | setup -48.5 ps at SS, hold -18.6 ps at SS and -9.9 ps at FF; lane boundary hold +10.6 ps at FF (passes) | `scripts/flat_timing.sh` on top-o and lane-full-h |
+| flat timing across the levels | setup and hold met at SS and FF | setup -50.6 ps at SS; hold +14.3 ps at SS and +5.9 ps at FF in func, -6.3 ps at SS in shift (`scan_in[5]` into lane 2) | `scripts/flat_timing.sh` on top-q after its ECO and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-o |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 10.9% (4,402 of 40,509) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-o |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-o |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-o, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 297.4 mW in all, workload at TT | lane-full-h, top-o |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-q |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 16.0% (6,735 of 42,020) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-q after its ECO |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-q (rule deck before its ECO) |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-q before its ECO, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 306.0 mW in all, workload at TT | lane-full-h, top-q before its ECO |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 40,509 routed | top-o |
+| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,755 routed | top-q before its ECO |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
