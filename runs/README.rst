@@ -311,9 +311,9 @@ table.
      - -706
      - +5.9
      - 0
-     - 0 router violations; LVS clean; rule deck clean (before the ECO)
+     - 0 router violations; LVS clean; rule deck clean
      - 27,288
-     - 5,965 (before the ECO)
+     - 6,017
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and

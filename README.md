@@ -47,9 +47,11 @@ given where they were better.
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
 - Open: the top (`feshie_scl`), run top-q after its timing ECO. `signoff run` said
-  `SIGNOFF FAIL`, with routing and LVS failing only on the pending rows that run top-p
-  had left (`cfg_addr[5]`), which the run read before they were taken out: its route
-  is clean (0 violations after 10 passes) and LVS finds no short. The misses, each a
+  `SIGNOFF FAIL feshie_scl (not signed off): 24 passed; failed: routing, lvs; open:
+  slack, clocks, electrical, record`. Routing and LVS fail only on the pending rows
+  that run top-p had left (`cfg_addr[5]`), which the run read before they were taken
+  out: its route is clean (0 violations after 10 passes), LVS finds no short and the
+  rule deck is clean. The misses, each a
   row in signoff/pending with its figure: setup -50.6 ps at SS (38 endpoints, 0.71 ns;
   TT +36.0 ps, FF +84.2 ps), all `raw_in_data` to the first RAW stage (run top-o:
   -42.3 ps); output setup -7.9 ps on 12 RAW outputs; clock pin slew 72.3 ps at TT on
@@ -73,8 +75,8 @@ given where they were better.
   chain register, which sign-off through the lane's Liberty view reads as +12.3 ps).
   Passing on run top-q: channels (7.96 to 8.01 um), SLVT share (top 16.0%, lane
   8.5%), lane utilisation (50.4%), the scan shift simulation at both levels and the
-  four-state reset check (after the ECO), and the summed IR drop (2.34% on VDD, 2.19%
-  on VSS, limit 3%, from the sign-off before the ECO).
+  four-state reset check, and the summed IR drop (2.34% on VDD, 2.19% on VSS, limit
+  3%).
 - Open: the top's port paths. The RAW stages stand at 0.2 and 0.8 of the width
   (run top-p: 0.3 and 0.7), 142 um from their pins, yet the input paths still miss.
   On `u_raw.data_a[132]` the capture clock arrives 121 ps before the port's reference
@@ -134,11 +136,11 @@ given where they were better.
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-q |
 | SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 16.0% (6,735 of 42,020) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-q after its ECO |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-q (rule deck before its ECO) |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-q before its ECO, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 306.0 mW in all, workload at TT | lane-full-h, top-q before its ECO |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-q after its ECO |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-q after its ECO, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 306.4 mW in all, workload at TT | lane-full-h, top-q after its ECO |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,755 routed | top-q before its ECO |
+| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 42,020 routed | top-q after its ECO |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
