@@ -171,6 +171,17 @@ gave 2.34% on VDD and 2.19% on VSS (pass).
 Flat timing on the database before the ECO read setup -65.0 ps and hold -11.1 ps at
 SS.
 
+Tree branch fanout
+------------------
+
+The fanout miss comes from the tree stage's leaf move: ``clkbuf_leaf_81`` moved from
+a branch 173.9 um away onto ``clkbuf_3_3_0_isp_clk_top_regs``, which then drove 33
+loads. A far leaf now moves only onto a branch with fewer loads than the constraints'
+limit of 32. The tree stage run again on a copy of run top-q's placed database
+(``do-cts``, 8 threads) moved the same leaf to ``clkbuf_3_1_0`` (59.7 um); its most
+loaded clock net has 32 loads (run top-q: 33), with setup -100.5 ps and hold +9.9 ps
+after the stage's repair, as in run top-q. That copy went no further.
+
 Not run
 -------
 

@@ -294,6 +294,10 @@ proc balance_branch_above {leaf} {
   }
 }
 
+# A branch takes no more leaves than the constraints' fanout limit. In run top-q one
+# moved leaf gave clkbuf_3_3_0_isp_clk_top_regs 33 loads, one over it.
+set ::balance_max_fanout 32
+
 proc balance_rehang_far_leaves {limit_um} {
   set block [ord::get_db_block]
   set micron [$block getDefUnits]
@@ -337,6 +341,7 @@ proc balance_rehang_far_leaves {limit_um} {
         set other [$block findInst $name]
         if {$other eq "NULL" || $other eq $driver} continue
         if {abs([balance_arrival [$other findITerm A]] - $driver_arrival) > $::balance_step} continue
+        if {[llength [balance_loads [[$other getFirstOutput] getNet]]] >= $::balance_max_fanout} continue
         lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
         set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($micron)}]
         if {$other_distance < $best_distance} {
