@@ -90,7 +90,10 @@ given where they were better.
   same depth or are drawn back within 80 um of theirs (run record of top-p). Two
   horizontal phase registers' clock pins still read 72.3 ps at TT, on a `BUFx24` leaf
   whose registers are spread along the spine, and a leaf moved onto the branch
-  `clkbuf_3_3_0_isp_clk_top_regs` gave it 33 loads, since the move has no fanout limit.
+  `clkbuf_3_3_0_isp_clk_top_regs` gave it 33 loads. A leaf now moves only onto a branch
+  below the fanout limit (commit 6d7c851); the tree stage run on a copy of run top-q's
+  placed database with it had at most 32 loads on a clock net, but no routed run has
+  it yet.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
