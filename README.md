@@ -27,8 +27,8 @@ figures exactly; the lane's tree, route and views were built again at commit c11
 repeated with the same figures. The top's figures are from run top-q (run record "Top
 with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"), built from
 synthesis to GDS and through its timing ECO at commit 1f048fa, and signed off before
-the ECO at commit 1f048fa and after it at commit bd72900; figures of earlier runs are
-given where they were better.
+and after the ECO with that commit's files; figures of earlier runs are given where
+they were better.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
