@@ -62,7 +62,10 @@ export PLACE_DENSITY = 0.35
 # global placement, in 16 um bands (flow/scripts/top_raw_place.tcl, which then stitches
 # the scan chains as in every level). At 0.3 (run top-p) the port paths missed setup by
 # up to 51.1 ps at SS while the path between the stages, 285 um long, had 398.8 ps to
-# spare. At 0.2 each port path is 71 um shorter and the middle one 142 um longer.
+# spare. At 0.2 (run top-q) they still missed by 50.6 ps: the cause was not the distance
+# but the buffers that global placement had put on the RAW nets while the stages stood in
+# the middle, which the move left behind (the hook now takes them out). At 0.2 the port
+# hops are 142 um and the middle one 427 um.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_raw_place.tcl
 export RAW_STAGE_FRACTION    = 0.2
 export RAW_BAND_UM           = 16

@@ -42,6 +42,75 @@ proc raw_stage_move {pattern centre_um} {
 set raw_die_um [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDefUnits])}]
 raw_stage_move {^u_raw\.(data_a|valid_a)(\\\[|\$)} [expr {$::env(RAW_STAGE_FRACTION) * $raw_die_um}]
 raw_stage_move {^u_raw\.(raw_out_data|valid_b|u_gate_b)(\\\[|\$|\.)} [expr {(1 - $::env(RAW_STAGE_FRACTION)) * $raw_die_um}]
+
+# Buffers placed for the stages' old place
+# Timing-driven global placement keeps the buffers that its repair put on the RAW nets
+# while both stages stood in the middle, and the move above leaves them there. In run
+# top-q the path from raw_in_data[114] at x = 0 to its first stage register at x = 150 um
+# ran out to a buffer at x = 383 um and back (393 ps at SS, setup -50.6 ps), and each
+# output inverter behind a second stage register's QN stood in the middle too (-7.9 ps).
+# Every buffer on the nets into a stage register's D pin and after its output is taken
+# out, the inverters after its output move onto the register, and design repair (the
+# next step) buffers the nets again along their new routes. On a copy of run top-q's
+# globally placed database, with ideal clocks at SS: raw_in setup from -119.3 to +356.7 ps,
+# raw_out from -421.6 to +217.0 ps, between the stages from -70.2 to +428.5 ps.
+proc raw_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc raw_is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+# Buffers after a stage register's output; inverters there move onto the register
+proc raw_forward {net x y found_var moved_var} {
+  upvar $found_var found
+  upvar $moved_var moved
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $found [$inst getName]] || [dict exists $moved [$inst getName]]} continue
+    if {[raw_is_buffer $inst]} {
+      dict set found [$inst getName] 1
+    } elseif {[raw_is_inverter $inst]} {
+      $inst setLocation $x $y
+      dict set moved [$inst getName] 1
+    } else {
+      continue
+    }
+    raw_forward [[$inst getFirstOutput] getNet] $x $y found moved
+  }
+}
+proc raw_strip_buffers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_raw\.(data_a|valid_a|raw_out_data|valid_b)(\\\[|\$)} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        lassign [$inst getLocation] x y
+        raw_forward $net $x $y found moved
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+        while {1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} break
+          set up [$driver getInst]
+          if {![raw_is_buffer $up] || [dict exists $found [$up getName]]} break
+          dict set found [$up getName] 1
+          set net [[$up findITerm A] getNet]
+        }
+      }
+    }
+  }
+  set names [dict keys $found]
+  puts "top_raw_place: [llength $names] buffers on the RAW stages' nets taken out, [dict size $moved] inverters moved to their register"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
+raw_strip_buffers
 estimate_parasitics -placement
 
 # Scan chains by location, as in every level
