@@ -117,7 +117,7 @@ $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
 # chain to the views: in run lane-eco-c its incremental global route ended congested.
 lane-eco: $(LANE_RESULTS)/eco.done
 $(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 RUN_LOG_NAME_STEM=eco_timing
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 RUN_LOG_NAME_STEM=eco_timing
 	$(LANE) do-6_report do-gds
 	touch $@
 
@@ -206,9 +206,11 @@ $(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
 # horizontal phase registers' clock pins. Design repair is left out of the ECO, since
 # without routed-wire estimates it split nets with the smallest buffers on that copy,
 # and setup fell from -42.3 to -97.7 ps at sign-off.
+# Register clock pins are held to 63 ps at SS, which is sign-off's 60 ps at TT: the
+# pin of run top-q that read 72.3 ps at TT read 77.2 ps at SS.
 top-eco: $(TOP_RESULTS)/eco.done
 $(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
-	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 RUN_LOG_NAME_STEM=eco_timing
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SCAN_IN_HOLD=20 RUN_LOG_NAME_STEM=eco_timing
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 

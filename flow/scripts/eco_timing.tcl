@@ -22,6 +22,20 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $results/6_final_pre_eco.spef
 
+# Hold into the lanes' scan inputs, in this session only
+# Flat timing of run top-q after its ECO read hold from scan_in[5] into lane 2's first
+# chain register 18.6 ps worse than sign-off through the lane's Liberty view (-6.3 ps
+# against +12.3 ps at SS in shift mode). Where ECO_SCAN_IN_HOLD is set, the ports that
+# feed the lanes' chains (scan_in[0] to scan_in[15]) get that much less minimum input
+# delay here, so that hold repair gives them the difference. Their setup has a whole
+# shift period, and in the functional mode they start no path.
+if {[info exists ::env(ECO_SCAN_IN_HOLD)]} {
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set_input_delay {*}$isp -min [expr {-$::env(ECO_SCAN_IN_HOLD)}] [get_ports scan_in[$chain]]
+  }
+  puts "eco_timing: minimum input delay of scan_in\[0\] to scan_in\[15\] lowered by $::env(ECO_SCAN_IN_HOLD) ps"
+}
+
 puts "eco_timing: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -43,6 +57,102 @@ global_route -start_incremental
 source $::env(REPO_ROOT)/flow/scripts/clock_insert.tcl
 set clock_sized [clock_size_up_slow_drivers $::env(ECO_CLOCK_SLEW) 2 eco_timing]
 puts "eco_timing: $clock_sized clock buffers sized up"
+
+# Register clock pins over the clock pin slew limit
+# Sign-off holds register clock pins to 60 ps of slew at TT. In run top-q two horizontal
+# control registers read 72.3 ps there (77.2 ps at SS on the flow's extraction), on a
+# BUFx24 leaf behind the slot clock gate whose seven registers stood 140 um apart along
+# the spine. A clock net whose register pins read more than ECO_CLOCK_PIN_SLEW ps at SS
+# takes the next buffer size up; one whose driver is already the largest gets a copy of
+# its driver, at the middle of the half of its loads (by x) that lies further from it,
+# and that half moves onto the copy. Both nets of a split lose their wires below.
+set ::eco_split_nets {}
+proc eco_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc eco_split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  set loads [lmap entry [lsort -real -index 1 $loads] {lindex $entry 0}]
+  set half [expr {[llength $loads] / 2}]
+  set west [lrange $loads 0 [expr {$half - 1}]]
+  set east [lrange $loads $half end]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [eco_centre $west] west_x west_y
+  lassign [eco_centre $east] east_x east_y
+  set far $east
+  set far_x $east_x
+  set far_y $east_y
+  if {abs($west_x - $driver_x) + abs($west_y - $driver_y) > abs($east_x - $driver_x) + abs($east_y - $driver_y)} {
+    set far $west
+    set far_x $west_x
+    set far_y $west_y
+  }
+  set name "eco_clock_split_[incr ::eco_split_count]"
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block "${name}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+  $copy setPlacementStatus PLACED
+  lappend ::eco_split_nets $net $copy_net
+  puts [format "eco_timing: %s split, %d of %d loads onto %s at (%.1f, %.1f) um" [$net getName] \
+    [llength $far] [llength $loads] $name [expr {$far_x / 1000.0}] [expr {$far_y / 1000.0}]]
+}
+set ::eco_split_count 0
+proc eco_fix_clock_pin_slew {limit} {
+  set fixed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set index [lsearch -exact $::clock_sizes [[$inst getMaster] getName]]
+    if {$index < 0} continue
+    set worst 0.0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      incr registers
+    }
+    if {$worst <= $limit} continue
+    if {$index < [llength $::clock_sizes] - 1} {
+      set bigger [lindex $::clock_sizes [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      puts [format "eco_timing: %s gives %.1f ps at a register clock pin, sized to %s" [$inst getName] $worst $bigger]
+    } elseif {$registers >= 2} {
+      eco_split_clock_net $net
+    } else {
+      puts [format "eco_timing: %s gives %.1f ps at its one register clock pin and is the largest size" [$inst getName] $worst]
+      continue
+    }
+    incr fixed
+  }
+  return $fixed
+}
+set clock_pins_fixed [eco_fix_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW)]
+puts "eco_timing: $clock_pins_fixed clock nets sized or split for register clock pin slew"
 
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
   -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -147,6 +257,9 @@ foreach net [eco_report_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] {
   puts "eco_timing: [$net getName] had violations after the flow's route"
 }
 
+foreach net $::eco_split_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
