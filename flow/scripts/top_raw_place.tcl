@@ -49,9 +49,9 @@ raw_stage_move {^u_raw\.(raw_out_data|valid_b|u_gate_b)(\\\[|\$|\.)} [expr {(1 -
 # top-q the path from raw_in_data[114] at x = 0 to its first stage register at x = 150 um
 # ran out to a buffer at x = 383 um and back (393 ps at SS, setup -50.6 ps), and each
 # output inverter behind a second stage register's QN stood in the middle too (-7.9 ps).
-# Every buffer on the nets into a stage register's D pin and after its output is taken
-# out, the inverters after its output move onto the register, and design repair (the
-# next step) buffers the nets again along their new routes. On a copy of run top-q's
+# Every buffer but the port buffers on the nets into a stage register's D pin and after
+# its output is taken out, the inverters after its output move onto the register, and
+# design repair (the next step) buffers the nets again along their new routes. On a copy of run top-q's
 # globally placed database, with ideal clocks at SS: raw_in setup from -119.3 to +356.7 ps,
 # raw_out from -421.6 to +217.0 ps, between the stages from -70.2 to +428.5 ps.
 proc raw_is_buffer {inst} {
@@ -59,6 +59,16 @@ proc raw_is_buffer {inst} {
 }
 proc raw_is_inverter {inst} {
   return [string match INV* [[$inst getMaster] getName]]
+}
+# The port buffers stay: sign-off wants a buffer at every port that switches.
+proc raw_at_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
 }
 # Buffers after a stage register's output; inverters there move onto the register
 proc raw_forward {net x y found_var moved_var} {
@@ -69,6 +79,7 @@ proc raw_forward {net x y found_var moved_var} {
     set inst [$iterm getInst]
     if {[dict exists $found [$inst getName]] || [dict exists $moved [$inst getName]]} continue
     if {[raw_is_buffer $inst]} {
+      if {[raw_at_port $inst]} continue
       dict set found [$inst getName] 1
     } elseif {[raw_is_inverter $inst]} {
       $inst setLocation $x $y
@@ -96,7 +107,7 @@ proc raw_strip_buffers {} {
           set driver [$net getFirstOutput]
           if {$driver eq "NULL"} break
           set up [$driver getInst]
-          if {![raw_is_buffer $up] || [dict exists $found [$up getName]]} break
+          if {![raw_is_buffer $up] || [raw_at_port $up] || [dict exists $found [$up getName]]} break
           dict set found [$up getName] 1
           set net [[$up findITerm A] getNet]
         }
@@ -104,10 +115,19 @@ proc raw_strip_buffers {} {
     }
   }
   set names [dict keys $found]
-  puts "top_raw_place: [llength $names] buffers on the RAW stages' nets taken out, [dict size $moved] inverters moved to their register"
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+  puts "top_raw_place: [llength $names] buffers found on the RAW stages' nets, [dict size $moved] inverters moved to their register"
+  # remove_buffers with no cell strips every buffer
+  set cells [get_cells -quiet $names]
+  if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
+    error "top_raw_place: [llength $names] buffers found, [llength $cells] cells matched"
   }
+  set before [llength [get_cells -quiet *]]
+  remove_buffers {*}$names
+  set after [llength [get_cells -quiet *]]
+  if {$before - $after > [llength $names]} {
+    error "top_raw_place: remove_buffers took [expr {$before - $after}] cells out, more than [llength $names]"
+  }
+  puts "top_raw_place: [expr {$before - $after}] of them removed"
 }
 
 raw_strip_buffers
