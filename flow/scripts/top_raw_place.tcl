@@ -51,7 +51,11 @@ raw_stage_move {^u_raw\.(raw_out_data|valid_b|u_gate_b)(\\\[|\$|\.)} [expr {(1 -
 # output inverter behind a second stage register's QN stood in the middle too (-7.9 ps).
 # Every buffer but the port buffers on the nets into a stage register's D pin and after
 # its output is taken out, the inverters after its output move onto the register, and
-# design repair (the next step) buffers the nets again along their new routes. On a copy of run top-q's
+# design repair (the next step) buffers the nets again along their new routes. A gate
+# that drives a stage register's D pin alone moves onto the register as well, with the
+# single-load buffers in front of it taken out: without that, u_raw.valid_a's AND gate
+# stayed at x = 365 um, 220 um east of its register, and its path from raw_in_valid
+# read -93.3 ps at SS after the tree stage, the worst of the RAW stages. On a copy of run top-q's
 # globally placed database, with ideal clocks at SS: raw_in setup from -119.3 to +356.7 ps,
 # raw_out from -421.6 to +217.0 ps, between the stages from -70.2 to +428.5 ps.
 proc raw_is_buffer {inst} {
@@ -90,6 +94,34 @@ proc raw_forward {net x y found_var moved_var} {
     raw_forward [[$inst getFirstOutput] getNet] $x $y found moved
   }
 }
+# Loads of a net: input pins and ports
+proc raw_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+# A logic gate: neither buffer nor inverter, with no clock pin
+proc raw_is_gate {inst} {
+  return [expr {![raw_is_buffer $inst] && ![raw_is_inverter $inst] && [$inst findITerm CLK] eq "NULL" &&
+    ![[$inst getMaster] isBlock] && [llength [$inst getITerms]] > 2}]
+}
+# Buffers in front of a pin, each driving nothing else, back to a port buffer or a
+# branch
+proc raw_backward {net found_var} {
+  upvar $found_var found
+  while {[raw_load_count $net] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set up [$driver getInst]
+    if {![raw_is_buffer $up] || [raw_at_port $up] || [dict exists $found [$up getName]]} break
+    dict set found [$up getName] 1
+    set net [[$up findITerm A] getNet]
+  }
+}
 proc raw_strip_buffers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -103,19 +135,26 @@ proc raw_strip_buffers {} {
         lassign [$inst getLocation] x y
         raw_forward $net $x $y found moved
       } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
-        while {1} {
-          set driver [$net getFirstOutput]
-          if {$driver eq "NULL"} break
-          set up [$driver getInst]
-          if {![raw_is_buffer $up] || [raw_at_port $up] || [dict exists $found [$up getName]]} break
-          dict set found [$up getName] 1
-          set net [[$up findITerm A] getNet]
+        # a gate that drives this D pin alone moves onto the register too
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [raw_is_gate [$driver getInst]] && [raw_load_count $net] == 1} {
+          set gate [$driver getInst]
+          lassign [$inst getLocation] x y
+          $gate setLocation $x $y
+          dict set moved [$gate getName] 1
+          foreach input [$gate getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              raw_backward [$input getNet] found
+            }
+          }
+        } else {
+          raw_backward $net found
         }
       }
     }
   }
   set names [dict keys $found]
-  puts "top_raw_place: [llength $names] buffers found on the RAW stages' nets, [dict size $moved] inverters moved to their register"
+  puts "top_raw_place: [llength $names] buffers found on the RAW stages' nets, [dict size $moved] inverters and gates moved to their register"
   # remove_buffers with no cell strips every buffer
   set cells [get_cells -quiet $names]
   if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
