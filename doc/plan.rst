@@ -732,7 +732,12 @@ insertion delay, while the middle hop (427 um) has a whole cycle. At 0.3 and 0.7
 middle one. Global placement
 sees the same wire length for any position on the line between the pins and put both
 stages near the centre (run top-o), so they are moved into 16 um bands after it
-(``top_raw_place.tcl``).
+(``top_raw_place.tcl``). The buffers that global placement's repair had put on the
+RAW nets while the stages stood near the centre stayed there after the move, so that a
+142 um input hop ran out to x = 383 um and back (runs top-p and top-q); the stage now
+takes them out, together with the single-load buffers in front of a gate that alone
+drives a stage register, and moves the output inverters and such gates onto their
+registers, before design repair buffers the nets again.
 ``pix_out_ready`` is never used combinationally at the top.
 
 Power
