@@ -66,6 +66,7 @@ INPUTS_top-cts = $(CTS_IN) flow/scripts/clock_balance_late.tcl flow/scripts/scan
 INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
+INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
 .PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-clean
@@ -214,6 +215,19 @@ $(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
+# Second ECO round on the first round's final database. Run top-r's first round left
+# setup -7.7 ps at SS on two endpoints (the flow's extraction read the same), output
+# setup -0.2 ps, and hold -3.1 ps at FF on 17 RAW input paths, which sign-off times with
+# the minimum RC at the fast corner. This round repairs setup to a 10 ps margin and
+# gives raw_in_* 15 ps more hold margin (flow/scripts/eco_timing.tcl).
+top-eco2: $(TOP_RESULTS)/eco2.done
+$(TOP_RESULTS)/6_final_eco1.odb: $(TOP_RESULTS)/eco.done
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco1.$$suffix; done
+$(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/6_final_eco1.odb $(STAMPS)/top-eco2.sha
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_START=6_final_eco1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SCAN_IN_HOLD=20 ECO_RAW_IN_HOLD=15 RUN_LOG_NAME_STEM=eco_timing2
+	$(TOP_LATE) do-6_report do-gds
+	touch $@
+
 top-clean:
 	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(STAMPS)/top-*
 
@@ -264,7 +278,7 @@ OWN_CHECKS = \
 signoff-lane: lane-abstract
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-eco
+signoff-top: top-eco2
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 
 checks:

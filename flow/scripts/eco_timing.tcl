@@ -3,7 +3,8 @@
 # buffers, and hold misses get delay buffers. Only the nets of new, changed or moved
 # cells are routed again. The flow's routed database is kept as 6_final_pre_eco and is
 # always the start, so the stage can be run again. It writes 6_1_fill.odb, from which
-# the final report and the GDS are made again.
+# the final report and the GDS are made again. A second round starts from the first
+# round's final database instead, named by ECO_START (its .odb, .sdc and .spef).
 
 set results $::env(RESULTS_DIR)
 if {![file exists $results/6_final_pre_eco.odb]} {
@@ -11,16 +12,20 @@ if {![file exists $results/6_final_pre_eco.odb]} {
     file copy $results/6_final.$suffix $results/6_final_pre_eco.$suffix
   }
 }
+set start 6_final_pre_eco
+if {[info exists ::env(ECO_START)]} {
+  set start $::env(ECO_START)
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final_pre_eco.odb 6_final_pre_eco.sdc
+load_design $start.odb $start.sdc
 # The flow's stages set this themselves; without it a copy of run top-o got HB1xp67
 # buffers from design repair, one of them 98 ps on a lane's output path.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final_pre_eco.spef
+read_spef $results/$start.spef
 
 # Hold into the lanes' scan inputs, in this session only
 # Flat timing of run top-q after its ECO read hold from scan_in[5] into lane 2's first
@@ -34,6 +39,19 @@ if {[info exists ::env(ECO_SCAN_IN_HOLD)]} {
     set_input_delay {*}$isp -min [expr {-$::env(ECO_SCAN_IN_HOLD)}] [get_ports scan_in[$chain]]
   }
   puts "eco_timing: minimum input delay of scan_in\[0\] to scan_in\[15\] lowered by $::env(ECO_SCAN_IN_HOLD) ps"
+}
+
+# Hold from the RAW inputs, in this session only
+# The first RAW stage stands 142 um from its pins, so its input paths are mostly wire
+# and need about 110 ps of delay for hold against the port's reference (the derates on
+# the insertion delay). Sign-off times the fast corner with the minimum RC, this session
+# with the one extraction: after the first ECO round of run top-r, which left them at
+# +10 ps here, sign-off read -3.1 ps at FF on 17 of them. Where ECO_RAW_IN_HOLD is set,
+# raw_in_* get that much less minimum input delay here. Their setup had over 100 ps to
+# spare after the tree stage.
+if {[info exists ::env(ECO_RAW_IN_HOLD)]} {
+  set_input_delay {*}$isp -min [expr {-$::env(ECO_RAW_IN_HOLD)}] [get_ports raw_in_*]
+  puts "eco_timing: minimum input delay of raw_in_* lowered by $::env(ECO_RAW_IN_HOLD) ps"
 }
 
 puts "eco_timing: before"
