@@ -217,8 +217,8 @@ $(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
 
 # Second ECO round on the first round's final database. Run top-r's first round left
 # setup -7.7 ps at SS on two endpoints (the flow's extraction read the same), output
-# setup -0.2 ps, and hold -3.1 ps at FF on 17 RAW input paths, which sign-off times with
-# the minimum RC at the fast corner. This round repairs setup to a 10 ps margin and
+# setup -0.2 ps, and hold -3.1 ps at FF on 17 RAW input paths, where the flow's own
+# extraction read hold +10.5 ps at worst. This round repairs setup to a 10 ps margin and
 # gives raw_in_* 15 ps more hold margin (flow/scripts/eco_timing.tcl).
 top-eco2: $(TOP_RESULTS)/eco2.done
 $(TOP_RESULTS)/6_final_eco1.odb: $(TOP_RESULTS)/eco.done

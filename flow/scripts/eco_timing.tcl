@@ -44,9 +44,9 @@ if {[info exists ::env(ECO_SCAN_IN_HOLD)]} {
 # Hold from the RAW inputs, in this session only
 # The first RAW stage stands 142 um from its pins, so its input paths are mostly wire
 # and need about 110 ps of delay for hold against the port's reference (the derates on
-# the insertion delay). Sign-off times the fast corner with the minimum RC, this session
-# with the one extraction: after the first ECO round of run top-r, which left them at
-# +10 ps here, sign-off read -3.1 ps at FF on 17 of them. Where ECO_RAW_IN_HOLD is set,
+# the insertion delay). After the first ECO round of run top-r, which left them at
+# +10 ps here, sign-off read -3.1 ps at FF on 17 of them: it times one corner a
+# session, against the reference register that it picks at that corner. Where ECO_RAW_IN_HOLD is set,
 # raw_in_* get that much less minimum input delay here. Their setup had over 100 ps to
 # spare after the tree stage.
 if {[info exists ::env(ECO_RAW_IN_HOLD)]} {
