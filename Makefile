@@ -67,9 +67,10 @@ INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.t
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
+INPUTS_top-eco3 = flow/scripts/eco_vt_swap.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -228,6 +229,19 @@ $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/6_final_eco1.odb $(STAMPS)/top-eco2.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
+# Threshold swap on the second round's final database, with no new routing: cells of
+# the low threshold on paths within 10 ps of missing setup, or 25 ps at an output, take
+# the super-low twin
+# (flow/scripts/eco_vt_swap.tcl). After the second round of run top-r sign-off's one
+# miss was output setup -0.9 ps on scan_out[12].
+top-eco3: $(TOP_RESULTS)/eco3.done
+$(TOP_RESULTS)/6_final_eco2.odb: $(TOP_RESULTS)/eco2.done
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco2.$$suffix; done
+$(TOP_RESULTS)/eco3.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco3.sha
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco2 ECO_SWAP_MARGIN=10 ECO_SWAP_PORT_MARGIN=25 RUN_LOG_NAME_STEM=eco_vt_swap
+	$(TOP_LATE) do-6_report do-gds
+	touch $@
+
 top-clean:
 	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(STAMPS)/top-*
 
@@ -278,7 +292,7 @@ OWN_CHECKS = \
 signoff-lane: lane-abstract
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-eco2
+signoff-top: top-eco3
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 
 checks:
