@@ -314,6 +314,16 @@ table.
      - 0 router violations; LVS clean; rule deck clean
      - 27,288
      - 6,017
+   * - top-r
+     - feshie_scl
+     - routed, GDS, two ECO rounds and a threshold swap, sign-off after the second round
+     - -0.9
+     - -0.9
+     - +10.7
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 27,288
+     - 5,695
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -335,7 +345,7 @@ target" (top-tree-m, with lane-n) and "Top from synthesis with balanced leaves a
 chains by leaf" (top-n) and "Top with clock repeaters and repair on global-route
 wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves moved"
 (top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
-(top-q).
+(top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded run (lane-full-f), against which sign-off's check

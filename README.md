@@ -11,7 +11,8 @@ the register port.
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
 The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-q after its timing ECO, lanes as abstracts, in
+edge), and the top as routed in run top-r after its ECO rounds, lanes as
+abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
 
@@ -24,11 +25,12 @@ The lane is signed off; the top is not. The lane's figures are from run lane-ful
 built from an empty build folder at commit 9299836, which repeats run lane-full-g's
 figures exactly; the lane's tree, route and views were built again at commit c11586c
 (`make NUM_CORES=8 lane-abstract`, views byte for byte the same) and its `signoff run`
-repeated with the same figures. The top's figures are from run top-q (run record "Top
-with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"), built from
-synthesis to GDS and through its timing ECO at commit 1f048fa, and signed off before
-and after the ECO with that commit's files; figures of earlier runs are given where
-they were better.
+repeated with the same figures. The top's figures are from run top-r (run record "Top
+with the RAW stages' stale placement buffers taken out"), built from placement to GDS
+at commit a98f1e0 on run top-q's synthesis and floorplan, through one timing ECO round
+at commit a98f1e0 (signed off at commit 4fbb749) and a second round at commit 3ef8223
+(signed off at commit 04f6177); figures of earlier runs are given where they were
+better.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -46,54 +48,50 @@ they were better.
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Open: the top (`feshie_scl`), run top-q after its timing ECO. `signoff run` said
-  `SIGNOFF FAIL feshie_scl (not signed off): 24 passed; failed: routing, lvs; open:
-  slack, clocks, electrical, record`. Routing and LVS fail only on the pending rows
-  that run top-p had left (`cfg_addr[5]`), which the run read before they were taken
-  out: its route is clean (0 violations after 10 passes), LVS finds no short and the
-  rule deck is clean. The misses, each a
-  row in signoff/pending with its figure: setup -50.6 ps at SS (38 endpoints, 0.71 ns;
-  TT +36.0 ps, FF +84.2 ps), all `raw_in_data` to the first RAW stage (run top-o:
-  -42.3 ps); output setup -7.9 ps on 12 RAW outputs; clock pin slew 72.3 ps at TT on
-  2 of 4,325 pins (run top-p: 68.7 ps); 11 data pins over the 200 ps slew limit, up to
-  250.3 ps; fanout 33 against 32 on one tree branch; no recorded top run. Hold passes
-  at every corner in both modes (+5.9 ps at FF, +12.3 ps at SS), and so does port skew.
-- Open: the top's route. Run top-p's global route had put a guide on M8, to which the
-  stage gave a tenth of its capacity, and the guide moved to M6 over lane 2 left
-  `cfg_addr[5]` with 20 violations and a short. M8 now gets no capacity at global
-  route (no overflow, no M8 guide in run top-q), and the stage stops if a guide moved
-  from M8 lands on a lane.
-- Open: the top's timing ECO (`make top-eco`). On run top-q it resized 677 cells
-  (255 to a faster threshold), added 3 hold buffers and routed 3,768 nets again with
-  no violation left, in 34 minutes on 8 threads (final report and GDS 11 more).
-  Sign-off's setup went from -65.0 to -50.6 ps at SS (292 to 38 endpoints), output
-  setup from -39.9 to -7.9 ps, hold from -11.1 to +14.3 ps at SS and from -4.9 to
-  +5.9 ps at FF. Sizing alone cannot close the RAW input paths (below).
-- Open: the own check that fails on run top-q after its ECO: flat timing (setup
-  -50.6 ps at SS on the RAW input paths; hold met in func mode, +14.3 ps at SS and
-  +5.9 ps at FF, but -6.3 ps at SS in shift mode from `scan_in[5]` to lane 2's first
-  chain register, which sign-off through the lane's Liberty view reads as +12.3 ps).
-  Passing on run top-q: channels (7.96 to 8.01 um), SLVT share (top 16.0%, lane
-  8.5%), lane utilisation (50.4%), the scan shift simulation at both levels and the
-  four-state reset check, and the summed IR drop (2.34% on VDD, 2.19% on VSS, limit
-  3%).
-- Open: the top's port paths. The RAW stages stand at 0.2 and 0.8 of the width
-  (run top-p: 0.3 and 0.7), 142 um from their pins, yet the input paths still miss.
-  On `u_raw.data_a[132]` the capture clock arrives 121 ps before the port's reference
-  arrival, about 84 ps of it from the 5% derates on about 860 ps of insertion and the
-  rest from the first stage's leaf coming early, and the wire takes 402 ps through
-  eight buffers (flow timing before the ECO). `pix_in_valid` reaches the input set and
-  `u_row_seq.in_row` over about 230 ps of wire; only the cone from `pix_in_valid` to
-  its registers belongs at the west end (trials in run top-o's record).
-- Open: the top's tree. Clock drivers are sized up by their loads' slew, the balancing
-  target counts the gated registers, and far leaves move to a nearer branch of the
-  same depth or are drawn back within 80 um of theirs (run record of top-p). Two
-  horizontal phase registers' clock pins still read 72.3 ps at TT, on a `BUFx24` leaf
-  whose registers are spread along the spine, and a leaf moved onto the branch
-  `clkbuf_3_3_0_isp_clk_top_regs` gave it 33 loads. A leaf now moves only onto a branch
-  below the fanout limit (commit 6d7c851); the tree stage run on a copy of run top-q's
-  placed database with it had at most 32 loads on a clock net, but no routed run has
-  it yet.
+- Open: the top (`feshie_scl`), run top-r. After its first ECO round `signoff run`
+  said `SIGNOFF FAIL feshie_scl (not signed off): 28 passed; failed: slack`: setup
+  -7.7 ps at SS on 2 of 10,506 endpoints (`u_hctrl.position[17]` to
+  `u_hctrl.h_lpos[9]`), output setup -0.2 ps on `scan_out[12]`, and hold -3.1 ps at FF
+  on 17 `raw_in_data` paths. Everything else passed: clock pin slew 59.9 ps at TT
+  (limit 60), port skew 42.5 ps (45.45), no slew, capacitance or fanout miss, route,
+  LVS and the rule deck clean, IR drop 1.92%. Setup at TT +121.5 ps and at FF
+  +178.4 ps. The second round (`make top-eco2`) resized 157 cells and added 197 hold
+  buffers; the flow's extraction of its result reads setup -3.8 ps at SS on
+  `pix_out_ready` to `u_skid.head[122]`, an input port path on its 455 ps budget that
+  resizing did not close in either round. Sign-off of the second round's database
+  (commit 04f6177) said `SIGNOFF OPEN feshie_scl (not signed off): 28 passed; open:
+  slack, record`: setup passes at every corner (+122.4 ps at TT, +177.7 ps at FF; the
+  flow's -3.8 ps path passes there), hold passes (+10.7 ps at FF, +22.1 ps at SS), and
+  the one miss is output setup -0.9 ps at SS on `scan_out[12]` in the functional mode
+  (from `u_lane6/scan_out[0]`), against the pending row; record is open because no top
+  run is recorded. A threshold swap on that database (`make top-eco3`, 15 cells, no new
+  routing) takes `scan_out[12]` from +18.0 to +34.2 ps on the flow's extraction; its
+  sign-off was not finished when this was written.
+- Closed in run top-r: the RAW port paths. The cause of runs top-p and top-q's misses
+  was not the distance or the derates alone: timing-driven global placement had
+  buffered the RAW nets while both stages stood near the centre, and the move to 0.2
+  and 0.8 of the width left those buffers there, so a 142 um input hop ran out to
+  x = 383 um and back. The placement stage now takes them out, moves the output
+  inverters and a gate that alone drives a stage register onto the register, and lets
+  design repair buffer the nets again. RAW input setup went from -50.6 ps (top-q) to
+  +126 ps after the tree stage, and the 11 data pins over the slew limit, all on RAW
+  nets, are gone. The short input paths now need about 110 ps of hold delay each.
+- Closed in run top-r: the top's clock pin slew (59.9 ps at TT, limit 60) and the tree
+  branch fanout. The ECO sizes up or splits a clock net whose register pins read more
+  than 63 ps at SS (it split the hctrl slot-clock leaf of run top-q's miss), and a far
+  leaf moves only onto a branch below the fanout limit.
+- Open: the top's own checks on run top-r. On the second round's database, channels
+  (7.96 to 8.01 um), SLVT share (top 11.3%, lane 8.5%) and the top's scan shift
+  simulation pass; flat timing, the summed IR drop and the four-state reset check were
+  not run on run top-r. The ECO gives the lanes' scan inputs 20 ps more hold margin in its
+  session, since run top-q's flat timing read hold into lane 2's chain 18.6 ps worse
+  than sign-off through the lane's Liberty view (-6.3 against +12.3 ps at SS in shift
+  mode).
+- Open: the top's timing ECO leaves the last few picoseconds. Neither round closed
+  `pix_out_ready` to the skid buffer's head by resizing; the path needs the cone of
+  `pix_out_ready` placed at the east end, as `pix_in_valid`'s needs it at the west end
+  (about 230 ps of wire to the input set and `u_row_seq.in_row`, the worst paths after
+  the tree stage at -99.9 ps).
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
@@ -133,17 +131,17 @@ they were better.
 | coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-o |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
-| setup, top | 909 ps at SS with OCV | -50.6 ps at SS (38 endpoints, all RAW inputs), +36.0 ps at TT, +84.2 ps at FF; output setup -7.9 ps (12 RAW outputs); removal met | top-q after its ECO |
-| hold, top | met at FF | +5.9 ps at FF, +12.3 ps at SS, +9.4 ps at TT (worst of func and shift) | top-q after its ECO |
-| flat timing across the levels | setup and hold met at SS and FF | setup -50.6 ps at SS; hold +14.3 ps at SS and +5.9 ps at FF in func, -6.3 ps at SS in shift (`scan_in[5]` into lane 2) | `scripts/flat_timing.sh` on top-q after its ECO and lane-full-h |
+| setup, top | 909 ps at SS with OCV | met at SS, +122.4 ps at TT, +177.7 ps at FF; output setup -0.9 ps at SS on `scan_out[12]` (1 of 473 endpoints) | top-r after its second ECO round |
+| hold, top | met at FF | +10.7 ps at FF, +22.1 ps at SS, +16.4 ps at TT (worst of func and shift) | top-r after its second ECO round |
+| flat timing across the levels | setup and hold met at SS and FF | not run on run top-r; run top-q: setup -50.6 ps at SS; hold +14.3 ps at SS and +5.9 ps at FF in func, -6.3 ps at SS in shift (`scan_in[5]` into lane 2) | `scripts/flat_timing.sh` on top-q after its ECO and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-q |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 16.0% (6,735 of 42,020) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-q after its ECO |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-q after its ECO |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-q after its ECO, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 306.4 mW in all, workload at TT | lane-full-h, top-q after its ECO |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-r |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,670 of 41,350) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-r |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-r after its first ECO round |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% on the worst rail (run top-q: summed 2.34% and 2.19%) | lane-full-h, top-r after its first ECO round; summed, top-q with `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 299.6 mW in all, workload at TT | lane-full-h, top-r after its second ECO round |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 42,020 routed | top-q after its ECO |
+| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,350 routed | top-r after its second ECO round |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
