@@ -316,9 +316,9 @@ table.
      - 6,017
    * - top-r
      - feshie_scl
-     - routed, GDS, two ECO rounds and a threshold swap, sign-off after the second round
-     - -0.9
-     - -0.9
+     - routed, GDS, two ECO rounds and a threshold swap, signed off (SIGNOFF PASS)
+     - +10.1
+     - 0
      - +10.7
      - 0
      - 0 router violations; LVS clean; rule deck clean
@@ -348,5 +348,6 @@ wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves mov
 (top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
-main figures of the last recorded run (lane-full-f), against which sign-off's check
+main figures of the last recorded runs (lane-full-f, and top-r after its threshold
+swap), against which sign-off's check
 ``record`` compares every later run.

@@ -185,6 +185,29 @@ hold +10.2 ps. Its own log::
     worst slack min 10.15
     scan_out[12] (output)                1409.38 1375.14   34.24 (MET)
 
-The stage took 14 minutes with the final report and GDS. Its sign-off was started
-with ``--record`` at commit 854579b, with the top's slack and record rows out of the
-pending list.
+The stage took 14 minutes with the final report and GDS. ``signoff run
+signoff/feshie_scl.toml -j 14 --record`` at commit 854579b, with the top's slack and
+record rows out of the pending list, 29 minutes::
+
+    SIGNOFF PASS feshie_scl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=5695 wire_length_um=7.7601e+05 power_mw=299.59 period_ns=0.909
+    setup_slack_ns=0.010108 hold_slack_ns=0.01073
+
+Setup +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF; hold +10.7 ps at FF, +22.1 ps
+at SS, +16.4 ps at TT; clock pin slew 59.9 ps at TT (60), port skew 42.7 ps (45.45), IR
+drop 1.92%, power 299.6 mW, wire 776,005 um, 41,350 cells, 5,695 um2 of cell area. The
+figures went to ``runs/signoff.csv`` (the top's first recorded run).
+
+Own checks on this database: flat timing (``scripts/flat_timing.sh -j 2`` on this
+sign-off's folder) fails on one path::
+
+    FLAT func  SS  WNS   -13.9 ps  TNS     -13.9 ps  worst setup   -13.9 ps  worst hold    22.1 ps  FAIL (negative slack)
+    FLAT func  FF  WNS     0.0 ps  TNS       0.0 ps  worst setup   177.7 ps  worst hold     6.0 ps  PASS
+    FLAT shift SS  WNS     0.0 ps  TNS       0.0 ps  worst setup  5292.3 ps  worst hold    22.1 ps  PASS
+    FLAT shift FF  WNS     0.0 ps  TNS       0.0 ps  worst setup  5550.3 ps  worst hold     6.0 ps  PASS
+
+The miss runs from ``u_lane6/u_coef_store.vcoef_luma[37]`` inside lane 6 to
+``scan_out[12]`` in the functional mode, the path that sign-off, through the lane's
+Liberty view, read at -0.9 ps before the swap and as met after it. The shift-mode hold
+miss of run top-q into lane 2 is gone (+22.1 ps at SS). The summed IR drop passes
+(``scripts/checks/ir_sum.py``: 2.336% on VDD, 2.191% on VSS, limit 3%).

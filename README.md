@@ -21,16 +21,17 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The lane is signed off; the top is not. The lane's figures are from run lane-full-h,
+Both levels are signed off. The lane's figures are from run lane-full-h,
 built from an empty build folder at commit 9299836, which repeats run lane-full-g's
 figures exactly; the lane's tree, route and views were built again at commit c11586c
 (`make NUM_CORES=8 lane-abstract`, views byte for byte the same) and its `signoff run`
 repeated with the same figures. The top's figures are from run top-r (run record "Top
 with the RAW stages' stale placement buffers taken out"), built from placement to GDS
 at commit a98f1e0 on run top-q's synthesis and floorplan, through one timing ECO round
-at commit a98f1e0 (signed off at commit 4fbb749) and a second round at commit 3ef8223
-(signed off at commit 04f6177); figures of earlier runs are given where they were
-better.
+at commit a98f1e0 (signed off at commit 4fbb749), a second round at commit 3ef8223
+(signed off at commit 04f6177) and a threshold swap at commit 9d26b0c, whose database
+`signoff run --record` passed at commit 854579b; figures of earlier runs are given
+where they were better.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -48,25 +49,16 @@ better.
   clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
   on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
   50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Open: the top (`feshie_scl`), run top-r. After its first ECO round `signoff run`
-  said `SIGNOFF FAIL feshie_scl (not signed off): 28 passed; failed: slack`: setup
-  -7.7 ps at SS on 2 of 10,506 endpoints (`u_hctrl.position[17]` to
-  `u_hctrl.h_lpos[9]`), output setup -0.2 ps on `scan_out[12]`, and hold -3.1 ps at FF
-  on 17 `raw_in_data` paths. Everything else passed: clock pin slew 59.9 ps at TT
-  (limit 60), port skew 42.5 ps (45.45), no slew, capacitance or fanout miss, route,
-  LVS and the rule deck clean, IR drop 1.92%. Setup at TT +121.5 ps and at FF
-  +178.4 ps. The second round (`make top-eco2`) resized 157 cells and added 197 hold
-  buffers; the flow's extraction of its result reads setup -3.8 ps at SS on
-  `pix_out_ready` to `u_skid.head[122]`, an input port path on its 455 ps budget that
-  resizing did not close in either round. Sign-off of the second round's database
-  (commit 04f6177) said `SIGNOFF OPEN feshie_scl (not signed off): 28 passed; open:
-  slack, record`: setup passes at every corner (+122.4 ps at TT, +177.7 ps at FF; the
-  flow's -3.8 ps path passes there), hold passes (+10.7 ps at FF, +22.1 ps at SS), and
-  the one miss is output setup -0.9 ps at SS on `scan_out[12]` in the functional mode
-  (from `u_lane6/scan_out[0]`), against the pending row; record is open because no top
-  run is recorded. A threshold swap on that database (`make top-eco3`, 15 cells, no new
-  routing) takes `scan_out[12]` from +18.0 to +34.2 ps on the flow's extraction; its
-  sign-off was not finished when this was written.
+- Closed: the top (`feshie_scl`), run top-r after its threshold swap (`make top-eco3`).
+  `signoff run` (both modes, `--record`) said `SIGNOFF PASS feshie_scl: 29 passed`,
+  with setup +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF; hold +10.7 ps at FF,
+  +22.1 ps at SS; clock pin slew 59.9 ps at TT against 60; port skew 42.7 ps against
+  45.45; IR drop 1.92%; power 299.6 mW; route, LVS and the rule deck clean. Its
+  figures are the top's rows of runs/signoff.csv. The way there: the first ECO round's
+  sign-off failed only slack (setup -7.7 ps on 2 endpoints, output setup -0.2 ps, hold
+  -3.1 ps at FF on 17 RAW inputs); the second round's was OPEN with one miss, output
+  setup -0.9 ps at SS on `scan_out[12]` (from `u_lane6/scan_out[0]`); the threshold
+  swap moved 15 cells to the super-low threshold with no new routing.
 - Closed in run top-r: the RAW port paths. The cause of runs top-p and top-q's misses
   was not the distance or the derates alone: timing-driven global placement had
   buffered the RAW nets while both stages stood near the centre, and the move to 0.2
@@ -80,18 +72,24 @@ better.
   branch fanout. The ECO sizes up or splits a clock net whose register pins read more
   than 63 ps at SS (it split the hctrl slot-clock leaf of run top-q's miss), and a far
   leaf moves only onto a branch below the fanout limit.
-- Open: the top's own checks on run top-r. On the second round's database, channels
-  (7.96 to 8.01 um), SLVT share (top 11.3%, lane 8.5%) and the top's scan shift
-  simulation pass; flat timing, the summed IR drop and the four-state reset check were
-  not run on run top-r. The ECO gives the lanes' scan inputs 20 ps more hold margin in its
+- Open: flat timing on run top-r after its threshold swap (own check): setup -13.9 ps
+  at SS in the functional mode from `u_lane6/u_coef_store.vcoef_luma[37]` inside lane 6
+  to `scan_out[12]`, a path that sign-off, through the lane's Liberty view, reads as
+  met. Flat hold passes in both modes (+22.1 ps at SS, +6.0 ps at FF), so run top-q's
+  shift-mode miss into lane 2 is gone. Passing on run top-r: the summed IR drop (2.34%
+  on VDD, 2.19% on VSS) after the swap; channels (7.96 to 8.01 um), SLVT share (top
+  11.3%, lane 8.5%) and the top's scan shift simulation on the second round's
+  database. The four-state reset check was not run again on run top-r (its RTL did not
+  change). The ECO gives the lanes' scan inputs 20 ps more hold margin in its
   session, since run top-q's flat timing read hold into lane 2's chain 18.6 ps worse
   than sign-off through the lane's Liberty view (-6.3 against +12.3 ps at SS in shift
   mode).
-- Open: the top's timing ECO leaves the last few picoseconds. Neither round closed
-  `pix_out_ready` to the skid buffer's head by resizing; the path needs the cone of
-  `pix_out_ready` placed at the east end, as `pix_in_valid`'s needs it at the west end
-  (about 230 ps of wire to the input set and `u_row_seq.in_row`, the worst paths after
-  the tree stage at -99.9 ps).
+- Open: the top's margins are thin and took three ECO steps. The flow's extraction
+  still reads `pix_out_ready` to the skid buffer's head at -3.8 ps (sign-off: met), and
+  `pix_in_valid`'s cone to the input set and `u_row_seq.in_row` was the worst after the
+  tree stage (-99.9 ps): both cones belong at their ends of the die. The second ECO
+  round and the swap start from the previous round's database, so `make top-eco2` and
+  `make top-eco3` depend on the rounds before them.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
@@ -131,17 +129,17 @@ better.
 | coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-o |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
 | hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
-| setup, top | 909 ps at SS with OCV | met at SS, +122.4 ps at TT, +177.7 ps at FF; output setup -0.9 ps at SS on `scan_out[12]` (1 of 473 endpoints) | top-r after its second ECO round |
-| hold, top | met at FF | +10.7 ps at FF, +22.1 ps at SS, +16.4 ps at TT (worst of func and shift) | top-r after its second ECO round |
-| flat timing across the levels | setup and hold met at SS and FF | not run on run top-r; run top-q: setup -50.6 ps at SS; hold +14.3 ps at SS and +5.9 ps at FF in func, -6.3 ps at SS in shift (`scan_in[5]` into lane 2) | `scripts/flat_timing.sh` on top-q after its ECO and lane-full-h |
+| setup, top | 909 ps at SS with OCV | +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF | top-r after its threshold swap |
+| hold, top | met at FF | +10.7 ps at FF, +22.1 ps at SS, +16.4 ps at TT (worst of func and shift) | top-r after its threshold swap |
+| flat timing across the levels | setup and hold met at SS and FF | setup -13.9 ps at SS in func (lane 6 to `scan_out[12]`), met at FF; hold +22.1 ps at SS and +6.0 ps at FF in both modes | `scripts/flat_timing.sh` on top-r after its threshold swap and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-r |
 | SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,670 of 41,350) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-r |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-r after its first ECO round |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% on the worst rail (run top-q: summed 2.34% and 2.19%) | lane-full-h, top-r after its first ECO round; summed, top-q with `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 299.6 mW in all, workload at TT | lane-full-h, top-r after its second ECO round |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-r after its threshold swap |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-r after its threshold swap, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane, 299.6 mW in all, workload at TT | lane-full-h, top-r after its threshold swap |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,350 routed | top-r after its second ECO round |
+| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,350 routed | top-r after its threshold swap |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 ## Building and testing
