@@ -158,7 +158,7 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it passed in 19 minutes on this 15-core machine at commit a8df225.
+HOME it passed in 20 minutes on this 15-core machine at commit 14afe00.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It has not been
