@@ -76,9 +76,10 @@ RAW pass-through
 
 ``raw_in_valid`` and the 288-bit ``raw_in_data`` come out two cycles later on
 ``raw_out_valid`` and ``raw_out_data``, through two registers placed at 0.2 and
-0.8 of the block's width. There is no flow control. ``raw_out_valid`` is low
-during an isp reset and for two cycles after it, and ``raw_out_data`` holds the last
-valid word. The bus does not interact with the scaler in any other way.
+0.8 of the block's width. There is no flow control. The words that an isp reset drops
+are given in the interface (section "Resets"). ``raw_out_data`` is not cleared by a
+reset. It holds the last valid word, or, after an isp reset, one of the valid words
+that the reset dropped. The bus does not interact with the scaler in any other way.
 
 Test
 ----
@@ -96,8 +97,13 @@ Power
 
 The block has one supply, VDD and VSS, with its grid on M7 to M9 and the bumps on M9.
 The block's static IR drop is within 3% of 0.63 V on each rail, counted from its
-bumps, and the drop in the package and bumps comes on top of that. The block draws about 147 mW (233 mA) at 1.1 GHz, an estimate
-until the flow reports it. About 70% of it is in the 48 SRAM macros.
+bumps, and the drop in the package and bumps comes on top of that.
+
+Sign-off reports 299.6 mW for the block on the workload at TT and 1.1 GHz. About
+104 mW of it is the 48 SRAM macros (40 ``fakeram_256x64`` at 2 mW and 8
+``fakeram7_64x256`` at 3 mW), a figure taken from the macros' planned power, not from
+the report. Both figures are estimates, because the SRAM macro models are typical only
+(0.7 V, 25 C).
 
 Revisions
 ---------

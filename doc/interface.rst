@@ -86,9 +86,9 @@ RAW pass-through
 ----------------
 
 ``raw_out_valid`` and ``raw_out_data`` repeat ``raw_in_valid`` and ``raw_in_data``
-two cycles later, with no flow control. While ``raw_out_valid`` is low,
-``raw_out_data`` holds the last valid word. ``raw_out_valid`` is low during an isp
-reset and for two cycles after it.
+two cycles later, with no flow control. The words that an isp reset drops are given
+in "Resets". ``raw_out_data`` is not cleared by a reset. It holds the last valid word,
+or, after an isp reset, one of the valid words that the reset dropped.
 
 Register port
 -------------
@@ -114,7 +114,7 @@ addr     name            access  fields
 =======  ==============  ======  ============================================================
 0x000    ID              RO      [31:0] 0x5343_4C01
 0x001    STATUS          RO      see below
-0x002    COMMIT          WO      [0] 1 commits the configuration registers
+0x002    COMMIT          WO      [0] 1 commits the configuration registers, reads as zero
 0x004    IN_SIZE         RW      [13:0] IN_WIDTH, [29:16] IN_HEIGHT, 1 to 8192 each
 0x005    OUT_SIZE        RW      [13:0] OUT_WIDTH, [29:16] OUT_HEIGHT, 1 to 8192 each
 0x006    H_STEP          RW      [18:0] input columns per output column, unsigned 3.16
@@ -126,7 +126,8 @@ addr     name            access  fields
                                  in the base revision
 0x010    COEF_SEL        RW      [5:0] PHASE, [10:8] PART
 0x011    COEF_WDATA      RW      [31:0] data for a coefficient write
-0x012    COEF_CMD        WO      [1:0] 1 writes COEF_WDATA to the part, 2 reads the part
+0x012    COEF_CMD        WO      [1:0] 1 writes COEF_WDATA to the part, 2 reads the part,
+                                 reads as zero
 0x013    COEF_RDATA      RO      [31:0] result of the last completed read
 =======  ==============  ======  ============================================================
 
@@ -150,15 +151,18 @@ bit    name            meaning
 
 COEF_DROPPED and COEF_ABORTED hold until the next accepted COEF_CMD. FLAG_ERROR is set
 on the isp side and is cleared when the isp side loads a committed set or is reset.
-Bits 2, 3 and 8 pass through a two-stage synchroniser, so they lag the isp side by up
-to three ``cfg_clk`` cycles.
+An error on the beat that loads a set stays set. COMMIT_PENDING clears within four
+``cfg_clk`` cycles of the ``pix_in_sof`` beat that loads the set. Bits 2, 3 and 8 pass
+through a two-stage synchroniser, so they lag the isp side by up to three ``cfg_clk``
+cycles.
 
 Commit
 ------
 
 A write of 1 to COMMIT copies the configuration registers into a pending set and sets
-COMMIT_PENDING. The isp side loads the pending set when it accepts the next beat with
-``pix_in_sof`` and clears COMMIT_PENDING. A commit while one is pending replaces it:
+COMMIT_PENDING. The isp side loads the pending set when it accepts the next
+``pix_in_sof`` beat that starts a frame, and clears COMMIT_PENDING. A ``pix_in_sof``
+beat inside a frame loads nothing. A commit while one is pending replaces it:
 the newer set is loaded, unless the older one was loaded at a frame start that came
 first, in which case the older set applies to that frame and the newer one to the
 frame after. The outcome is defined for a commit acknowledged at least 16 ``cfg_clk``
@@ -174,29 +178,29 @@ Coefficients
 The coefficient store holds 64 words of 256 bits, one for each phase. Word layout,
 with each coefficient a 10-bit two's complement value in units of 1/256, tap 0 lowest:
 
-==========  ==========================================================
+==========  ===================================================================
 bits        set
-==========  ==========================================================
-[49:0]      horizontal luma, taps 0 to 4
-[99:50]     horizontal chroma for chroma select 0
-[149:100]   horizontal chroma for chroma select 1
-[199:150]   vertical luma, taps 0 to 4
-[249:200]   vertical chroma, taps 0 to 4
-[255:250]   unused, read back as written
-==========  ==========================================================
+==========  ===================================================================
+[59:0]      horizontal luma, taps 0 to 5
+[119:60]    horizontal chroma for chroma select 0
+[179:120]   horizontal chroma for chroma select 1
+[229:180]   vertical, taps 0 to 4, used by both the luma and the chroma filter
+[255:230]   unused, read back as written
+==========  ===================================================================
 
 PART p of a word is bits [32p+31:32p]. A write (COEF_CMD = 1) replaces PART of word
 PHASE by COEF_WDATA. A read (COEF_CMD = 2) copies PART of word PHASE into COEF_RDATA.
 Both take COEF_SEL and COEF_WDATA as they are when COEF_CMD is written. The COEF_CMD
 write is acknowledged at once and sets COEF_BUSY. The access is made on the isp side
-when the horizontal filters are between lines, or at once when no frame is in
-progress, and COEF_BUSY then clears. A COEF_CMD written while COEF_BUSY is high is
-ignored and sets COEF_DROPPED. Software polls COEF_BUSY.
+when the horizontal filters are between lines, or at once, within eight ``cfg_clk``
+cycles, when no frame is in the block, and COEF_BUSY then clears. A COEF_CMD written
+while COEF_BUSY is high is ignored and sets COEF_DROPPED. Software polls COEF_BUSY.
 
 During a frame, a write takes effect from a line boundary, and which output line first
-uses it is free. Software that needs a defined result writes coefficients between
-frames. If the output is stopped in mid-line by ``pix_out_ready``, the command waits,
-and the register port still answers every other request.
+uses it is free. The vertical and the horizontal sets of a write may first be used by
+different output lines. Software that needs a defined result writes coefficients
+between frames. If the output is stopped in mid-line by ``pix_out_ready``, the command
+waits, and the register port still answers every other request.
 
 Resets
 ------
@@ -205,21 +209,34 @@ Both resets are asserted asynchronously and released synchronously inside the bl
 A reset of one domain leaves the other running.
 
 isp reset: every isp-side state clears, the loaded configuration returns to its reset
-value, and the line buffer contents are lost. ``pix_in_ready``, ``pix_out_valid`` and
+value, and the line buffer contents are lost. ``isp_clk`` must run while ``isp_rst_n``
+is low, because the isp side clears at its edges. Until it has run so after power-up,
+the isp-side STATUS bits are undefined. ``pix_in_ready``, ``pix_out_valid`` and
 ``raw_out_valid`` are low from the moment ``isp_rst_n`` falls, so no transfer completes
-while it is low. After the release the input side waits for a ``pix_in_sof`` beat. A
-frame in progress is lost. A pending commit stays pending and is loaded at the next
-frame start. A coefficient command in progress is abandoned: COEF_BUSY clears and
-COEF_ABORTED is set, and the word is either written whole or not at all. While
-ISP_RESET is set a new COEF_CMD completes at once as aborted. Software that needs a
-known configuration commits again after an isp reset.
+while it is low. Words on the RAW bus presented while ``isp_rst_n`` is low, in the
+cycle in which it rises and in the next cycle are dropped, and so are the words in
+both stages when it falls. After the release the input side waits for a
+``pix_in_sof`` beat. A frame in progress is lost.
+
+A pending commit stays pending through an isp reset and is loaded at the next frame
+start. An isp reset less than four ``cfg_clk`` cycles after the ``pix_in_sof`` beat
+that loaded a pending set may leave that set pending, to be loaded at the next frame
+start. COMMIT_PENDING shows which. A coefficient command in progress is abandoned.
+COEF_BUSY clears, COEF_ABORTED is set, and the word is either written whole or not at
+all. An isp reset shorter than one ``cfg_clk`` cycle may never reach the cfg side. A
+coefficient command in progress is then made after the reset, COEF_BUSY clears when it
+is done, and COEF_ABORTED stays clear. While ISP_RESET is set a new COEF_CMD completes
+at once as aborted. Software that needs a known configuration commits again after an
+isp reset.
 
 cfg reset: the register file, the pending set and the coefficient command state
-clear. ``cfg_ack`` is low from the moment ``cfg_rst_n`` falls. The isp side keeps the
-set it has loaded and the frames in progress continue. A coefficient command not yet
-made on the isp side is withdrawn and never made later. A request in the first cycle
-after ``cfg_rst_n`` rises is held by the master and acknowledged once the release has
-passed the synchroniser, within six ``cfg_clk`` cycles.
+clear. A frame start less than 16 ``cfg_clk`` cycles after the cfg reset may still
+load the set that was pending, whole. ``cfg_ack`` is low from the moment ``cfg_rst_n``
+falls. The isp side keeps the set it has loaded and the frames in progress continue. A
+coefficient command not yet made on the isp side is withdrawn and never made later. A
+request in the first cycle after ``cfg_rst_n`` rises is held by the master and
+acknowledged once the release has passed the synchroniser, within six ``cfg_clk``
+cycles.
 
 Test ports
 ----------

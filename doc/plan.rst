@@ -72,14 +72,15 @@ Edges. A tap outside the image takes the nearest sample of its own kind inside i
 Filter bank
 -----------
 
-The bank is built as the reference paper describes ("Hardware Implementation of an
-Advanced Image Scaler for Mobile Device Using the Group Delay", section 2.2): filters
-with group delays from 2.0 to 2.5 are designed, and the half from 2.0 down to 1.5 is
-their mirror image. In our phase numbering, phase 32 is the symmetric filter, phases 0
-to 32 are designed, and phase 32+d is phase 32-d reversed, for d from 1 to 31. Every
-set sums to exactly 256, so flat areas pass unchanged. The model generates the sets,
-and software writes them through the register port. The reference model is the
-definition of the default bank.
+A five-tap bank is built as the reference paper describes ("Hardware Implementation
+of an Advanced Image Scaler for Mobile Device Using the Group Delay", section 2.2).
+Filters with group delays from 2.0 to 2.5 are designed, and the half from 2.0 down to
+1.5 is their mirror image. In our phase numbering, phase 32 is the symmetric filter,
+phases 0 to 32 are designed, and phase 32+d is phase 32-d reversed, for d from 1
+to 31. With six taps (columns f-3 to f+2) the symmetric filter is phase 0, and every
+phase is designed from its centre with no mirror. Every set sums to exactly 256, so
+flat areas pass unchanged. The model generates the sets, and software writes them
+through the register port. The reference model is the definition of the default bank.
 
 The linear bank is a second bank used in testing: each phase interpolates linearly
 between the two taps that surround its centre, so phase 32 is [0, 0, 256, 0, 0]. A 1:1
@@ -176,14 +177,18 @@ slot_pixel          out   16     horizontal result of the inputs presented 4 uns
 
 Rules the top keeps:
 
-- ``vrd_start`` comes at least two cycles before the row's first ``vrd_valid``, and the
-  vertical sets for that row were loaded by ``vcoef_load`` before it. ``vrd_start``
-  makes the next buffer of vertical sets current.
+- ``vrd_start`` comes at least two cycles before the row's first ``vrd_valid``, and
+  makes the next buffer of vertical sets current. ``vcoef_load`` comes at least two
+  cycles before the ``vrd_start`` that uses it.
 - A tap uses 5 only in a cycle with ``wr_valid``, and no tap names the macro that is
-  being written.
-- ``vcoef_load`` and ``coef_cmd`` come only in cycles in which the horizontal side has
-  no slot in flight for the next three cycles. A write takes three cycles of the
-  coefficient macro (read, merge, write).
+  being written. A tap names a macro no sooner than three cycles after that macro's
+  ``wr_last``.
+- ``vcoef_load`` and ``coef_cmd`` come only when the horizontal side has no slot in
+  flight. At the ports, ``slot_pixel`` is undefined for horizontal inputs presented in
+  the cycle of a ``vcoef_load`` or ``coef_cmd`` or in the three cycles after it, and for
+  inputs that ``h_stall`` holds in stage 6 across such a cycle.
+- A write takes three cycles of the coefficient macro (read, merge, write). Commands on
+  ``coef_cmd`` come at least three cycles apart.
 - During ``h_stall`` the top holds every horizontal input.
 
 Pipeline and latency
@@ -231,8 +236,10 @@ when
   the output's rightmost tap (g_j + 4 with five or six taps), or is sheet 0 when that
   column is negative.
 
-The bound is 17 cycles for the base revision. The workload run prints the largest
-latency seen as ``FIGURE latency_cycles N``.
+The bound is 17 cycles for the base revision. It holds when the input has no gaps
+inside a row. A gap inside a row delays the outputs whose beat waits for the sheets
+after it. The workload run prints the largest latency seen as
+``FIGURE latency_cycles N``.
 
 Throughput. A frame of R = max(IN_HEIGHT, OUT_HEIGHT) rows and B = ceil(max(IN_WIDTH,
 OUT_WIDTH)/8) beats per row must take at most R * (B + 16) cycles when frames stream
