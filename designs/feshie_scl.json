@@ -62,16 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=unit",
+      "+test=unit,height1",
       "+test=up4",
       "+test=down4",
       "+test=down1p3",
       "+test=frac",
       "+test=unequal",
-      "+test=gap",
-      "+test=resets",
-      "+test=commit",
-      "+test=wide",
+      "+test=gap,frame_time",
+      "+test=resets,reset_commit",
+      "+test=commit,commit_near_sof",
+      "+test=wide,tall",
       "+test=flags",
       "+test=workload"
     ]

@@ -23,6 +23,8 @@ class Frame:
     config: model.FrameConfig
     dropped_before: int = 0
     flag_errors: bool = False
+    # Picture of another frame of the case (by index), or a function of width and height
+    picture: object = None
 
 
 @dataclass
@@ -39,6 +41,37 @@ def one_to_one(width, height):
 
 def centred_frames(*sizes):
     return [Frame(model.centred(*size)) for size in sizes]
+
+
+def flat(luma, chroma):
+    def picture(width, height):
+        return [[chroma << 8 | luma] * width for _ in range(height)]
+    return picture
+
+
+def row_ramp(width, height):
+    return [[(200 - 50 * r) << 8 | (10 + 90 * r + c) for c in range(width)]
+            for r in range(height)]
+
+
+def setting(in_size, out_size, h_step, h_init, v_step, v_init):
+    return model.FrameConfig(*in_size, *out_size, h_step, h_init, v_step, v_init)
+
+
+# Linear horizontal sets and one vertical set with every tap weighted differently, so
+# that a wrong row behind any vertical tap shows in the output.
+UNEVEN_VERTICAL = (16, 32, 64, 128, 16)
+
+# Commit sets of one size, differing in every step and initial position
+NEAR_SOF_OLD = model.centred(19, 3, 12, 3)
+NEAR_SOF_FIRST = setting((19, 3), (12, 3), 0x18000, 0x10000, 0xC000, 0x4000)
+NEAR_SOF_SECOND = setting((19, 3), (12, 3), 0x14000, 0x18000, 0x8000, 0x10000)
+
+FRAME_TIME_SETTINGS = [
+    setting((301, 1), (147, 1), 0x20C30, 0x10618, 0x10000, 0x8000),
+    setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((110, 4), (110, 2), 0x40000, 0x20000, 0x20000, 0x10000),
+]
 
 
 CASES = [
@@ -58,7 +91,38 @@ CASES = [
         Frame(model.centred(40, 4, 44, 4), dropped_before=3),
     ]),
     Case("workload", "default", centred_frames(*[(200, 12, 256, 15)] * 4)),
+    Case("height1", "uneven", [
+        Frame(one_to_one(8, 1)),
+        Frame(one_to_one(16, 4), picture=flat(10, 20)),
+        Frame(one_to_one(16, 1), picture=flat(100, 60)),
+        Frame(one_to_one(40, 1)),
+        Frame(model.centred(24, 1, 48, 3)),
+        Frame(one_to_one(32, 2)),
+        Frame(one_to_one(32, 3)),
+        Frame(one_to_one(8, 1)),
+    ]),
+    Case("tall", "linear", [
+        Frame(setting((8, 3), (8, 4100), 0x10000, 0x8000, 0x40000, 0x48000), picture=row_ramp),
+        Frame(setting((8, 3), (8, 8192), 0x10000, 0x8000, 0x7FFFF, 0x7FFFF), picture=row_ramp),
+    ]),
+    Case("commit_near_sof", "default", [
+        Frame(NEAR_SOF_OLD),
+        Frame(NEAR_SOF_FIRST),
+        Frame(NEAR_SOF_SECOND, picture=1),
+        Frame(NEAR_SOF_SECOND),
+        Frame(NEAR_SOF_OLD),
+        Frame(NEAR_SOF_FIRST),
+        Frame(NEAR_SOF_SECOND),
+    ]),
+    Case("reset_commit", "default", centred_frames((65, 7, 119, 8))),
+    Case("frame_time", "default",
+         [Frame(config) for config in FRAME_TIME_SETTINGS for _ in range(5)]),
 ]
+
+# Frames that share a picture must differ from the start, and so must the set loaded
+# before them, so that the bench can tell from the first output beat which set a frame
+# took.
+DISTINCT_STARTS = {"commit_near_sof": [NEAR_SOF_OLD, NEAR_SOF_FIRST, NEAR_SOF_SECOND]}
 
 
 def case_seed(name, index, salt=0):
@@ -86,23 +150,56 @@ def dropped_beats(count, seed):
     return [model.Beat(0, 0, rng.next() << 64 | rng.next()) for _ in range(count)]
 
 
+def case_words(bank):
+    if bank == "uneven":
+        return model.phase_words(model.linear_bank(model.H_TAPS),
+                                 [UNEVEN_VERTICAL] * model.PHASES)
+    return model.bank_words(bank)
+
+
+def frame_picture(case, index):
+    """Picture and padding seed index of a frame."""
+    frame = case.frames[index]
+    config = frame.config
+    if isinstance(frame.picture, int):
+        shared = case.frames[frame.picture].config
+        assert (shared.in_width, shared.in_height) == (config.in_width, config.in_height)
+        return frame_picture(case, frame.picture)
+    if frame.picture is not None:
+        return frame.picture(config.in_width, config.in_height), index
+    return model.sample_image(config.in_width, config.in_height,
+                              case_seed(case.name, index)), index
+
+
+def check_distinct_starts(case, words):
+    configs = DISTINCT_STARTS.get(case.name, [])
+    for index, frame in enumerate(case.frames):
+        if not isinstance(frame.picture, int):
+            continue
+        image, _ = frame_picture(case, index)
+        starts = [model.frame_beats(model.scale_frame(image, config, words),
+                                    config.out_width)[0] for config in configs]
+        assert len(set(starts)) == len(starts), f"{case.name} frame {index}: equal first beats"
+
+
 def build_case(case):
-    words = model.bank_words(case.bank)
+    words = case_words(case.bank)
+    check_distinct_starts(case, words)
 
     meta = [len(case.frames)]
     in_beats, out_beats, pairs = [], [], []
     saturations = 0
     for index, frame in enumerate(case.frames):
         config = frame.config
-        image = model.sample_image(config.in_width, config.in_height,
-                                 case_seed(case.name, index))
+        image, picture_index = frame_picture(case, index)
         output = model.scale_frame(image, config, words)
         if case.bank == "linear" and config.h_step == config.v_step == 0x10000:
             assert output == image, f"{case.name} frame {index}: 1:1 output differs"
         if case.bank == "default":
             saturations += model.count_saturations(image, config, words)
 
-        padded = model.pad_rows(image, config.in_width, case_seed(case.name, index, 1))
+        padded = model.pad_rows(image, config.in_width,
+                                case_seed(case.name, picture_index, 1))
         frame_in = dropped_beats(frame.dropped_before, case_seed(case.name, index, 2))
         beats = model.frame_beats(padded, config.in_width)
         if frame.flag_errors:

@@ -71,6 +71,13 @@ module feshie_scl_tb;
   // The first idle gap of the gap run lasts more than 4096 cycles, so that a 13-bit
   // count in the input scheduler that failed to stop while idle would wrap and show.
   localparam int LongGapCycles   = 4500;
+  // Commit race, in cfg_clk cycles from the first COMMIT to the sof beat
+  localparam int FirstLeadCycles = 36;
+  // Commit ahead of each isp reset, in cfg_clk cycles, and longest reset
+  localparam int ResetCommitLead = 20;
+  localparam int ResetLengths    = 10;
+  // Frames of each frame time setting
+  localparam int FrameTimeRepeats = 5;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -141,6 +148,8 @@ module feshie_scl_tb;
   real   deadline_ns = 2.0e6;
   int    errors      = 0;
   int    mismatches  = 0;
+  int    test_first_error = 0;
+  int    test_first_mismatch = 0;
   bit    finished    = 1'b0;
 
   // Case contents. Each memory is one bit wider than its file's words and is
@@ -172,6 +181,10 @@ module feshie_scl_tb;
   int  play_sof_cycle [MaxPlays];
   int  play_held [MaxPlays];
   int  play_first_error [MaxPlays];
+  real play_sof_time [MaxPlays];
+  // Second frame that a play may match instead, same size and input
+  int  play_alternative [MaxPlays];
+  bit  play_took_alternative [MaxPlays];
 
   // Pixel source
   bit           source_on = 1'b0;
@@ -203,12 +216,13 @@ module feshie_scl_tb;
   bit           check_vs_input = 1'b0;
 
   // Monitor
-  int cycle = 0;
-  int in_cycle [MaxBeats];
-  int out_cycle [MaxBeats];
-  int last_in_cycle = 0;
-  int last_progress_cycle = 0;
-  bit streaming = 1'b0;
+  int  cycle = 0;
+  int  in_cycle [MaxBeats];
+  int  out_cycle [MaxBeats];
+  int  last_in_cycle = 0;
+  int  last_progress_cycle = 0;
+  bit  streaming = 1'b0;
+  real cfg_edge_time = 0.0;
 
   // RAW checker
   bit           raw_hist_valid [2];
@@ -757,6 +771,7 @@ module feshie_scl_tb;
     if (in_beat == sof_offset[f]) begin
       play_sof_seen[in_play] = 1'b1;
       play_sof_cycle[in_play] = cycle;
+      play_sof_time[in_play] = $realtime;
     end
 
     offset = in_beat - sof_offset[f];
@@ -830,6 +845,23 @@ module feshie_scl_tb;
     end
   endtask
 
+  function automatic int output_frame(int p);
+    return play_took_alternative[p] ? play_alternative[p] : play_frame[p];
+  endfunction
+
+  // The rest of the frame is then held to the set that the first beat matched, so a
+  // mixture of the two sets still fails.
+  task automatic pick_alternative(input int p, input logic [129:0] got);
+    int           g = play_alternative[p];
+    logic [129:0] first = out_mem[out_start[play_frame[p]]][129:0];
+    logic [129:0] second = out_mem[out_start[g]][129:0];
+    play_took_alternative[p] = (got === second) && (got !== first);
+    $display("frame %0d: first output beat %s", p,
+             (got === first) ? $sformatf("matches case frame %0d", play_frame[p]) :
+             (got === second) ? $sformatf("matches case frame %0d", g) :
+             $sformatf("matches neither case frame %0d nor %0d", play_frame[p], g));
+  endtask
+
   task automatic monitor_output();
     int           f, index, line, in_index;
     logic [129:0] got, want, from_input;
@@ -852,13 +884,15 @@ module feshie_scl_tb;
 
     // Model and, at 1:1, input
     last_progress_cycle = cycle;
-    f = play_frame[out_play];
+    if (out_beat == 0 && play_alternative[out_play] >= 0)
+      pick_alternative(out_play, got);
+    f = output_frame(out_play);
     index = out_start[f] + out_beat;
     line = out_beat / out_bpl[f];
     want = out_mem[index][129:0];
     if (got !== want) begin
       mismatches++;
-      if (mismatches <= MismatchShown)
+      if (mismatches - test_first_mismatch <= MismatchShown)
         report($sformatf("out beat %0d (frame %0d line %0d beat %0d): expected sof=%0d eol=%0d %032h, got sof=%0d eol=%0d %032h",
                          index, f, line, out_beat % out_bpl[f], want[129], want[128], want[127:0],
                          got[129], got[128], got[127:0]));
@@ -871,7 +905,7 @@ module feshie_scl_tb;
                     mask_last_beat(in_mem[in_index][127:0], in_width[f], out_beat % out_bpl[f] == out_bpl[f] - 1)};
       if (got !== from_input) begin
         mismatches++;
-        if (mismatches <= MismatchShown)
+        if (mismatches - test_first_mismatch <= MismatchShown)
           report($sformatf("out beat %0d differs from input beat %0d at 1:1: expected %032h, got %032h",
                            index, in_index, from_input[127:0], got[127:0]));
         else
@@ -946,6 +980,7 @@ module feshie_scl_tb;
   end
 
   always @(posedge cfg_clk) begin
+    cfg_edge_time = $realtime;
     if (cfg_ack && !cfg_rst_n)
       report("cfg_ack high during cfg reset");
     else if (cfg_ack && !cfg_req)
@@ -1202,6 +1237,10 @@ module feshie_scl_tb;
       play_sof_seen[p] = 1'b0;
       play_held[p] = 0;
     end
+    foreach (play_alternative[p]) begin
+      play_alternative[p] = -1;
+      play_took_alternative[p] = 1'b0;
+    end
     play_first_error[0] = errors;
     in_play = 0;
     in_beat = 0;
@@ -1333,7 +1372,7 @@ module feshie_scl_tb;
       if (worst_latency > LatencyBound)
         report($sformatf("latency %0d cycles, bound %0d", worst_latency, LatencyBound));
     end
-    end_run();
+    $display("test %s: %0d errors", test_name, errors - test_first_error);
   endtask
 
   task automatic check_latency(input int limit, output int worst);
@@ -1698,6 +1737,204 @@ module feshie_scl_tb;
     wait_streams_done();
   endtask
 
+  task automatic wait_play_out(input int p);
+    while (in_play <= p || out_play <= p)
+      @(posedge cfg_clk);
+  endtask
+
+  // COMMIT written at a cfg_clk edge, returning the time of the edge that completes it
+  task automatic timed_commit(output real ack_time);
+    logic [31:0] unused;
+    bit          done;
+    @(posedge cfg_clk);
+    #(CfgDriveNs);
+    cfg_access(1'b1, RegCommit, 32'd1, unused, done, 4, 1'b1);
+    ack_time = $realtime - CfgDriveNs;
+  endtask
+
+  // Play p+1 is raced by set A (its own) and set B (that of play p+2), B being
+  // acknowledged `offset_ns` before its sof beat, or after it when negative. The beat
+  // is released from B's acknowledge edge as predicted one cycle ahead, which holds
+  // because cfg_ack comes from a register.
+  task automatic commit_race(input int p, input real offset_ns);
+    int          first = play_frame[p + 1];
+    int          second = play_frame[p + 2];
+    real         first_ack, second_ack, sof_time, edge_ns, start_ns;
+    logic [31:0] unused;
+    bit          done, took_second;
+
+    // Previous frame on its own set
+    commit_play(p, 1'b1);
+    wait_play_out(p);
+
+    // Set A, then set B's registers
+    write_frame_regs(first, 1'b0);
+    timed_commit(first_ack);
+    write_frame_regs(second, 1'b0);
+
+    // COMMIT of set B, two edges from request to acknowledge
+    edge_ns = 2.0 * CfgHalfNs;
+    start_ns = first_ack + edge_ns * FirstLeadCycles - offset_ns - 2.0 * edge_ns;
+    while ($realtime < start_ns - 0.5 * edge_ns)
+      @(posedge cfg_clk);
+    #(CfgDriveNs);
+    fork
+      cfg_access(1'b1, RegCommit, 32'd1, unused, done, 4, 1'b1);
+      begin
+        wait (cfg_ack === 1'b1);
+        play_release_time[p + 1] = cfg_edge_time + edge_ns + offset_ns - period_ns;
+        play_released[p + 1] = 1'b1;
+      end
+    join
+    second_ack = $realtime - CfgDriveNs;
+    for (int r = 0; r < 6; r++)
+      loaded_set[r] = frame_reg[second][r];
+
+    // Timing actually reached
+    while (!play_sof_seen[p + 1])
+      @(posedge cfg_clk);
+    sof_time = play_sof_time[p + 1];
+    $display("frame %0d: set A acknowledged %0.1f ns and set B %0.1f ns before its sof beat",
+             p + 1, sof_time - first_ack, sof_time - second_ack);
+    if (sof_time - first_ack < 16.0 * edge_ns || sof_time - first_ack > (FirstLeadCycles + 1) * edge_ns ||
+        sof_time - second_ack > offset_ns + 2.0 || sof_time - second_ack < offset_ns - 2.0)
+      report($sformatf("frame %0d: sof beat taken at %0.3f ns, off the planned timing", p + 1, sof_time));
+
+    // Set of the raced frame, then play p+2 on B
+    wait_play_out(p + 1);
+    took_second = play_took_alternative[p + 1];
+    expect_status(StCommitPending, !took_second,
+                  $sformatf("after frame %0d, which took set %s", p + 1, took_second ? "B" : "A"));
+    play_release_time[p + 2] = $realtime;
+    play_released[p + 2] = 1'b1;
+    wait_play_out(p + 2);
+    expect_status(StCommitPending, 1'b0, $sformatf("after frame %0d", p + 2));
+    commit_pending_expected = 1'b0;
+  endtask
+
+  // Frame 1 may take either set (case frame 2 is its picture on B), frame 4 only A
+  task automatic run_commit_near_sof();
+    int order [6] = '{0, 1, 3, 4, 5, 6};
+    plays = 6;
+    foreach (order[k])
+      play_frame[k] = order[k];
+    start_streaming();
+    play_alternative[1] = 2;
+    commit_race(0, 2.0 * 2.0 * CfgHalfNs);
+    commit_race(3, -5.0);
+  endtask
+
+  // A frame that does not come out at the committed size is cleared by a second
+  // reset, so that every reset length is tried.
+  task automatic reset_with_commit(input int p, input int length);
+    int          f = play_frame[p];
+    int          release_cycle, limit;
+    real         ack_time;
+    logic [31:0] status;
+
+    while (in_play < p || out_play < p)
+      @(posedge cfg_clk);
+    timed_commit(ack_time);
+    note_commit(p);
+    expect_status(StCommitPending, 1'b1, $sformatf("before the isp reset of %0d cycles", length));
+    while ($realtime < ack_time + 2.0 * CfgHalfNs * (ResetCommitLead - 0.5))
+      @(posedge cfg_clk);
+
+    // Reset with the sof beat waiting
+    @(posedge isp_clk);
+    #(period_ns * 0.3);
+    isp_rst_n = 1'b0;
+    play_release_time[p] = $realtime;
+    play_released[p] = 1'b1;
+    repeat (length) @(posedge isp_clk);
+    #(period_ns * 0.6);
+    isp_rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // Frame on the committed set
+    limit = 20 * max2(in_height[f], out_height[f]) * (ceil8(max2(in_width[f], out_width[f])) + 16);
+    while (!play_sof_seen[p] && cycle - release_cycle < limit)
+      @(posedge isp_clk);
+    if (play_sof_seen[p])
+      $display("isp reset of %0d cycles: sof beat taken %0d cycles after the release", length,
+               play_sof_cycle[p] - release_cycle);
+    while (out_play <= p && cycle - release_cycle < limit)
+      @(posedge isp_clk);
+    read_status(status);
+    if (status[StCommitPending])
+      report($sformatf("COMMIT_PENDING still set after the frame that followed an isp reset of %0d cycles", length));
+    commit_pending_expected = 1'b0;
+    if (out_play > p)
+      return;
+
+    report($sformatf("isp reset of %0d cycles: frame not out at %0dx%0d after %0d cycles (input beat %0d, output beat %0d)",
+                     length, out_width[f], out_height[f], limit, in_beat, out_beat));
+    @(posedge isp_clk);
+    #(period_ns * 0.3);
+    isp_rst_n = 1'b0;
+    in_play = p + 1;
+    in_beat = 0;
+    out_play = p + 1;
+    out_beat = 0;
+    play_first_error[p + 1] = errors;
+    repeat (20) @(posedge isp_clk);
+    #(period_ns * 0.6);
+    isp_rst_n = 1'b1;
+    for (int r = 0; r < 6; r++)
+      loaded_set[r] = reset_reg(r);
+    cfg_cycles(8);
+  endtask
+
+  task automatic run_reset_commit();
+    plays = ResetLengths;
+    for (int p = 0; p < plays; p++)
+      play_frame[p] = 0;
+    start_streaming();
+    write_frame_regs(0, 1'b1);
+    for (int p = 0; p < plays; p++)
+      reset_with_commit(p, p + 1);
+  endtask
+
+  // The first frame of each setting waits for its commit and starts on an empty
+  // pipeline, so periods are taken from the second frame on.
+  task automatic run_frame_time();
+    int f, rows, beats, period, bound, measured = 0;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += FrameTimeRepeats) begin
+      if (first > 0)
+        wait_previous_load(first);
+      commit_play(first, 1'b0);
+      for (int p = first + 1; p < first + FrameTimeRepeats && p < plays; p++) begin
+        play_release_time[p] = $realtime;
+        play_released[p] = 1'b1;
+      end
+    end
+    wait_streams_done();
+
+    // Periods against the frame time
+    for (int p = 1; p + 1 < plays; p++) begin
+      if (p % FrameTimeRepeats == 0 || (p + 1) % FrameTimeRepeats == 0)
+        continue;
+      f = play_frame[p];
+      rows = max2(in_height[f], out_height[f]);
+      beats = ceil8(max2(in_width[f], out_width[f]));
+      bound = rows * (beats + OverheadBound);
+      period = play_sof_cycle[p + 1] - play_sof_cycle[p];
+      measured++;
+      $display("frame %0d %0dx%0d -> %0dx%0d: period %0d cycles, bound %0d",
+               p, in_width[f], in_height[f], out_width[f], out_height[f], period, bound);
+      if (play_held[p + 1] > 0)
+        report($sformatf("frame %0d: the bench held the next sof beat, so the period does not count", p));
+      else if (period > bound)
+        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: frame period %0d cycles, bound %0d",
+                         p, in_width[f], in_height[f], out_width[f], out_height[f], period, bound));
+    end
+    if (measured != (plays / FrameTimeRepeats) * (FrameTimeRepeats - 2))
+      report($sformatf("%0d frame periods measured", measured));
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -1708,19 +1945,48 @@ module feshie_scl_tb;
     return value;
   endfunction
 
-  task automatic run();
+  // State left by the previous test of the run
+  task automatic clear_bench();
+    source_on = 1'b0;
+    streaming = 1'b0;
+    plays = 0;
+    in_play = 0;
+    in_beat = 0;
+    out_play = 0;
+    out_beat = 0;
+    source_idle = 0;
+    source_idle_pct = 0;
+    gap_mode = 1'b0;
+    gap_check_armed = 1'b0;
+    gaps_checked = 0;
+    resume_armed = 1'b0;
+    probe_pending = 1'b0;
+    probe_cycle = -1;
+    sink_mode = SinkAlways;
+    sink_ready_pct = 100;
+    line_end_index = -1;
+    line_end_wait = 0;
+    stop_armed = 1'b0;
+    sink_stopped = 1'b0;
+    check_vs_input = 1'b0;
+    raw_words = 0;
+    cfg_idle_pct = 25;
+    commits_made = 0;
+    frame_active_checks = 0;
+    test_first_error = errors;
+    test_first_mismatch = mismatches;
+  endtask
+
+  task automatic run_test(input string name, input bit fixed_seed);
     real estimate;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fatal("no +test=NAME given");
-      return;
-    end
-    void'($value$plusargs("cases=%s", case_root));
-    seed = name_seed(test_name);
-    void'($value$plusargs("seed=%d", seed));
+    test_name = name;
+    if (!fixed_seed)
+      seed = name_seed(test_name);
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
 
+    clear_bench();
     load_case();
     if (finished)
       return;
@@ -1752,7 +2018,7 @@ module feshie_scl_tb;
     estimate = 0.0;
     for (int k = 0; k < frames; k++)
       estimate += real'(max2(in_height[k], out_height[k]) * (ceil8(max2(in_width[k], out_width[k])) + 16));
-    deadline_ns = 500000.0 + 4.0 * estimate * period_ns + 20000.0 * frames;
+    deadline_ns = $realtime + 500000.0 + 4.0 * estimate * period_ns + 20000.0 * frames;
 
     // Bank and bring-up
     power_on_reset();
@@ -1764,7 +2030,7 @@ module feshie_scl_tb;
         check_vs_input = 1'b1;
         run_standard(1'b0);
       end
-      "up4", "wide", "workload": run_standard(1'b0);
+      "up4", "wide", "workload", "height1", "tall": run_standard(1'b0);
       "down4": begin
         source_idle_pct = 10;
         run_standard(1'b0);
@@ -1799,6 +2065,9 @@ module feshie_scl_tb;
         run_flags();
       end
       "resets": run_resets();
+      "commit_near_sof": run_commit_near_sof();
+      "reset_commit": run_reset_commit();
+      "frame_time": run_frame_time();
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
@@ -1806,6 +2075,27 @@ module feshie_scl_tb;
     endcase
 
     finish_run(test_name == "flags" ? frame_flag_error[frames-1] : 1'b0);
+  endtask
+
+  // +test takes one test name or several separated by commas, run one after another
+  // in the same simulation
+  task automatic run();
+    string list;
+    bit    fixed_seed;
+    int    start = 0;
+
+    if (!$value$plusargs("test=%s", list)) begin
+      fatal("no +test=NAME given");
+      return;
+    end
+    void'($value$plusargs("cases=%s", case_root));
+    fixed_seed = $value$plusargs("seed=%d", seed);
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        run_test(list.substr(start, k - 1), fixed_seed);
+        start = k + 1;
+      end
+    end_run();
   endtask
 
   initial run();
