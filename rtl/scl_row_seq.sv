@@ -133,9 +133,9 @@ module scl_row_seq (
   logic [2:0]  track;
   logic [13:0] out_row;
   logic        last_out_row;
-  logic [29:0] position;
-  logic [29:0] position_next;
-  logic [13:0] floor_row;
+  logic [31:0] position;
+  logic [31:0] position_next;
+  logic [15:0] floor_row;
   logic [13:0] bottom;
   logic [13:0] previous_bottom;
   logic        setup_bound;
@@ -165,8 +165,8 @@ module scl_row_seq (
   logic [2:0]  in_macro;
   logic [2:0]  in_origin;
 
-  assign floor_row     = position[29:16];
-  assign position_next = position + 30'(out_v_step);
+  assign floor_row     = position[31:16];
+  assign position_next = position + 32'(out_v_step);
   assign last_out_row  = out_row + 14'd1 == out_height;
   assign replay_last   = replay_steps == out_beats - 11'd1;
 
@@ -177,24 +177,26 @@ module scl_row_seq (
   logic [13:0] setup_lowest;
   logic [14:0] setup_taps;
 
-  assign setup_bottom = (floor_row + 14'd2 > out_last_row) ? out_last_row : floor_row + 14'd2;
-  assign setup_lowest = (floor_row < 14'd2) ? 14'd0 :
-                        (floor_row - 14'd2 > out_last_row) ? out_last_row : floor_row - 14'd2;
+  assign setup_bottom = (17'(floor_row) + 17'd2 > 17'(out_last_row)) ? out_last_row : 14'(floor_row + 16'd2);
+  assign setup_lowest = (floor_row < 16'd2) ? 14'd0 :
+                        (floor_row - 16'd2 > 16'(out_last_row)) ? out_last_row : 14'(floor_row - 16'd2);
 
   assign setup_bound = out_row == 14'd0 || bottom != previous_bottom;
 
   for (genvar k = 0; k < 5; k++) begin : g_tap
-    logic signed [15:0] tap_row;
+    logic signed [17:0] tap_row;
     logic [2:0]         tap_macro;
 
-    assign tap_row = $signed({2'b00, floor_row}) - 16'sd2 + 16'(k);
+    assign tap_row = $signed({2'b00, floor_row}) - 18'sd2 + 18'(k);
 
+    // With one input row, the rows above the image are the bound row itself.
     always_comb
-      if (setup_bound && (k == 4 || tap_row >= $signed({2'b00, out_last_row})))
+      if (setup_bound && (k == 4 || tap_row >= $signed({4'b0000, out_last_row}) ||
+                          (tap_row < 18'sd0 && out_last_row == 14'd0)))
         tap_macro = 3'd5;
-      else if (tap_row < 16'sd0)
+      else if (tap_row < 18'sd0)
         tap_macro = macro_origin;
-      else if (tap_row > $signed({2'b00, out_last_row}))
+      else if (tap_row > $signed({4'b0000, out_last_row}))
         tap_macro = macro_last;
       else
         tap_macro = mod5_add(macro_top_tap, 4'(k));
@@ -331,7 +333,7 @@ module scl_row_seq (
     if (rst) begin
       track         <= T_IDLE;
       out_row       <= 14'd0;
-      position      <= 30'd0;
+      position      <= 32'd0;
       bottom          <= 14'd0;
       previous_bottom <= 14'd0;
       lowest_needed   <= 14'd0;
@@ -356,7 +358,7 @@ module scl_row_seq (
           if (tracker_load) begin
             track         <= T_SETUP;
             out_row       <= 14'd0;
-            position      <= {11'd0, in_set[131:113]};
+            position      <= {13'd0, in_set[131:113]};
             macro_origin  <= in_origin;
             macro_top_tap <= mod5_add(in_origin, 4'(in_first_row) + 4'd3);
             macro_last    <= mod5_add(in_origin, 4'(in_last_macro));
