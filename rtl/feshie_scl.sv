@@ -66,6 +66,7 @@ module feshie_scl (
 
   // register port and crossings
   logic         commit_req;
+  logic         commit_hold;
   logic [131:0] commit_set;
   logic         commit_seen;
   logic         commit_done;
@@ -91,6 +92,7 @@ module feshie_scl (
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .commit_req       (commit_req),
+    .commit_hold      (commit_hold),
     .commit_set       (commit_set),
     .commit_seen      (commit_seen),
     .commit_done      (commit_done),
@@ -107,6 +109,9 @@ module feshie_scl (
   );
 
   logic         set_offered;
+  logic [131:0] offered_set;
+  logic [10:0]  offered_last_beat;
+  logic [13:0]  offered_last_row;
   logic         set_load;
   logic         cmd_pending;
   logic [1:0]   cmd_op;
@@ -118,29 +123,34 @@ module feshie_scl (
   logic [31:0]  lane_rdata [8];
 
   scl_cfg_cdc u_cdc (
-    .clk         (isp_clk),
-    .rst         (isp_rst),
-    .test_enable (scan_en),
-    .commit_req  (commit_req),
-    .commit_seen (commit_seen),
-    .commit_done (commit_done),
-    .set_offered (set_offered),
-    .set_load    (set_load),
-    .coef_req    (coef_req),
-    .coef_op     (coef_op),
-    .coef_phase  (coef_phase),
-    .coef_part   (coef_sel_part),
-    .coef_data   (coef_data),
-    .coef_ack    (coef_ack),
-    .coef_result (coef_result),
-    .cmd_pending (cmd_pending),
-    .cmd_op      (cmd_op),
-    .cmd_phase   (cmd_phase),
-    .cmd_part    (cmd_part),
-    .cmd_data    (cmd_data),
-    .cmd_fire    (cmd_fire),
-    .read_valid  (read_valid),
-    .read_data   (lane_rdata[0])
+    .clk               (isp_clk),
+    .rst               (isp_rst),
+    .test_enable       (scan_en),
+    .commit_req        (commit_req),
+    .commit_hold       (commit_hold),
+    .commit_set        (commit_set),
+    .commit_seen       (commit_seen),
+    .commit_done       (commit_done),
+    .set_offered       (set_offered),
+    .offered_set       (offered_set),
+    .offered_last_beat (offered_last_beat),
+    .offered_last_row  (offered_last_row),
+    .set_load          (set_load),
+    .coef_req          (coef_req),
+    .coef_op           (coef_op),
+    .coef_phase        (coef_phase),
+    .coef_part         (coef_sel_part),
+    .coef_data         (coef_data),
+    .coef_ack          (coef_ack),
+    .coef_result       (coef_result),
+    .cmd_pending       (cmd_pending),
+    .cmd_op            (cmd_op),
+    .cmd_phase         (cmd_phase),
+    .cmd_part          (cmd_part),
+    .cmd_data          (cmd_data),
+    .cmd_fire          (cmd_fire),
+    .read_valid        (read_valid),
+    .read_data         (lane_rdata[0])
   );
 
   // input stage
@@ -170,7 +180,9 @@ module feshie_scl (
     .pix_in_eol       (pix_in_eol),
     .ready_next       (ready_next),
     .set_offered      (set_offered),
-    .commit_set       (commit_set),
+    .offered_set      (offered_set),
+    .offered_last_beat (offered_last_beat),
+    .offered_last_row (offered_last_row),
     .set_load         (set_load),
     .in_set           (in_set),
     .in_beats         (in_beats),

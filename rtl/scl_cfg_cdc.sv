@@ -1,6 +1,8 @@
 // isp side of the register port crossings. The commit set and the coefficient command
-// are qualified data: they are read only while the synchronised request is high, and
-// the cfg side keeps them still until it has seen the matching answer fall.
+// are qualified data: they are captured only while the synchronised request is high, and
+// the cfg side keeps them still until it has seen the matching answer fall. The captured
+// set stays on offer while the cfg side withdraws it to offer a newer one (commit_hold),
+// so a frame start in that window still loads a whole set.
 module scl_cfg_cdc (
   input  logic         clk,
   input  logic         rst,
@@ -8,9 +10,14 @@ module scl_cfg_cdc (
 
   // commit
   input  logic         commit_req,
+  input  logic         commit_hold,
+  input  logic [131:0] commit_set,
   output logic         commit_seen,
   output logic         commit_done,
   output logic         set_offered,
+  output logic [131:0] offered_set,
+  output logic [10:0]  offered_last_beat,
+  output logic [13:0]  offered_last_row,
   input  logic         set_load,
 
   // coefficient command from the cfg side
@@ -34,29 +41,56 @@ module scl_cfg_cdc (
 );
 
   logic commit_req_s;
+  logic commit_hold_s;
   logic coef_req_s;
 
-  scl_sync #(.WIDTH(2)) u_sync (
+  scl_sync #(.WIDTH(3)) u_sync (
     .clk   (clk),
     .rst_n (!rst),
-    .d     ({commit_req, coef_req}),
-    .q     ({commit_req_s, coef_req_s})
+    .d     ({commit_req, commit_hold, coef_req}),
+    .q     ({commit_req_s, commit_hold_s, coef_req_s})
   );
 
   // commit
+  // The copy is taken in the first cycle of the request, with its sizes, so that the set
+  // and its sizes change together. A load in that cycle still takes the older copy, and
+  // only a load of the current copy is reported as done.
+  logic commit_capture;
+  logic commit_clk;
+
+  assign commit_capture = commit_req_s && !commit_seen;
+
+  scl_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_capture),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    offered_set       <= commit_set;
+    offered_last_beat <= 11'((15'(commit_set[13:0]) - 15'd1) >> 3);
+    offered_last_row  <= commit_set[27:14] - 14'd1;
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       commit_seen <= 1'b0;
       commit_done <= 1'b0;
+      set_offered <= 1'b0;
     end else begin
       commit_seen <= commit_req_s;
+
       if (!commit_req_s)
         commit_done <= 1'b0;
-      else if (set_load)
+      else if (set_load && commit_seen)
         commit_done <= 1'b1;
-    end
 
-  assign set_offered = commit_req_s && commit_seen && !commit_done;
+      if (commit_capture)
+        set_offered <= 1'b1;
+      else if (set_load || (!commit_req_s && !commit_hold_s))
+        set_offered <= 1'b0;
+    end
 
   // coefficient command
   logic       captured;

@@ -20,7 +20,9 @@ module scl_input_stage (
 
   // configuration
   input  logic         set_offered,
-  input  logic [131:0] commit_set,
+  input  logic [131:0] offered_set,
+  input  logic [10:0]  offered_last_beat,
+  input  logic [13:0]  offered_last_row,
   output logic         set_load,
   output logic [131:0] in_set,
   output logic [10:0]  in_beats,
@@ -87,21 +89,16 @@ module scl_input_stage (
   // A load enable and not a clock gate, because set_load comes from the port.
   always_ff @(posedge clk)
     if (rst || set_load)
-      in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : commit_set;
+      in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : offered_set;
 
-  // Sizes derived from both sets, one cycle behind them. The committed set is still
-  // while it is offered, and a loaded set is not used in the cycle after its load
-  // because no beat is taken then.
+  // Sizes derived from the loaded set, one cycle behind it. A loaded set is not used in
+  // the cycle after its load because no beat is taken then.
   logic [10:0] in_last_beat;
-  logic [10:0] commit_last_beat;
-  logic [13:0] commit_last_row;
 
   always_ff @(posedge clk) begin
-    in_beats         <= 11'((15'(in_set[13:0]) + 15'd7) >> 3);
-    in_last_beat     <= 11'((15'(in_set[13:0]) - 15'd1) >> 3);
-    in_last_row      <= in_set[27:14] - 14'd1;
-    commit_last_beat <= 11'((15'(commit_set[13:0]) - 15'd1) >> 3);
-    commit_last_row  <= commit_set[27:14] - 14'd1;
+    in_beats     <= 11'((15'(in_set[13:0]) + 15'd7) >> 3);
+    in_last_beat <= 11'((15'(in_set[13:0]) - 15'd1) >> 3);
+    in_last_row  <= in_set[27:14] - 14'd1;
   end
 
   // counting
@@ -119,8 +116,8 @@ module scl_input_stage (
   assign row_first        = beat == 11'd0;
   assign row_last_beat    = beat == in_last_beat;
   assign frame_last_beat  = row_last_beat && row == in_last_row;
-  assign row_last_start   = set_offered ? beat == commit_last_beat : row_last_beat;
-  assign frame_last_start = row_last_start && (set_offered ? row == commit_last_row : row == in_last_row);
+  assign row_last_start   = set_offered ? beat == offered_last_beat : row_last_beat;
+  assign frame_last_start = row_last_start && (set_offered ? row == offered_last_row : row == in_last_row);
 
   assign row_last_counted   = frame_active ? row_last_beat : row_last_start;
   assign frame_last_counted = frame_active ? frame_last_beat : frame_last_start;

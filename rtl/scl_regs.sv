@@ -2,7 +2,8 @@
 // for the isp side. COMMIT snapshots the configuration registers and hands the set over
 // by a four-phase handshake (commit_req against commit_seen), and the isp side reports
 // the load at a frame start with commit_done. A newer commit first withdraws the request
-// that is out and then offers its own set. Coefficient commands cross the same way, and
+// that is out and then offers its own set, and commit_hold keeps the isp side's copy of
+// the older set on offer until the newer one has been seen. Coefficient commands cross the same way, and
 // COEF_BUSY covers the command until the isp side answers or is reset.
 module scl_regs (
   input  logic         clk,
@@ -19,6 +20,7 @@ module scl_regs (
 
   // commit crossing
   output logic         commit_req,
+  output logic         commit_hold,
   output logic [131:0] commit_set,
   input  logic         commit_seen,
   input  logic         commit_done,
@@ -160,9 +162,10 @@ module scl_regs (
 
   always_ff @(posedge clk)
     if (rst) begin
-      next_valid <= 1'b0;
-      pending    <= 1'b0;
-      commit_req <= 1'b0;
+      next_valid  <= 1'b0;
+      pending     <= 1'b0;
+      commit_req  <= 1'b0;
+      commit_hold <= 1'b0;
     end else begin
       if (commit_write) begin
         next_valid <= 1'b1;
@@ -176,9 +179,16 @@ module scl_regs (
         commit_req <= 1'b0;
         if (!next_valid && !commit_write)
           pending <= 1'b0;
-      end else if (commit_req && seen_s && (next_valid || commit_write))
+      end else if (commit_req && seen_s && next_valid && commit_hold)
         // withdraw the older set so that the newer one can be offered
         commit_req <= 1'b0;
+
+      // The hold goes out a cycle ahead of the withdrawal, so that the isp side never
+      // sees the request low without it.
+      if (commit_req && (next_valid || commit_write))
+        commit_hold <= 1'b1;
+      else if (commit_req && seen_s)
+        commit_hold <= 1'b0;
     end
 
   // coefficient command

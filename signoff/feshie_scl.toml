@@ -51,7 +51,7 @@ reason = "scan inputs, captured only through SI pins while scan_en is high, whic
 # Clock-domain crossings between cfg_clk and isp_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.coef_ack", "u_cdc.commit_done", "u_cdc.commit_seen", "u_input.flag_error", "u_input.frame_active", "u_regs.coef_data", "u_regs.coef_part", "u_regs.coef_req", "u_regs.commit_req"]
+from = ["u_cdc.coef_ack", "u_cdc.commit_done", "u_cdc.commit_seen", "u_input.flag_error", "u_input.frame_active", "u_regs.coef_req", "u_regs.commit_hold", "u_regs.commit_req"]
 reason = "four-phase request and acknowledge levels, commit handshake and status bits, each through a two-stage synchroniser"
 
 [[crossing]]
@@ -68,19 +68,17 @@ reason = "coefficient read data, held on isp_clk from before the acknowledge ris
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.commit_set"]
-to = ["u_input.in_set"]
-reason = "committed register set, frozen on cfg_clk while it is offered, and loaded on isp_clk at a frame start once the synchronised commit request is seen"
-
-# The sizes derived from the offered set are registered every cycle and are read only
-# while the synchronised request says the set is offered and still.
-[[crossing]]
-scheme = "other"
-from = ["u_regs.commit_set"]
-to = ["u_input.commit_last_beat", "u_input.commit_last_row"]
-reason = "sizes of the offered set, registered every cycle and read only while the synchronised commit request holds the set still"
+to = ["u_cdc.offered_set", "u_cdc.offered_last_beat", "u_cdc.offered_last_row"]
+reason = "committed register set, frozen on cfg_clk while it is offered, and copied with its sizes on isp_clk through commit_clk, whose enable is the first cycle of the synchronised commit request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.coef_phase", "u_regs.coef_op"]
 to = ["u_cdc.cmd_phase", "u_cdc.cmd_op"]
 reason = "coefficient command, held on cfg_clk while the request is high, and loaded on isp_clk once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.coef_data", "u_regs.coef_part"]
+to = ["u_cdc.cmd_data", "u_cdc.cmd_part"]
+reason = "coefficient data and part, loaded on cfg_clk when the command is accepted and held until its request falls, and captured on isp_clk through capture_clk, whose enable follows the synchronised request"
