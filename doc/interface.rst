@@ -216,7 +216,9 @@ the isp-side STATUS bits are undefined. ``pix_in_ready``, ``pix_out_valid`` and
 while it is low. Words on the RAW bus presented while ``isp_rst_n`` is low, in the
 cycle in which it rises and in the next cycle are dropped, and so are the words in
 both stages when it falls. After the release the input side waits for a
-``pix_in_sof`` beat. A frame in progress is lost.
+``pix_in_sof`` beat, which can be transferred from the sixth rising edge of ``isp_clk``
+after ``isp_rst_n`` rises, once a set that was pending through the reset is on offer
+again. A frame in progress is lost.
 
 A pending commit stays pending through an isp reset and is loaded at the next frame
 start. An isp reset less than four ``cfg_clk`` cycles after the ``pix_in_sof`` beat

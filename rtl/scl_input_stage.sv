@@ -43,13 +43,19 @@ module scl_input_stage (
   output logic         flag_error
 );
 
-  logic ready_q;
+  // Ready stays low for two more cycles after the reset, until the commit crossing has
+  // offered again a set that was pending through the reset.
+  logic       ready_q;
+  logic [1:0] wake;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
+      wake    <= 2'b00;
       ready_q <= 1'b0;
-    else
-      ready_q <= ready_next;
+    end else begin
+      wake    <= {wake[0], 1'b1};
+      ready_q <= ready_next && wake[1];
+    end
 
   assign pix_in_ready = ready_q && rst_n_raw;
   assign accept       = pix_in_valid && ready_q;
