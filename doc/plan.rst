@@ -130,7 +130,10 @@ cycle the horizontal control does the following, in order:
 
 The first sheet of a row loads the two older window sheets with left-edge padding.
 After the row's last sheet, the sheet bus supplies padding sheets as needed, and the
-last sheet's columns beyond the width already carry the right-edge values.
+last sheet's columns beyond the width already carry the right-edge values. Once three
+padding sheets have entered, the window holds nothing but padding, whose columns
+repeat every two. From then on the window stays and every pending output fits, so up
+to eight outputs go each cycle, at window positions of the same parity as their own.
 
 Lane interface
 --------------
@@ -483,7 +486,10 @@ no input. When frames stream back to back, the next frame's priming rows are wri
 while the previous frame's replay rows go out. The line buffer has room for this.
 The first replay row reads four macros while the next frame writes its row 0 into the
 fifth, and the second reads three while rows 0 and 1 take the other two. Each frame
-keeps its own loaded set through the overlap (interface, section "Commit").
+keeps its own loaded set through the overlap (interface, section "Commit"). The row
+sequencer takes the next frame's set once it has issued the older frame's last row,
+and the horizontal side loads its own copy when it finishes that row, so the next
+frame's first row is set up during the older frame's row end.
 
 An isolated frame has nothing to overlap with and takes two more row times than the
 bound, for its own priming rows.

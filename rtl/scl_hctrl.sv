@@ -135,11 +135,18 @@ module scl_hctrl (
   logic [7:0]  below;
   logic [10:0] sheets;
   logic [2:0]  pause;
+  logic [1:0]  padded;
+  logic        flooded;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
 
   assign h_idle = state == H_IDLE;
+
+  // After three padding sheets the window is all padding, whose columns repeat every
+  // two, so the columns left in the row are issued eight a cycle at window positions
+  // of the same parity, without moving the window.
+  assign flooded = padded == 2'd3;
 
   // stage 5 to 9 slot control, tracked alongside the lanes
   logic [3:0] count_pipe  [5:9];
@@ -213,6 +220,7 @@ module scl_hctrl (
     .rest            (rest),
     .deciding        (deciding),
     .available       (available),
+    .flooded         (flooded),
     .sums            (sums),
     .advance         (unused_advance),
     .first_fits      (first_fits),
@@ -337,7 +345,7 @@ module scl_hctrl (
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 1 + 3;
+  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 2 + 1 + 3;
 
   logic [1:0][30:0]         position_outcome;
   logic [1:0][ROW_BITS-1:0] row_outcome;
@@ -353,6 +361,7 @@ module scl_hctrl (
     logic [7:0]  below_after;
     logic [10:0] sheets_after;
     logic [2:0]  pause_after;
+    logic [1:0]  padded_after;
     logic        flush_after;
     logic [2:0]  flush_offset_after;
 
@@ -365,6 +374,7 @@ module scl_hctrl (
       below_after        = below;
       sheets_after       = sheets;
       pause_after        = pause;
+      padded_after       = padded;
       flush_after        = flush;
       flush_offset_after = flush_offset;
 
@@ -378,6 +388,7 @@ module scl_hctrl (
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = start_below;
             sheets_after     = 11'd0;
+            padded_after     = 2'd0;
           end
         H_ROW: begin
           position_after   = position_next[a];
@@ -387,6 +398,8 @@ module scl_hctrl (
           first_beat_after = first_beat && !(|(pick[a] & fill_full));
           if (a == 1 && real_left)
             sheets_after = sheets + 11'd1;
+          if (a == 1 && !real_left && !flooded)
+            padded_after = padded + 2'd1;
           if (row_end[a]) begin
             state_after        = H_END;
             pause_after        = 3'(ROW_PAUSE);
@@ -407,6 +420,7 @@ module scl_hctrl (
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = restart_below;
             sheets_after     = 11'd0;
+            padded_after     = 2'd0;
             state_after      = (out_row + 14'd1 == out_height) ? H_IDLE : H_ROW;
           end
         end
@@ -417,7 +431,8 @@ module scl_hctrl (
 
     assign position_outcome[a] = {position_after, below_after};
     assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, pause_after, flush_after, flush_offset_after};
+                                  sheets_after, pause_after, padded_after, flush_after,
+                                  flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -445,11 +460,12 @@ module scl_hctrl (
       below        <= 8'd0;
       sheets       <= 11'd0;
       pause        <= 3'd0;
+      padded       <= 2'd0;
       flush        <= 1'b0;
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, rest, offset, first_beat, sheets, pause, flush, flush_offset} <= row_picked;
+      {state, rest, offset, first_beat, sheets, pause, padded, flush, flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands
@@ -483,7 +499,7 @@ module scl_hctrl (
     assign luma_advanced   = luma_now - 5'd8;
     assign chroma_advanced = chroma_now - 5'd8;
 
-    assign window_stay[4*i +: 4]     = {luma_now[4:3], chroma_now[4:3]};
+    assign window_stay[4*i +: 4]     = flooded ? 4'd0 : {luma_now[4:3], chroma_now[4:3]};
     assign window_advanced[4*i +: 4] = {luma_advanced[4:3], chroma_advanced[4:3]};
 
     always_ff @(posedge slot_clk) begin

@@ -5,7 +5,8 @@
 // in the loop: the position is compared against per-frame thresholds instead, and the
 // sums only feed the next position and the slot commands. Every result is given for
 // both outcomes of the advance (index 1 when the window advances), so that a user can
-// leave the advance as the last select before its registers.
+// leave the advance as the last select before its registers. Once the window holds
+// nothing but padding sheets (flooded), every column fits and the window stays.
 module scl_hrule #(
   parameter bit CARRIED_BELOW = 1'b0
 ) (
@@ -17,6 +18,7 @@ module scl_hrule #(
   input  logic [13:0]  rest,
   input  logic         deciding,
   input  logic         available,
+  input  logic         flooded,
 
   output logic [183:0]     sums,
   output logic             advance,
@@ -93,7 +95,7 @@ module scl_hrule #(
       assign fit[v] = below[i] ? whole[v] <= bound : whole[v] < bound;
     end
 
-    assign fit_now[i]      = kind ? fit[1] : fit[0];
+    assign fit_now[i]      = flooded || (kind ? fit[1] : fit[0]);
     assign fit_advanced[i] = kind ? fit[3] : fit[2];
     assign in_row[i]       = rest > 14'(i);
   end
@@ -103,7 +105,7 @@ module scl_hrule #(
   // advance, split on the first fit test
   assign last_index      = (rest >= 14'd8) ? 3'd7 : 3'(rest - 14'd1);
   assign first_fits      = fit_now[0];
-  assign advance_blocked = deciding && available;
+  assign advance_blocked = deciding && available && !flooded;
   assign advance_fitting = advance_blocked && !fit_now[last_index] && fit_advanced[0];
   assign advance         = first_fits ? advance_fitting : advance_blocked;
 

@@ -43,6 +43,8 @@ module scl_lookahead #(
   logic [13:0]      row;
   logic [10:0]      sheets;
   logic [2:0]       pause;
+  logic [1:0]       padded;
+  logic             flooded;
   logic [10:0]      work;
   logic             counting;
   logic             stepping;
@@ -73,6 +75,7 @@ module scl_lookahead #(
   logic        work_full;
 
   assign work_full = work_count == 3'(WORK_DEPTH);
+  assign flooded   = padded == 2'd3;
   assign stepping  = state != C_IDLE && !work_full;
 
   scl_hrule u_rule (
@@ -84,6 +87,7 @@ module scl_lookahead #(
     .rest            (rest),
     .deciding        (stepping && state == C_ROW),
     .available       (1'b1),
+    .flooded         (flooded),
     .sums            (unused_sums),
     .advance         (advance),
     .first_fits      (unused_first_fits),
@@ -118,6 +122,7 @@ module scl_lookahead #(
       row      <= 14'd0;
       sheets   <= 11'd0;
       pause    <= 3'd0;
+      padded   <= 2'd0;
       work     <= 11'd0;
       counting <= 1'b0;
     end else if (state == C_IDLE) begin
@@ -127,6 +132,7 @@ module scl_lookahead #(
         rest     <= out_width;
         row      <= 14'd0;
         sheets   <= 11'd0;
+        padded   <= 2'd0;
         work     <= 11'd0;
         counting <= 1'b0;
       end
@@ -142,6 +148,8 @@ module scl_lookahead #(
         C_ROW: begin
           position <= position_next;
           rest     <= rest_next;
+          if (advance && sheets == in_beats && !flooded)
+            padded <= padded + 2'd1;
           if (row_end) begin
             state <= C_END;
             pause <= 3'(ROW_PAUSE);
@@ -154,6 +162,7 @@ module scl_lookahead #(
             position <= ROW_ORIGIN + 23'(h_init);
             rest     <= out_width;
             sheets   <= 11'd0;
+            padded   <= 2'd0;
             if (frame_end)
               state <= C_IDLE;
             else begin

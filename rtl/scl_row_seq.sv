@@ -115,17 +115,16 @@ module scl_row_seq (
 
   assign fresh = |started;
 
-  // output side set
+  // output side set, the tracker's copy
   logic [131:0] out_set;
+  logic [10:0]  track_beats;
+  logic [13:0]  track_height;
   logic [13:0]  out_last_row;
   logic [18:0]  out_v_step;
   logic         unused_set;
 
   assign out_in_width = out_set[13:0];
-  assign out_width    = out_set[41:28];
-  assign out_height   = out_set[55:42];
-  assign out_h_step   = out_set[74:56];
-  assign out_h_init   = out_set[93:75];
+  assign track_height = out_set[55:42];
   assign out_v_step   = out_set[112:94];
   assign unused_set   = ^{out_set[131:113], out_set[27:14]};
 
@@ -167,8 +166,8 @@ module scl_row_seq (
 
   assign floor_row     = position[31:16];
   assign position_next = position + 32'(out_v_step);
-  assign last_out_row  = out_row + 14'd1 == out_height;
-  assign replay_last   = replay_steps == out_beats - 11'd1;
+  assign last_out_row  = out_row + 14'd1 == track_height;
+  assign replay_last   = replay_steps == track_beats - 11'd1;
 
   // row setup, first the rows, then the tap map
   // A row is bound to an input row when its lowest tap row is new. Taps at or below the
@@ -261,7 +260,7 @@ module scl_row_seq (
                                  (kind == KIND_BOUND && start_wait <= 2'd1 && issue_ok) ||
                                  row_open_now);
   assign replay_step  = track == T_RUN && !bound && start_wait <= 2'd1 && issue_ok &&
-                        replay_steps != out_beats;
+                        replay_steps != track_beats;
 
   assign held_row_end   = present_held && hold_last;
   assign held_frame_end = present_held && hold_frame_last;
@@ -303,18 +302,28 @@ module scl_row_seq (
       bound_done <= bound_done_next;
 
   // tracker
+  // The tracker takes the next frame's set as soon as it is done with its own frame. The
+  // horizontal side keeps a copy of its own, loaded when it goes idle, so it finishes
+  // the last row of the older frame with the older set.
   logic tracker_load;
   logic row_done;
   logic set_clk;
+  logic h_pending;
+  logic h_load;
+  logic h_clk;
 
-  assign tracker_load = ahead && !fresh && h_idle && (track == T_IDLE || track == T_DONE);
+  assign tracker_load = ahead && !fresh && !h_pending && (track == T_IDLE || track == T_DONE);
   assign row_done     = track == T_RUN && (bound ? bound_done : replay_step && replay_last);
+  assign h_load       = h_idle && !out_load && (h_pending || tracker_load);
 
   always_ff @(posedge clk)
-    if (rst)
-      out_load <= 1'b0;
-    else
-      out_load <= tracker_load;
+    if (rst) begin
+      h_pending <= 1'b0;
+      out_load  <= 1'b0;
+    end else begin
+      h_pending <= (tracker_load || h_pending) && !h_load;
+      out_load  <= h_load;
+    end
 
   scl_clock_gate u_set_gate (
     .clk         (clk),
@@ -325,9 +334,24 @@ module scl_row_seq (
 
   always_ff @(posedge set_clk) begin
     out_set      <= in_set;
-    out_beats    <= in_beats;
+    track_beats  <= in_beats;
     out_last_row <= in_last_row;
   end
+
+  scl_clock_gate u_h_gate (
+    .clk         (clk),
+    .enable      (h_load),
+    .test_enable (test_enable),
+    .gated_clk   (h_clk)
+  );
+
+  always_ff @(posedge h_clk)
+    if (tracker_load)
+      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
+        {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]};
+    else
+      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
+        {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75]};
 
   always_ff @(posedge clk)
     if (rst) begin

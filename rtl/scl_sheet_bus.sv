@@ -40,6 +40,16 @@ module scl_sheet_bus #(
   always_ff @(posedge clk)
     tag_last <= {tag_last[1:0], step_last};
 
+  // The width travels with the step, because the next frame's first steps can be issued
+  // while the older frame's last ones are still on their way.
+  logic [2:0][2:0] tag_tail;
+  logic [2:0]      tag_single;
+
+  always_ff @(posedge clk) begin
+    tag_tail   <= {tag_tail[1:0], in_width[2:0]};
+    tag_single <= {tag_single[1:0], in_width == 14'd1};
+  end
+
   // right edge
   logic [2:0]   tail;
   logic [2:0]   last_column;
@@ -50,14 +60,14 @@ module scl_sheet_bus #(
   logic [7:0]   previous_chroma;
   logic [127:0] incoming;
 
-  assign tail         = in_width[2:0];
-  assign last_column  = 3'(in_width - 14'd1);
-  assign other_column = 3'(in_width - 14'd2);
+  assign tail         = tag_tail[2];
+  assign last_column  = tail - 3'd1;
+  assign other_column = tail - 3'd2;
   assign last_luma    = vout[16*last_column +: 8];
   assign last_chroma  = vout[16*last_column + 8 +: 8];
 
   always_comb
-    if (in_width == 14'd1)
+    if (tag_single[2])
       other_chroma = vout[15:8];
     else if (tail == 3'd1)
       other_chroma = previous_chroma;
