@@ -68,9 +68,10 @@ INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco3 = flow/scripts/eco_vt_swap.tcl
+INPUTS_top-abstract = flow/scripts/write_top_abstract.tcl flow/scripts/write_mode_sdc.tcl flow/scripts/read_views.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-abstract top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -242,8 +243,32 @@ $(TOP_RESULTS)/eco3.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco3.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
+# Hand-off views of the top from the threshold swap's database: the LEF, the Liberty at
+# SS and FF (one session a corner, without input drivers, as for the lane) and the SDC of
+# each sign-off mode. Each SDC is read back alone in OpenSTA with the final netlist, and
+# any warning fails the target.
+HANDOFF = $(CURDIR)/build/handoff
+TOP_ABSTRACT = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_abstract.tcl VIEW_DIR=$(HANDOFF)
+TOP_MODE_SDC = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl VIEW_DIR=$(HANDOFF)
+top-abstract: $(HANDOFF)/views.done
+$(HANDOFF)/views.done: $(TOP_RESULTS)/eco3.done $(STAMPS)/top-abstract.sha
+	rm -rf $(HANDOFF)
+	$(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(TOP_MODE_SDC) SIGNOFF_MODE=func RUN_LOG_NAME_STEM=handoff_func
+	$(TOP_MODE_SDC) SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
+	libs="$$($(TOP_LATE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	for mode in func shift; do \
+	  log=$(HANDOFF)/read_$$mode.log; \
+	  if ! VIEW_LIBS="$$libs" VIEW_DIR=$(HANDOFF) VIEW_NETLIST=$(TOP_RESULTS)/6_final.v DESIGN_NAME=feshie_scl SIGNOFF_MODE=$$mode \
+	      sta -no_splash -exit flow/scripts/read_views.tcl > $$log 2>&1 || grep -E '^(Warning|Error)' $$log; then \
+	    echo "top-abstract: the $$mode views do not read alone, see $$log"; exit 1; \
+	  fi; \
+	done
+	touch $@
+
 top-clean:
-	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(STAMPS)/top-*
+	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(HANDOFF) $(STAMPS)/top-*
 
 # Model, cases and own checks
 .PHONY: model-test cases xprop
@@ -275,8 +300,9 @@ early-top: top-synth-early
 
 # Sign-off
 # Every level from a clean build folder to GDS, the sign-off command at each level, then
-# the project's own checks. A failure of one step does not stop the others, and the last
-# lines say what passed.
+# the project's own checks. A failure of one step does not stop the others. The last
+# step reads each level's report.json and fails make signoff unless both say PASS and
+# every own check passed.
 SIGNOFF_RUNS = $(CURDIR)/build/signoff
 OWN_CHECKS = \
 	utilisation="LANE_ODB=$(LANE_RESULTS)/6_final.odb openroad -exit -no_splash scripts/checks/lane_utilisation.tcl" \
@@ -289,10 +315,13 @@ OWN_CHECKS = \
 	xprop="bash tests/xprop/run.sh"
 
 .PHONY: signoff signoff-lane signoff-top checks checks-bad-inputs
+# A run that stops before its verdict writes no report, so the last one is removed first.
 signoff-lane: lane-abstract
+	rm -f $(SIGNOFF_RUNS)/scl_lane/report.json
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
 signoff-top: top-eco3
+	rm -f $(SIGNOFF_RUNS)/feshie_scl/report.json
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 
 checks:
@@ -305,13 +334,11 @@ checks-bad-inputs:
 	bash tests/cases/scan_cut/run.sh SI $(LANE_RESULTS)/6_final.v
 	bash tests/cases/scan_cut/run.sh SE $(LANE_RESULTS)/6_final.v
 	bash tests/cases/scan_cut/run.sh D $(LANE_RESULTS)/6_final.v
+	bash tests/cases/signoff_verdict/run.sh
 
 signoff: signoff-lane signoff-top
-	-$(MAKE) --no-print-directory checks
-	@for name in scl_lane feshie_scl; do \
-	  printf 'signoff %-12s ' $$name; \
-	  python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" $(SIGNOFF_RUNS)/$$name/report.json 2>/dev/null || echo "no report"; \
-	done
+	$(MAKE) --no-print-directory checks; \
+	python3 scripts/signoff_verdict.py --reports $(SIGNOFF_RUNS) --checks $$?
 
 # The test command of the README and CI
 .PHONY: test

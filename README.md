@@ -31,7 +31,9 @@ at commit a98f1e0 on run top-q's synthesis and floorplan, through one timing ECO
 at commit a98f1e0 (signed off at commit 4fbb749), a second round at commit 3ef8223
 (signed off at commit 04f6177) and a threshold swap at commit 9d26b0c, whose database
 `signoff run --record` passed at commit 854579b; figures of earlier runs are given
-where they were better.
+where they were better. The slacks at SS and FF and the power are estimates at both
+levels, because the fakeram macros have a typical view only (0.7 V, 25 C), which
+stands in at every corner derated by 10%.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
   self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
@@ -45,16 +47,17 @@ where they were better.
   outlines: die 711.94 x 238.14 um (169,540 um2), lane 171.99 x
   65.61 um with a core of 11,052 um2 (5,985 um2 without macros).
 - Closed: the lane (`scl_lane`), runs lane-full-g and lane-full-h. `signoff run` (both modes) said
-  `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS, hold +7.5 ps at FF,
-  clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR drop 0.42%
-  on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's definition is
-  50.4% (own check). The builds repeat run lane-full-f's figures exactly.
+  `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS and hold +7.5 ps at FF
+  (estimates), clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR
+  drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
+  definition is 50.4% (own check). The builds repeat run lane-full-f's figures exactly.
 - Closed: the top (`feshie_scl`), run top-r after its threshold swap (`make top-eco3`).
   `signoff run` (both modes, `--record`) said `SIGNOFF PASS feshie_scl: 29 passed`,
   with setup +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF; hold +10.7 ps at FF,
-  +22.1 ps at SS; clock pin slew 59.9 ps at TT against 60; port skew 42.7 ps against
-  45.45; IR drop 1.92%; power 299.6 mW; route, LVS and the rule deck clean. Its
-  figures are the top's rows of runs/signoff.csv. The way there: the first ECO round's
+  +22.1 ps at SS (slacks at SS and FF estimated); clock pin slew 59.9 ps at TT against
+  60; port skew 42.7 ps against 45.45; IR drop 1.92%; power 299.6 mW (estimated);
+  route, LVS and the rule deck clean. Its figures are the top's rows of
+  runs/signoff.csv. The way there: the first ECO round's
   sign-off failed only slack (setup -7.7 ps on 2 endpoints, output setup -0.2 ps, hold
   -3.1 ps at FF on 17 RAW inputs); the second round's was OPEN with one miss, output
   setup -0.9 ps at SS on `scan_out[12]` (from `u_lane6/scan_out[0]`); the threshold
@@ -73,12 +76,12 @@ where they were better.
   than 63 ps at SS (it split the hctrl slot-clock leaf of run top-q's miss), and a far
   leaf moves only onto a branch below the fanout limit.
 - Open: flat timing on run top-r after its threshold swap (own check): setup -13.9 ps
-  at SS in the functional mode from `u_lane6/u_coef_store.vcoef_luma[37]` inside lane 6
-  to `scan_out[12]`, a path that sign-off, through the lane's Liberty view, reads as
-  met. Flat hold passes in both modes (+22.1 ps at SS, +6.0 ps at FF), so run top-q's
-  shift-mode miss into lane 2 is gone. Passing on run top-r: the summed IR drop (2.34%
-  on VDD, 2.19% on VSS) after the swap; channels (7.96 to 8.01 um), SLVT share (top
-  11.3%, lane 8.5%) and the top's scan shift simulation on the second round's
+  at SS (estimated) in the functional mode from `u_lane6/u_coef_store.vcoef_luma[37]`
+  inside lane 6 to `scan_out[12]`, a path that sign-off, through the lane's Liberty
+  view, reads as met. Flat hold passes in both modes (+22.1 ps at SS, +6.0 ps at FF,
+  estimated), so run top-q's shift-mode miss into lane 2 is gone. Passing on run
+  top-r: the summed IR drop (2.34% on VDD, 2.19% on VSS) after the swap; channels
+  (7.96 to 8.01 um), SLVT share (top 11.3%, lane 8.5%) and the top's scan shift simulation on the second round's
   database. The four-state reset check was not run again on run top-r (its RTL did not
   change). The ECO gives the lanes' scan inputs 20 ps more hold margin in its
   session, since run top-q's flat timing read hold into lane 2's chain 18.6 ps worse
@@ -127,20 +130,23 @@ where they were better.
 | frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
 | mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-o |
 | coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-o |
-| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS, +113.7 ps at TT, +167.5 ps at FF | lane-full-g |
-| hold, lane | met at FF | +7.5 ps at FF, +23.0 ps at SS (worst of func and shift) | lane-full-g |
-| setup, top | 909 ps at SS with OCV | +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF | top-r after its threshold swap |
-| hold, top | met at FF | +10.7 ps at FF, +22.1 ps at SS, +16.4 ps at TT (worst of func and shift) | top-r after its threshold swap |
-| flat timing across the levels | setup and hold met at SS and FF | setup -13.9 ps at SS in func (lane 6 to `scan_out[12]`), met at FF; hold +22.1 ps at SS and +6.0 ps at FF in both modes | `scripts/flat_timing.sh` on top-r after its threshold swap and lane-full-h |
+| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g |
+| hold, lane | met at FF | +7.5 ps at FF and +23.0 ps at SS (est.), worst of func and shift | lane-full-g |
+| setup, top | 909 ps at SS with OCV | +10.1 ps at SS (est.), +122.4 ps at TT, +177.7 ps at FF (est.) | top-r after its threshold swap |
+| hold, top | met at FF | +10.7 ps at FF and +22.1 ps at SS (est.), +16.4 ps at TT, worst of func and shift | top-r after its threshold swap |
+| flat timing across the levels | setup and hold met at SS and FF | setup -13.9 ps at SS (est.) in func (lane 6 to `scan_out[12]`), met at FF (est.); hold +22.1 ps at SS and +6.0 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-r after its threshold swap and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-r |
 | SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,670 of 41,350) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-r |
 | routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-r after its threshold swap |
 | static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-r after its threshold swap, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane, 299.6 mW in all, workload at TT | lane-full-h, top-r after its threshold swap |
+| power | none | 34.9 mW a lane and 299.6 mW in all (est.), workload at TT | lane-full-h, top-r after its threshold swap |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
 | cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,350 routed | top-r after its threshold swap |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
+
+Figures marked est. are estimates, because they rest on the fakeram macros' typical
+view (0.7 V, 25 C), which stands in at every corner derated by 10%.
 
 ## Building and testing
 
@@ -161,7 +167,8 @@ the placed lane and on the top's synthesised netlist. In a fresh clone with an e
 HOME it passed in 20 minutes on this 15-core machine at commit 14afe00.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
-at both levels and the project's own checks, and prints what passed. It has not been
+at both levels and the project's own checks, and prints what passed. It fails unless
+both levels say `SIGNOFF PASS` and every own check passes. It has not been
 run as one command yet: runs lane-full-g and top-k ran its parts one by one through the
 same targets (Status).
 
@@ -171,6 +178,7 @@ same targets (Status).
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
 | `make top-eco`, `make top-eco2`, `make top-eco3` | the top's timing ECO on the routed database, a second round from the first's result, and the threshold swap without new routing; `make signoff` takes the top through all three |
+| `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
 | `make cases` | regenerates the bench cases from the model |
