@@ -14,7 +14,7 @@ feshie_scl,setup_slack_ns,0.010108
 feshie_scl,synth_cells,27288
 feshie_scl,timed_endpoints,21995
 feshie_scl,wire_length_um,776005
-scl_lane,bench_latency_cycles,13
+scl_lane,bench_latency_cycles,15
 scl_lane,bench_row_overhead_cycles,8
 scl_lane,cell_area_um2,3016.75
 scl_lane,core_area_um2,11052.1
