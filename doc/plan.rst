@@ -502,8 +502,21 @@ about B + U(1/H_STEP - 1) cycles plus the row gap. The bound holds while U(1/H_S
 stays within the allowance (for example 400 in and 100 out at 1/H_STEP = 4 takes 15
 cycles over, and 400 in and 200 out takes 25), and larger crops at upscale ratios miss
 it by design. The estimate is good to a cycle or two, so a crop near the bound must be
-measured (128 in and 115 to 120 out at 1/H_STEP = 4 take 17). Every setting without a crop that the bench and its sweeps have run
-(about 800) meets it.
+measured (128 in and 115 to 120 out at 1/H_STEP = 4 take 17).
+
+Outputs past the right edge are slow for a like reason, and such settings miss the
+bound. A row's outputs past the last input column can only follow its S input
+sheets, which go in at one a cycle, and they then go at eight a cycle once the window
+holds only padding. A row with P such outputs therefore takes S + ceil(P/8) cycles
+plus a row gap of 7 to 9, which is over the bound once ceil(P/8) exceeds B - S by more
+than about 8. For example, 143 x 9 in and out at H_STEP = V_STEP = 4.0 takes 408
+cycles a frame against 306. That setting also waits for the next frame's five
+priming rows, which the line buffer cannot take while the older frame's rows are
+still read.
+
+A frame of one row has only one row's allowance for the frame start too, and some
+upscaled ones take one to five cycles over the bound (228 x 1 to 399 x 1 takes 71
+cycles against 66).
 
 RTL freeze
 ----------
