@@ -69,8 +69,12 @@ NEAR_SOF_SECOND = setting((19, 3), (12, 3), 0x14000, 0x18000, 0x8000, 0x10000)
 
 FRAME_TIME_SETTINGS = [
     setting((301, 1), (147, 1), 0x20C30, 0x10618, 0x10000, 0x8000),
-    setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
     setting((110, 4), (110, 2), 0x40000, 0x20000, 0x20000, 0x10000),
+]
+
+# Outputs far past the right edge, which miss the frame time (plan, "Frame time")
+FRAME_TIME_EDGE_SETTINGS = [
+    setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
 ]
 
 
@@ -117,6 +121,8 @@ CASES = [
     Case("reset_commit", "default", centred_frames((65, 7, 119, 8))),
     Case("frame_time", "default",
          [Frame(config) for config in FRAME_TIME_SETTINGS for _ in range(5)]),
+    Case("frame_time_edge", "default",
+         [Frame(config) for config in FRAME_TIME_EDGE_SETTINGS for _ in range(5)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

@@ -2067,7 +2067,7 @@ module feshie_scl_tb;
       "resets": run_resets();
       "commit_near_sof": run_commit_near_sof();
       "reset_commit": run_reset_commit();
-      "frame_time": run_frame_time();
+      "frame_time", "frame_time_edge": run_frame_time();
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
