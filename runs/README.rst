@@ -164,6 +164,16 @@ table.
      - 0
      - 24,782
      - 3,017
+   * - lane-full-i
+     - scl_lane
+     - GDS and ``signoff run``, SIGNOFF PASS (rebuilt for the top's repairs)
+     - +9.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 24,782
+     - 3,017
    * - top-e
      - feshie_scl
      - global route, stopped (30 overflows)
@@ -336,7 +346,7 @@ The records beside this table: "Lane trial placement" (lane-t5-a to lane-t6-b),
 bench's latency bound), "Flow checks on bad inputs" (the flow's own checks seen to
 fail), "First lane runs to the routed database" (lane-full-a, c and d), "Macro and lane
 pins off the routing tracks" (lane-full-b, top-e), "First top run with a clock tree"
-(top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f), "Lane rebuilt from an empty build folder" (lane-full-g), "Lane rebuilt on a slower machine" (lane-full-h) and
+(top-e), "Lane timing ECO" (lane-eco-c and e), "Lane signed off" (lane-full-f), "Lane rebuilt from an empty build folder" (lane-full-g), "Lane rebuilt on a slower machine" (lane-full-h), "Lane rebuilt for the top's repairs" (lane-full-i) and
 "Top with its sinks behind one buffer" (top-f) and "Top without logic in the channels,
 gates delayed for late enables" (top-g) and "Top tree with the routed lane's views"
 (top-h) and "Top tree completed, global route stopped at the north pins" (top-i), "Top routed from run top-i's tree" (top-j), "Top rebuilt with the RAW and skid changes" (top-k) and "Top with late enables off the clock gates, stopped at global route" (top-l), "Top
