@@ -68,10 +68,11 @@ INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco3 = flow/scripts/eco_vt_swap.tcl
+INPUTS_top-eco4 = flow/scripts/eco_port_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-abstract = flow/scripts/write_top_abstract.tcl flow/scripts/write_mode_sdc.tcl flow/scripts/read_views.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-abstract top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-abstract top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -243,7 +244,7 @@ $(TOP_RESULTS)/eco3.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco3.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
-# Hand-off views of the top from the threshold swap's database: the LEF, the Liberty at
+# Hand-off views of the top from its last ECO database: the LEF, the Liberty at
 # SS and FF (one session a corner, without input drivers, as for the lane) and the SDC of
 # each sign-off mode. Each SDC is read back alone in OpenSTA with the final netlist, and
 # any warning fails the target.
@@ -251,7 +252,7 @@ HANDOFF = $(CURDIR)/build/handoff
 TOP_ABSTRACT = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_abstract.tcl VIEW_DIR=$(HANDOFF)
 TOP_MODE_SDC = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl VIEW_DIR=$(HANDOFF)
 top-abstract: $(HANDOFF)/views.done
-$(HANDOFF)/views.done: $(TOP_RESULTS)/eco3.done $(STAMPS)/top-abstract.sha
+$(HANDOFF)/views.done: $(TOP_RESULTS)/eco4.done $(STAMPS)/top-abstract.sha
 	rm -rf $(HANDOFF)
 	$(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
 	$(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
@@ -265,6 +266,27 @@ $(HANDOFF)/views.done: $(TOP_RESULTS)/eco3.done $(STAMPS)/top-abstract.sha
 	    echo "top-abstract: the $$mode views do not read alone, see $$log"; exit 1; \
 	  fi; \
 	done
+	touch $@
+
+# Hold chains off the input pins and late port registers' clock drivers made faster,
+# on the threshold swap's database (flow/scripts/eco_port_hold.tcl), then a third
+# timing ECO round that repairs hold next to the registers that need it, and a second
+# threshold swap. After the first swap of run top-s, sign-off's misses were setup
+# -11.5 ps from pix_in_sof to 16 input set registers, behind two hold buffers at the pin
+# that only the stage 1 flag register needs, and the port skew of u_hctrl.h_csel[6]
+# (+47.0 ps, limit 45.45).
+top-eco4: $(TOP_RESULTS)/eco4.done
+$(TOP_RESULTS)/6_final_eco3.odb: $(TOP_RESULTS)/eco3.done
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco3.$$suffix; done
+$(TOP_RESULTS)/eco4.done: $(TOP_RESULTS)/6_final_eco3.odb $(STAMPS)/top-eco4.sha
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_hold.tcl ECO_START=6_final_eco3 ECO_PORT_HOLD_PORTS="pix_in_sof pix_in_eol pix_in_valid pix_out_ready" ECO_CLOCK_SL_REGISTERS="u_hctrl.h_csel[6]" DETAILED_ROUTE_END_ITERATION=1 RUN_LOG_NAME_STEM=eco_port_hold
+	$(TOP_LATE) do-6_report
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco4.$$suffix; done
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_START=6_final_eco4 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=1 DETAILED_ROUTE_END_ITERATION=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SCAN_IN_HOLD=20 ECO_RAW_IN_HOLD=15 RUN_LOG_NAME_STEM=eco_timing3
+	$(TOP_LATE) do-6_report
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco5.$$suffix; done
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco5 ECO_SWAP_MARGIN=10 ECO_SWAP_PORT_MARGIN=25 RUN_LOG_NAME_STEM=eco_vt_swap2
+	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
 top-clean:
@@ -321,7 +343,7 @@ signoff-lane: lane-abstract
 	rm -f $(SIGNOFF_RUNS)/scl_lane/report.json
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-eco3
+signoff-top: top-eco4
 	rm -f $(SIGNOFF_RUNS)/feshie_scl/report.json
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 

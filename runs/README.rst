@@ -334,6 +334,16 @@ table.
      - 0 router violations; LVS clean; rule deck clean
      - 27,288
      - 5,695
+   * - top-s
+     - feshie_scl
+     - routed, GDS, two ECO rounds and a threshold swap, sign-off (SIGNOFF FAIL: slack, clocks, record)
+     - -11.5
+     - -114
+     - +9.8
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 28,158
+     - 5,843
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -355,7 +365,8 @@ target" (top-tree-m, with lane-n) and "Top from synthesis with balanced leaves a
 chains by leaf" (top-n) and "Top with clock repeaters and repair on global-route
 wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves moved"
 (top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
-(top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r).
+(top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r) and "Top
+rebuilt with the repaired RTL" (top-s).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-f, and top-r after its threshold

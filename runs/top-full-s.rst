@@ -1,0 +1,86 @@
+Top rebuilt with the repaired RTL (top-s)
+=========================================
+
+Run top-s builds the top from synthesis with ``make NUM_CORES=12 top-eco3`` at commit
+bf397c4, the RTL with the five repairs of the row sequencer, the commit crossing, the
+input stage and the horizontal side, on the views of run lane-full-i. The build folder
+was empty, so every stage ran. ``signoff run signoff/feshie_scl.toml -j 12`` then
+judged the threshold swap's database.
+
+Flow
+----
+
+==========================  ==========  ===================================================
+stage                       time        result
+==========================  ==========  ===================================================
+synthesis, floorplan        2 min       28,158 cells
+placement                   7 min       -43.5 ps with ideal clocks (hctrl position to
+                                        ``below[5]``), TNS -0.96 ns
+tree and repair             13 min      setup -68.4 ps, TNS -15.1 ns, hold +10.0 ps,
+                                        3,701 hold buffers (top-r: -79.5 ps, 3,282)
+global route and repair     30 min      no overflow; useful skew 54 buffers at 50
+                                        registers; setup -94.9 ps, TNS -24.2 ns, hold
+                                        +14.9 ps (top-r: -66.2 ps, -12.0 ns)
+detailed route              38 min      12 passes (13,879, 3,084, 2,392, 135, 22, 12, 12,
+                                        3, 2, 2, 2, 0)
+fill, final report and GDS  7 min       setup -29.9 ps, TNS -1.51 ns, hold -5.4 ps at FF
+                                        (``pix_in_data[111]``), flow's extraction
+first ECO round             36 min      223 cells resized (149 to a faster threshold),
+                                        135 hold buffers; setup -23.2 ps, TNS -0.60 ns
+second ECO round            34 min      114 resized, 3 hold buffers; setup -10.8 ps, TNS
+                                        -0.12 ns, hold +7.0 ps
+threshold swap              8 min       194 cells to super-low; setup -6.7 ps, TNS
+                                        -0.05 ns, hold +9.3 ps
+==========================  ==========  ===================================================
+
+The global route stage read the input ports' cones 30 ps worse than run top-r did: the
+worst paths ran from ``pix_in_valid`` and ``pix_in_sof`` at the west pins, 270 um
+away, into the input set (132 registers loaded at a frame start), the input row count
+and the look-ahead scheduler, and from ``pix_out_ready`` into the skid buffer. The
+input set's D pin now comes from the commit crossing's copy on ``isp_clk``
+(``u_cdc.offered_set``), so it has hold to keep, and the useful skew step of the route
+stage found only about 15 ps of room before it. The ECO rounds closed most of it.
+
+Sign-off after the threshold swap
+---------------------------------
+
+``signoff run signoff/feshie_scl.toml -j 12`` at commit e110ea9's tree, 32 minutes
+(drc alone 31)::
+
+    FAIL  slack        35 of 36 items passed, 95 s
+            fail setup/func/SS: -0.011503 ns (at least 0), pix_in_sof to u_input.in_set[66]$_SDFFCE_PN0P_/D; 16 of 10974 endpoints miss, by 0.1141 ns in all
+    FAIL  clocks       15 of 16 items passed, 390 s
+            fail port_skew/func/SS/isp_clk: 0.046985 ns (at most 0.04545), u_hctrl.h_csel[6]$_DFF_P_/CLK at 0.8567, mean 0.8098; 1 of 1042 port registers over
+    FAIL  record       11 of 17 items passed, 0 s
+    SIGNOFF FAIL feshie_scl (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Record failed on the figures that the repaired RTL moves: 28,158 synthesised cells
+(27,288 in run top-r, the set's copy on ``isp_clk`` and the horizontal side's own copy
+of the frame's sizes), 22,932 timed endpoints, 997 excepted endpoints, 5,842.6 um2 of
+cells, the bench latency of 15 cycles, and the setup slack.
+
+=====================  ==================  ==================
+figure                 top-r (swap)        top-s (swap)
+=====================  ==================  ==================
+setup SS / TT / FF     +10.1 / +122.4 /    -11.5 / +97.9 /
+                       +177.7 ps           +154.5 ps
+hold FF / SS / TT      +10.7 / +22.1 /     +9.8 / +24.1 /
+                       +16.4 ps            +17.1 ps
+clock pin slew (TT)    59.9 ps             50.6 ps
+port skew              42.7 ps             47.0 ps
+IR drop                1.92%               1.92%
+power                  299.6 mW            299.4 mW
+placed cells           41,350              42,406
+wire                   776,005 um          787,951 um
+=====================  ==================  ==================
+
+The 16 setup misses all start at ``pix_in_sof``, whose pin drives two hold buffers
+(``hold33888`` and ``hold33298``, 40 ps at SS) that the tree stage's hold repair put
+there for the stage 1 flag register ``u_input.beat_sof``, before design repair
+buffered the pin's 270 um wire; every setup path from the pin goes through them. The
+port skew miss is the slot register ``u_hctrl.h_csel[6]``, 122 um from its leaf, behind
+a BUFx8 clock repeater; the flow's own session, which measures the mean with both
+corners loaded, reads it under 30 ps from the mean, so the flow's checks did not see
+it. The rest passed: bench 16 of 16, gate-level 24 of 24, coverage, mutants, crossings
+(9 of 9, with the coefficient data and the commit set's copy as qualified), LVS,
+routing, the rule deck (36 windows), IR drop and power.

@@ -21,78 +21,72 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-Both levels are signed off. The lane's figures are from run lane-full-h,
-built from an empty build folder at commit 9299836, which repeats run lane-full-g's
-figures exactly; the lane's tree, route and views were built again at commit c11586c
-(`make NUM_CORES=8 lane-abstract`, views byte for byte the same) and its `signoff run`
-repeated with the same figures. The top's figures are from run top-r (run record "Top
-with the RAW stages' stale placement buffers taken out"), built from placement to GDS
-at commit a98f1e0 on run top-q's synthesis and floorplan, through one timing ECO round
-at commit a98f1e0 (signed off at commit 4fbb749), a second round at commit 3ef8223
-(signed off at commit 04f6177) and a threshold swap at commit 9d26b0c, whose database
-`signoff run --record` passed at commit 854579b; figures of earlier runs are given
-where they were better. The slacks at SS and FF and the power are estimates at both
-levels, because the fakeram macros have a typical view only (0.7 V, 25 C), which
-stands in at every corner derated by 10%.
+The RTL now carries five repairs found at the top's ports, each with a bench test that
+failed before it: one-row frames read stale rows above the image (test `height1`),
+vertical positions of 16,384 rows and more wrapped (`tall`), a commit that replaced a
+pending one near a frame start left that frame with neither set (`commit_near_sof`), a
+frame started right after an isp reset ignored a pending commit (`reset_commit`), and
+frames took too long where outputs run past the right edge or the frame has one row
+(`frame_time`). The crossing list, the hand-off views and the verdict of `make signoff`
+were repaired with them. The lane's RTL did not change, and the lane was rebuilt and
+signed off again; the top was rebuilt from synthesis. The design is not signed off:
+the top's `signoff run` has not passed on the new layout, and `make signoff` would fail
+on the own check `frame_time_edge` (below). The slacks at SS and FF and the power are
+estimates at both levels, because the fakeram macros have a typical view only (0.7 V,
+25 C), which stands in at every corner derated by 10%.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
-  self-checking testbench (16 of 16 at the top), coverage (lane 100% of lines and
-  branches), the mutation check at both levels, the four-state reset check, and scan:
-  chains stitched at both levels and the scan shift simulation passing on the final
-  netlists of both levels (runs top-o and top-q), with the check that every `scan_in` port
-  reaches SI pins alone and every SE pin follows `scan_en`.
-- Closed: RTL freeze, declared in the plan (section "RTL freeze") from commit 2160b5a,
-  with one change since, at the top, from run top-k's setup report (commits be8e931
-  and 1ced742; bench 16 of 16, coverage and mutants pass on it), and the frozen
-  outlines: die 711.94 x 238.14 um (169,540 um2), lane 171.99 x
-  65.61 um with a core of 11,052 um2 (5,985 um2 without macros).
-- Closed: the lane (`scl_lane`), runs lane-full-g and lane-full-h. `signoff run` (both modes) said
-  `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS and hold +7.5 ps at FF
-  (estimates), clock slew 56.8 ps at TT against 60, port skew 41.6 ps against 45.45, IR
-  drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Utilisation by the plan's
-  definition is 50.4% (own check). The builds repeat run lane-full-f's figures exactly.
-- Closed: the top (`feshie_scl`), run top-r after its threshold swap (`make top-eco3`).
-  `signoff run` (both modes, `--record`) said `SIGNOFF PASS feshie_scl: 29 passed`,
-  with setup +10.1 ps at SS, +122.4 ps at TT, +177.7 ps at FF; hold +10.7 ps at FF,
-  +22.1 ps at SS (slacks at SS and FF estimated); clock pin slew 59.9 ps at TT against
-  60; port skew 42.7 ps against 45.45; IR drop 1.92%; power 299.6 mW (estimated);
-  route, LVS and the rule deck clean. Its figures are the top's rows of
-  runs/signoff.csv. The way there: the first ECO round's
-  sign-off failed only slack (setup -7.7 ps on 2 endpoints, output setup -0.2 ps, hold
-  -3.1 ps at FF on 17 RAW inputs); the second round's was OPEN with one miss, output
-  setup -0.9 ps at SS on `scan_out[12]` (from `u_lane6/scan_out[0]`); the threshold
-  swap moved 15 cells to the super-low threshold with no new routing.
-- Closed in run top-r: the RAW port paths. The cause of runs top-p and top-q's misses
-  was not the distance or the derates alone: timing-driven global placement had
-  buffered the RAW nets while both stages stood near the centre, and the move to 0.2
-  and 0.8 of the width left those buffers there, so a 142 um input hop ran out to
-  x = 383 um and back. The placement stage now takes them out, moves the output
-  inverters and a gate that alone drives a stage register onto the register, and lets
-  design repair buffer the nets again. RAW input setup went from -50.6 ps (top-q) to
-  +126 ps after the tree stage, and the 11 data pins over the slew limit, all on RAW
-  nets, are gone. The short input paths now need about 110 ps of hold delay each.
-- Closed in run top-r: the top's clock pin slew (59.9 ps at TT, limit 60) and the tree
-  branch fanout. The ECO sizes up or splits a clock net whose register pins read more
-  than 63 ps at SS (it split the hctrl slot-clock leaf of run top-q's miss), and a far
-  leaf moves only onto a branch below the fanout limit.
-- Open: flat timing on run top-r after its threshold swap (own check): setup -13.9 ps
-  at SS (estimated) in the functional mode from `u_lane6/u_coef_store.vcoef_luma[37]`
-  inside lane 6 to `scan_out[12]`, a path that sign-off, through the lane's Liberty
-  view, reads as met. Flat hold passes in both modes (+22.1 ps at SS, +6.0 ps at FF,
-  estimated), so run top-q's shift-mode miss into lane 2 is gone. Passing on run
-  top-r: the summed IR drop (2.34% on VDD, 2.19% on VSS) after the swap; channels
-  (7.96 to 8.01 um), SLVT share (top 11.3%, lane 8.5%) and the top's scan shift simulation on the second round's
-  database. The four-state reset check was not run again on run top-r (its RTL did not
-  change). The ECO gives the lanes' scan inputs 20 ps more hold margin in its
-  session, since run top-q's flat timing read hold into lane 2's chain 18.6 ps worse
-  than sign-off through the lane's Liberty view (-6.3 against +12.3 ps at SS in shift
-  mode).
-- Open: the top's margins are thin and took three ECO steps. The flow's extraction
-  still reads `pix_out_ready` to the skid buffer's head at -3.8 ps (sign-off: met), and
-  `pix_in_valid`'s cone to the input set and `u_row_seq.in_row` was the worst after the
-  tree stage (-99.9 ps): both cones belong at their ends of the die. The second ECO
-  round and the swap start from the previous round's database, so `make top-eco2` and
-  `make top-eco3` depend on the rounds before them.
+  self-checking testbench: 16 of 16 bench runs at the top and 24 of 24 gate-level runs
+  on the top's final netlist (run top-s), coverage and the mutation check at both
+  levels, the four-state reset check (`tests/xprop`, on the RTL of commit e110ea9).
+- Closed: the lane (`scl_lane`), run lane-full-i, built from an empty build folder at
+  commit a6f3572 (lane RTL and flow as at commit c11586c) and signed off on the tree of
+  commit e110ea9: `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS and hold
+  +7.5 ps at FF (estimates), clock slew 56.8 ps at TT against 60, port skew 41.6 ps
+  against 45.45, IR drop 0.42% on VDD and 0.33% on VSS, DRC and LVS clean. Its figures
+  repeat runs lane-full-g and lane-full-h exactly. The bench's latency figure, which the
+  lane shares with the top, was recorded again at 15 cycles (13 before the repairs,
+  bound 17).
+- Closed: the hand-off views of the top. `make top-abstract` wrote `feshie_scl.lef`,
+  `feshie_scl_slow.lib`, `feshie_scl_fast.lib` and the SDC of each mode
+  (`feshie_scl_func.sdc`, `feshie_scl_shift.sdc`, plain SDC that reads without the
+  sign-off tool) from run top-s after its threshold swap, and read each SDC back alone
+  in OpenSTA without a warning.
+- Open: the top (`feshie_scl`), run top-s (run record "Top rebuilt with the repaired
+  RTL"), synthesis to GDS and the three ECO steps of `make top-eco3` at commit bf397c4.
+  `signoff run` said `SIGNOFF FAIL feshie_scl (not signed off): 27 passed; failed:
+  slack, clocks, record`: setup -11.5 ps at SS on 16 input set registers from
+  `pix_in_sof` (TT +97.9 ps, FF +154.5 ps), and the port skew of
+  `u_hctrl.h_csel[6]` at 47.0 ps against 45.45; record failed on figures that the RTL
+  changed (28,158 synthesised cells against 27,288, 22,932 timed endpoints, the latency).
+  Hold +9.8 ps at FF, +24.1 ps at SS; clock slew 50.6 ps; IR drop 1.92%; 299.4 mW;
+  routing, LVS and the rule deck clean. The setup paths run through two hold buffers
+  that the tree stage's hold repair put at the `pix_in_sof` pin for the stage 1 flag
+  register alone; `make top-eco4` (flow/scripts/eco_port_hold.tcl) takes such chains
+  off the input pins, gives `h_csel[6]` a faster clock driver, and repeats the timing
+  ECO round and the threshold swap.
+- Open, own check `frame_time_edge`: 143 x 9 to 143 x 9 at H_STEP = V_STEP = 4.0 takes
+  408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
+  past the right edge can only follow all of its input sheets, and the window issues
+  them eight a cycle, so such a row takes S + ceil(P/8) cycles plus the row gap (40
+  against 34 here); the frame also waits for the next frame's five priming rows. The
+  test runs as an own check, because in the sign-off bench its failing run also stopped
+  the coverage and mutation checks. It stands in signoff/pending.
+- Open, found by a probe: a sweep of 2,278 frames of one input row and one output row
+  (scripts not in the repository) found 160 over the frame-time bound on commit
+  bf397c4's RTL, against 1,988 on the RTL before the repairs; 81 of them are centred
+  upscales, one to five cycles over (228 x 1 to 399 x 1: 71 cycles against 66), and
+  the rest crops at upscale ratios or outputs past the right edge.
+- Open: flat timing (own check), to be run again on the new layout. On run top-r it
+  read setup -13.9 ps at SS in the functional mode from
+  `u_lane6/u_coef_store.vcoef_luma[37]` to `scan_out[12]`, which sign-off through the
+  lane's Liberty view read as met.
+- Open: the plan still says in places (its opening, "Filtering", "Positions and
+  taps") that every filter has five taps and that the vertical luma and chroma sets are
+  separate; the built design has six horizontal taps and one vertical set.
+- Open: repeated code that `duplicates` lists: the ECO scripts' load preamble
+  (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl), and the setup of
+  write_mode_sdc.tcl and write_top_abstract.tcl.
 - Open: a crop at an upscale ratio takes longer than the frame-time bound when the
   output uses a large part of the input line (400 in and 200 out at 1/H_STEP = 4 takes
   25 cycles a row over the bound, against 16); the plan states the limit.
@@ -102,22 +96,10 @@ stands in at every corner derated by 10%.
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
 - Not run whole: `make signoff`. Its parts were run one by one through the same
-  Makefile targets from an empty build folder: the lane's flow 27.5 min, the lane's
-  `signoff run` 10 min, the top's flow 112 min, the top's `signoff run` 16.5 min and
-  46.5 min (drc and lvs) side by side, and the own checks about 10 min, on 8 threads
-  at a time on a 15-core machine (runs lane-full-g and top-k). On the slower machine
-  of runs lane-full-h and top-m the lane's flow took 58.5 min and its `signoff run`
-  18 min; the top's route stage (global and detailed routing, 12 threads) and finish
-  took 160 min, and its `signoff run` 37 min (all but drc and lvs, 6 threads) and
-  89 min (drc and lvs, 5 threads) side by side, the flat timing 16 min. In run top-n
-  the top's flow from synthesis to GDS took 188 min on 12 threads (detailed routing
-  104 min) and its whole `signoff run` 61 min with `-j 12`; the lane's tree, route and
-  views took 49 min on 8 threads and its `signoff run` 31 min with `-j 3`. In run
-  top-o the lane's flow from an empty build folder took 38 min on 8 threads and its
-  `signoff run` 31 min with `-j 3`; the top took 1 min to synthesise, 8 min to place,
-  15 min for the tree, 34 min for global routing (third start), 45 min for detailed
-  routing and 9 min to finish on 12 threads, and its whole `signoff run` 31 min with
-  `-j 14`; the own checks 11 min.
+  Makefile targets from an empty build folder on this machine (15 cores): the lane's
+  flow 30 min on 8 threads and its `signoff run` 19 min with `-j 3`; the top from
+  synthesis to GDS 99 min on 12 threads (detailed routing 38 min), its ECO rounds 36
+  and 34 min and the threshold swap 8 min, and its `signoff run` 32 min with `-j 12`.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -125,24 +107,24 @@ stands in at every corner derated by 10%.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-o and lane-full-h |
-| latency | at most 17 cycles | 17 (gap), 13 (workload) | bench |
-| frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames) | bench |
-| mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20, the same six survivors | lane-full-g; top-o |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 98.3% and 97.7% | lane-full-g; top-o |
-| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g |
+| function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-s and lane-full-i |
+| latency | at most 17 cycles | 15 (workload) | bench, commit e110ea9 |
+| frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames), met by `frame_time`; missed by `frame_time_edge` (408 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh`, commit e110ea9 |
+| mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run` of lane-full-i and top-s |
+| coverage | 90% of lines and branches | passed at both levels | `signoff run` of lane-full-i and top-s |
+| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
 | hold, lane | met at FF | +7.5 ps at FF and +23.0 ps at SS (est.), worst of func and shift | lane-full-g |
-| setup, top | 909 ps at SS with OCV | +10.1 ps at SS (est.), +122.4 ps at TT, +177.7 ps at FF (est.) | top-r after its threshold swap |
-| hold, top | met at FF | +10.7 ps at FF and +22.1 ps at SS (est.), +16.4 ps at TT, worst of func and shift | top-r after its threshold swap |
+| setup, top | 909 ps at SS with OCV | -11.5 ps at SS (est.) on 16 endpoints, +97.9 ps at TT, +154.5 ps at FF (est.) | top-s after its threshold swap |
+| hold, top | met at FF | +9.8 ps at FF and +24.1 ps at SS (est.), +17.1 ps at TT, worst of func and shift | top-s after its threshold swap |
 | flat timing across the levels | setup and hold met at SS and FF | setup -13.9 ps at SS (est.) in func (lane 6 to `scan_out[12]`), met at FF (est.); hold +22.1 ps at SS and +6.0 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-r after its threshold swap and lane-full-h |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-r |
 | SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,670 of 41,350) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-r |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-h and top-r after its threshold swap |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-i and top-s after its threshold swap |
 | static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-r after its threshold swap, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane and 299.6 mW in all (est.), workload at TT | lane-full-h, top-r after its threshold swap |
+| power | none | 34.9 mW a lane and 299.4 mW in all (est.), workload at TT | lane-full-i, top-s after its threshold swap |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 27,288 synthesised (24,968 logic cells, each lane one cell, no clock gates from synthesis), 41,350 routed | top-r after its threshold swap |
+| cells, top | about 14,000 (bar 28,000) | 28,158 synthesised (25,841 logic cells, each lane one cell, no clock gates from synthesis), 42,406 routed | top-s after its threshold swap |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 Figures marked est. are estimates, because they rest on the fakeram macros' typical
@@ -164,7 +146,7 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it passed in 20 minutes on this 15-core machine at commit 14afe00.
+HOME it passed in 14 minutes on this 15-core machine at commit 23c7126.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It fails unless
@@ -177,7 +159,7 @@ same targets (Status).
 | `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
-| `make top-eco`, `make top-eco2`, `make top-eco3` | the top's timing ECO on the routed database, a second round from the first's result, and the threshold swap without new routing; `make signoff` takes the top through all three |
+| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and then the hold chains taken off the input pins followed by a third round and a second swap; `make signoff` takes the top through all four |
 | `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
