@@ -535,6 +535,10 @@ register and the input row count now take the late decision as the last pick in 
 the register, the input set loads through an enable instead of a gate, and the sheet FIFO's entry gates no longer see the late pop, since a bypassed step
 may be written into the free entry at the write pointer.
 
+Five failing bench tests have since called for repairs at the top, in the row
+sequencer, the commit crossing, the input stage and the horizontal side (commits
+f97f735, c021ec8, 0411487 and bf397c4, each naming its test). The lane did not change.
+
 Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):
 
 ==========================  ==================================  ===========
