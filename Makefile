@@ -244,7 +244,7 @@ $(TOP_RESULTS)/eco3.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco3.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
-# Hand-off views of the top from its last ECO database: the LEF, the Liberty at
+# Hand-off views of the top from the threshold swap's database: the LEF, the Liberty at
 # SS and FF (one session a corner, without input drivers, as for the lane) and the SDC of
 # each sign-off mode. Each SDC is read back alone in OpenSTA with the final netlist, and
 # any warning fails the target.
@@ -252,7 +252,7 @@ HANDOFF = $(CURDIR)/build/handoff
 TOP_ABSTRACT = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_abstract.tcl VIEW_DIR=$(HANDOFF)
 TOP_MODE_SDC = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl VIEW_DIR=$(HANDOFF)
 top-abstract: $(HANDOFF)/views.done
-$(HANDOFF)/views.done: $(TOP_RESULTS)/eco4.done $(STAMPS)/top-abstract.sha
+$(HANDOFF)/views.done: $(TOP_RESULTS)/eco3.done $(STAMPS)/top-abstract.sha
 	rm -rf $(HANDOFF)
 	$(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
 	$(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
@@ -268,13 +268,12 @@ $(HANDOFF)/views.done: $(TOP_RESULTS)/eco4.done $(STAMPS)/top-abstract.sha
 	done
 	touch $@
 
-# Hold chains off the input pins and late port registers' clock drivers made faster,
+# Hold chains off the input pins and a late port register's clock driver made faster,
 # on the threshold swap's database (flow/scripts/eco_port_hold.tcl), then a third
-# timing ECO round that repairs hold next to the registers that need it, and a second
-# threshold swap. After the first swap of run top-s, sign-off's misses were setup
-# -11.5 ps from pix_in_sof to 16 input set registers, behind two hold buffers at the pin
-# that only the stage 1 flag register needs, and the port skew of u_hctrl.h_csel[6]
-# (+47.0 ps, limit 45.45).
+# timing ECO round and a second threshold swap. Not part of the sign-off chain: on run
+# top-s (commit 1418dff) the third round's hold repair put buffers back on the
+# pix_in_sof pin's trunk, and setup went from -11.5 ps at sign-off to -51.1 ps on the
+# flow's extraction.
 top-eco4: $(TOP_RESULTS)/eco4.done
 $(TOP_RESULTS)/6_final_eco3.odb: $(TOP_RESULTS)/eco3.done
 	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco3.$$suffix; done
@@ -343,7 +342,7 @@ signoff-lane: lane-abstract
 	rm -f $(SIGNOFF_RUNS)/scl_lane/report.json
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-eco4
+signoff-top: top-eco3
 	rm -f $(SIGNOFF_RUNS)/feshie_scl/report.json
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 

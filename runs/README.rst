@@ -336,7 +336,7 @@ table.
      - 5,695
    * - top-s
      - feshie_scl
-     - routed, GDS, two ECO rounds and a threshold swap, sign-off (SIGNOFF FAIL: slack, clocks, record)
+     - routed, GDS, two ECO rounds and a threshold swap, sign-off (SIGNOFF FAIL: slack, clocks, record; a fourth step made setup -51.1 ps and was not kept)
      - -11.5
      - -114
      - +9.8

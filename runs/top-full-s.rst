@@ -84,3 +84,42 @@ corners loaded, reads it under 30 ps from the mean, so the flow's checks did not
 it. The rest passed: bench 16 of 16, gate-level 24 of 24, coverage, mutants, crossings
 (9 of 9, with the coefficient data and the commit set's copy as qualified), LVS,
 routing, the rule deck (36 windows), IR drop and power.
+
+Own checks on the same database (``make checks`` with ``TOP_RESULTS`` pointing at a
+copy of it, 12 min)::
+
+    FLAT func  SS  WNS   -11.5 ps  TNS    -114.1 ps  worst setup   -11.5 ps  worst hold    23.0 ps  unannotated 0 (bound 10)  FAIL (negative slack)
+    FLAT func  FF  WNS     0.0 ps  TNS       0.0 ps  worst setup   154.5 ps  worst hold     7.5 ps  unannotated 0 (bound 10)  PASS
+    Own checks: utilisation PASS, channels PASS, slvt PASS, ir_sum PASS, flat_timing FAIL,
+    scan_lane PASS, scan_top PASS, xprop PASS, frame_time_edge FAIL
+
+The flat miss is sign-off's own (the same 16 paths); run top-r's flat miss from lane 6
+to ``scan_out[12]`` is gone. ``frame_time_edge`` fails as the plan says it must.
+
+Fourth step, not kept
+---------------------
+
+``make NUM_CORES=12 top-eco4`` at commit 1418dff started from the swap's database.
+``flow/scripts/eco_port_hold.tcl`` took the hold buffers off ``pix_in_sof`` (2),
+``pix_in_eol`` (3) and ``pix_out_ready`` (1), gave ``h_csel[6]``'s clock repeater
+(``clock_repeater_4``, BUFx8) its super-low twin, and read setup +10.2 ps and hold
+-8.8 ps before extraction. Its detailed route, started on the swap's database, found 164
+metal spacing violations on M1 and M2 beside clock gates (``u_sheet_bus`` entry gates,
+``u_regs`` register gates), which the second round's last pass had not reported; they
+did not go down in three passes of 10 to 15 minutes, so the step was stopped and run
+again with one pass. The timing round after it (margins 10 ps) then read setup +10.2 ps
+and hold -8.2 ps, changed 25 cells and routed 119 nets; its route cleared the spacing
+violations in its third pass and left one on M3 (``net25170`` against VSS at x = 660.6
+um). But its hold repair put a buffer at the ``pix_in_sof`` pin again and another
+after the first repeater (BUFx2 driving the 270 um wire, 42.5 ps), and the final report
+read::
+
+    worst slack max -51.08   (pix_in_sof to u_input.in_set[66])
+    tns max -5216.47
+
+The second swap took it to -37.4 ps. The step was stopped before its GDS and the swap's
+database was put back; the Makefile keeps ``top-eco4`` out of the sign-off chain. The
+hold repair of OpenROAD's resizer buffers a net near its driver when the loads that
+need hold lie behind a shared repeater, so a next try should put the delay in front of
+``u_input.beat_sof`` and the other flag registers by hand, and start the route from the
+second round's database rather than the swap's.

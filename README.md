@@ -11,7 +11,7 @@ the register port.
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
 The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-r after its ECO rounds, lanes as
+edge), and the top as routed in run top-s after its threshold swap, lanes as
 abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
@@ -60,11 +60,15 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   `u_hctrl.h_csel[6]` at 47.0 ps against 45.45; record failed on figures that the RTL
   changed (28,158 synthesised cells against 27,288, 22,932 timed endpoints, the latency).
   Hold +9.8 ps at FF, +24.1 ps at SS; clock slew 50.6 ps; IR drop 1.92%; 299.4 mW;
-  routing, LVS and the rule deck clean. The setup paths run through two hold buffers
+  routing, LVS and the rule deck clean. All three misses stand in signoff/pending, and
+  `signoff run --only slack,clocks,record` on the same database then read `OPEN` on
+  each. The setup paths run through two hold buffers
   that the tree stage's hold repair put at the `pix_in_sof` pin for the stage 1 flag
-  register alone; `make top-eco4` (flow/scripts/eco_port_hold.tcl) takes such chains
-  off the input pins, gives `h_csel[6]` a faster clock driver, and repeats the timing
-  ECO round and the threshold swap.
+  register alone. A fourth step, `make top-eco4` (flow/scripts/eco_port_hold.tcl, run
+  at commit 1418dff), took such chains off the input pins and gave `h_csel[6]`'s clock
+  repeater its super-low twin, but its timing round's hold repair put buffers back on
+  the pin's trunk and left setup at -51.1 ps on the flow's extraction, so it is not
+  part of `make signoff`, and the database of the threshold swap is the result.
 - Open, own check `frame_time_edge`: 143 x 9 to 143 x 9 at H_STEP = V_STEP = 4.0 takes
   408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
   past the right edge can only follow all of its input sheets, and the window issues
@@ -77,10 +81,18 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   bf397c4's RTL, against 1,988 on the RTL before the repairs; 81 of them are centred
   upscales, one to five cycles over (228 x 1 to 399 x 1: 71 cycles against 66), and
   the rest crops at upscale ratios or outputs past the right edge.
-- Open: flat timing (own check), to be run again on the new layout. On run top-r it
-  read setup -13.9 ps at SS in the functional mode from
-  `u_lane6/u_coef_store.vcoef_luma[37]` to `scan_out[12]`, which sign-off through the
-  lane's Liberty view read as met.
+- Open: flat timing (own check) on run top-s after its threshold swap: setup -11.5 ps
+  at SS in the functional mode on the same 16 input set registers as sign-off's miss;
+  setup met at FF, hold met in both modes (+7.5 ps at FF, +23.0 ps at SS). Run top-r's
+  miss from lane 6 to `scan_out[12]` is gone. Passing on the same database: partition
+  utilisation (50.4%), channels (7.96 to 8.01 um), SLVT share (top 10.8%, lane 8.5%),
+  the summed IR drop (2.34% on VDD, 2.19% on VSS), the scan shift simulation at both
+  levels and the four-state reset check.
+- Open: when the detailed router was started again on the threshold swap's database
+  (in `make top-eco4`), it read 162 metal spacing violations on M1 and M2 beside clock
+  gates, which its last pass in the second ECO round had not reported; the third
+  round's route cleared them and left one on M3. Sign-off's routing check and rule deck
+  (36 of 126 windows) passed the swap's database; the cause was not found.
 - Open: the plan still says in places (its opening, "Filtering", "Positions and
   taps") that every filter has five taps and that the vertical luma and chroma sets are
   separate; the built design has six horizontal taps and one vertical set.
@@ -99,7 +111,8 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   Makefile targets from an empty build folder on this machine (15 cores): the lane's
   flow 30 min on 8 threads and its `signoff run` 19 min with `-j 3`; the top from
   synthesis to GDS 99 min on 12 threads (detailed routing 38 min), its ECO rounds 36
-  and 34 min and the threshold swap 8 min, and its `signoff run` 32 min with `-j 12`.
+  and 34 min and the threshold swap 8 min, its `signoff run` 32 min with `-j 12`, and
+  the own checks 12 min.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -116,12 +129,12 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 | hold, lane | met at FF | +7.5 ps at FF and +23.0 ps at SS (est.), worst of func and shift | lane-full-g |
 | setup, top | 909 ps at SS with OCV | -11.5 ps at SS (est.) on 16 endpoints, +97.9 ps at TT, +154.5 ps at FF (est.) | top-s after its threshold swap |
 | hold, top | met at FF | +9.8 ps at FF and +24.1 ps at SS (est.), +17.1 ps at TT, worst of func and shift | top-s after its threshold swap |
-| flat timing across the levels | setup and hold met at SS and FF | setup -13.9 ps at SS (est.) in func (lane 6 to `scan_out[12]`), met at FF (est.); hold +22.1 ps at SS and +6.0 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-r after its threshold swap and lane-full-h |
+| flat timing across the levels | setup and hold met at SS and FF | setup -11.5 ps at SS (est.) in func (`pix_in_sof` to the input set), met at FF (est.); hold +23.0 ps at SS and +7.5 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-s after its threshold swap and lane-full-i |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-r |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,670 of 41,350) | `scripts/checks/slvt_share.tcl`, lane-full-h and top-r |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-s |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 10.8% (4,596 of 42,406) | `scripts/checks/slvt_share.tcl`, lane-full-i and top-s |
 | routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-i and top-s after its threshold swap |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-h, top-r after its threshold swap, `scripts/checks/ir_sum.py` |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-i, top-s after its threshold swap, `scripts/checks/ir_sum.py` |
 | power | none | 34.9 mW a lane and 299.4 mW in all (est.), workload at TT | lane-full-i, top-s after its threshold swap |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
 | cells, top | about 14,000 (bar 28,000) | 28,158 synthesised (25,841 logic cells, each lane one cell, no clock gates from synthesis), 42,406 routed | top-s after its threshold swap |
@@ -159,7 +172,7 @@ same targets (Status).
 | `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
-| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco4` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and then the hold chains taken off the input pins followed by a third round and a second swap; `make signoff` takes the top through all four |
+| `make top-eco`, `make top-eco2`, `make top-eco3` | the top's timing ECO on the routed database, a second round from the first's result, and the threshold swap without new routing; `make signoff` takes the top through all three (`make top-eco4`, hold chains off the input pins with a third round and a second swap, made run top-s worse and is not in the chain) |
 | `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
