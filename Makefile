@@ -68,11 +68,12 @@ INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
 INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco3 = flow/scripts/eco_vt_swap.tcl
+INPUTS_top-eco5 = flow/scripts/eco_port_delay.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-eco4 = flow/scripts/eco_port_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-abstract = flow/scripts/write_top_abstract.tcl flow/scripts/write_mode_sdc.tcl flow/scripts/read_views.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
-.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-abstract top-clean
+.PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-abstract top-clean
 
 # scl_lane
 lane-synth: $(LANE_RESULTS)/synth.done
@@ -285,6 +286,19 @@ $(TOP_RESULTS)/eco4.done: $(TOP_RESULTS)/6_final_eco3.odb $(STAMPS)/top-eco4.sha
 	$(TOP_LATE) do-6_report
 	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco5.$$suffix; done
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco5 ECO_SWAP_MARGIN=10 ECO_SWAP_PORT_MARGIN=25 RUN_LOG_NAME_STEM=eco_vt_swap2
+	$(TOP_LATE) do-6_report do-gds
+	touch $@
+
+# Hold delay moved from the input pins to the registers that need it, on the second
+# round's database, whose route the detailed router left clean (it found 164 spacing
+# violations when started on the swap's), then the threshold swap again
+# (flow/scripts/eco_port_delay.tcl).
+top-eco5: $(TOP_RESULTS)/eco5.done
+$(TOP_RESULTS)/eco5.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco5.sha
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_delay.tcl ECO_START=6_final_eco2 ECO_PORT_HOLD_PORTS="pix_in_sof" ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=BUFx2_ASAP7_75t_L ECO_CLOCK_SL_REGISTERS="u_hctrl.h_csel[6]" DETAILED_ROUTE_END_ITERATION=6 RUN_LOG_NAME_STEM=eco_port_delay
+	$(TOP_LATE) do-6_report
+	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco5.$$suffix; done
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco5 ECO_SWAP_MARGIN=10 ECO_SWAP_PORT_MARGIN=25 RUN_LOG_NAME_STEM=eco_vt_swap3
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 

@@ -68,7 +68,11 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   at commit 1418dff), took such chains off the input pins and gave `h_csel[6]`'s clock
   repeater its super-low twin, but its timing round's hold repair put buffers back on
   the pin's trunk and left setup at -51.1 ps on the flow's extraction, so it is not
-  part of `make signoff`, and the database of the threshold swap is the result.
+  part of `make signoff`, and the database of the threshold swap is the result. A fifth
+  step, `make top-eco5` (flow/scripts/eco_port_delay.tcl), puts the delay in front of
+  `u_input.beat_sof` alone instead, on the second round's database, then swaps
+  thresholds again; it was started on run top-s at this commit, and its result is not
+  in it.
 - Open, own check `frame_time_edge`: 143 x 9 to 143 x 9 at H_STEP = V_STEP = 4.0 takes
   408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
   past the right edge can only follow all of its input sheets, and the window issues
