@@ -245,7 +245,7 @@ $(TOP_RESULTS)/eco3.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco3.sha
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
-# Hand-off views of the top from the threshold swap's database: the LEF, the Liberty at
+# Hand-off views of the top from its last ECO step's database: the LEF, the Liberty at
 # SS and FF (one session a corner, without input drivers, as for the lane) and the SDC of
 # each sign-off mode. Each SDC is read back alone in OpenSTA with the final netlist, and
 # any warning fails the target.
@@ -253,7 +253,7 @@ HANDOFF = $(CURDIR)/build/handoff
 TOP_ABSTRACT = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_top_abstract.tcl VIEW_DIR=$(HANDOFF)
 TOP_MODE_SDC = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_sdc.tcl VIEW_DIR=$(HANDOFF)
 top-abstract: $(HANDOFF)/views.done
-$(HANDOFF)/views.done: $(TOP_RESULTS)/eco3.done $(STAMPS)/top-abstract.sha
+$(HANDOFF)/views.done: $(TOP_RESULTS)/eco5.done $(STAMPS)/top-abstract.sha
 	rm -rf $(HANDOFF)
 	$(TOP_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
 	$(TOP_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
@@ -290,9 +290,10 @@ $(TOP_RESULTS)/eco4.done: $(TOP_RESULTS)/6_final_eco3.odb $(STAMPS)/top-eco4.sha
 	touch $@
 
 # Hold delay moved from the input pins to the registers that need it, on the second
-# round's database, whose route the detailed router left clean (it found 164 spacing
-# violations when started on the swap's), then the threshold swap again
-# (flow/scripts/eco_port_delay.tcl).
+# round's database, then the threshold swap again (flow/scripts/eco_port_delay.tcl).
+# After the first swap of run top-s, sign-off read setup -11.5 ps from pix_in_sof to 16
+# input set registers, behind two hold buffers at the pin that only the stage 1 flag
+# register needs, and the port skew of u_hctrl.h_csel[6] at 47.0 ps (limit 45.45).
 top-eco5: $(TOP_RESULTS)/eco5.done
 $(TOP_RESULTS)/eco5.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco5.sha
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_delay.tcl ECO_START=6_final_eco2 ECO_PORT_HOLD_PORTS="pix_in_sof" ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=BUFx2_ASAP7_75t_L ECO_CLOCK_SL_REGISTERS="u_hctrl.h_csel[6]" DETAILED_ROUTE_END_ITERATION=6 RUN_LOG_NAME_STEM=eco_port_delay
@@ -356,7 +357,7 @@ signoff-lane: lane-abstract
 	rm -f $(SIGNOFF_RUNS)/scl_lane/report.json
 	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
 
-signoff-top: top-eco3
+signoff-top: top-eco5
 	rm -f $(SIGNOFF_RUNS)/feshie_scl/report.json
 	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
 

@@ -336,10 +336,10 @@ table.
      - 5,695
    * - top-s
      - feshie_scl
-     - routed, GDS, two ECO rounds and a threshold swap, sign-off (SIGNOFF FAIL: slack, clocks, record; a fourth step made setup -51.1 ps and was not kept)
-     - -11.5
-     - -114
-     - +9.8
+     - routed, GDS, two ECO rounds, a threshold swap and the hold delay moved off the pix_in_sof pin, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +9.7
      - 0
      - 0 router violations; LVS clean; rule deck clean
      - 28,158

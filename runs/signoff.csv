@@ -1,19 +1,19 @@
 name,figure,value
-feshie_scl,bench_latency_cycles,13
+feshie_scl,bench_latency_cycles,15
 feshie_scl,bench_row_overhead_cycles,8
-feshie_scl,cell_area_um2,5694.99
+feshie_scl,cell_area_um2,5842.77
 feshie_scl,core_area_um2,168579
 feshie_scl,die_area_um2,169540
-feshie_scl,excepted_endpoints,993
+feshie_scl,excepted_endpoints,997
 feshie_scl,exceptions,13
-feshie_scl,hold_slack_ns,0.010733
-feshie_scl,max_delays_ns,54.6773
+feshie_scl,hold_slack_ns,0.009732
+feshie_scl,max_delays_ns,54.6629
 feshie_scl,period_ns,0.909
-feshie_scl,power_mw,299.593
-feshie_scl,setup_slack_ns,0.010108
-feshie_scl,synth_cells,27288
-feshie_scl,timed_endpoints,21995
-feshie_scl,wire_length_um,776005
+feshie_scl,power_mw,299.382
+feshie_scl,setup_slack_ns,0.002132
+feshie_scl,synth_cells,28158
+feshie_scl,timed_endpoints,22932
+feshie_scl,wire_length_um,787949
 scl_lane,bench_latency_cycles,15
 scl_lane,bench_row_overhead_cycles,8
 scl_lane,cell_area_um2,3016.75

@@ -123,3 +123,39 @@ hold repair of OpenROAD's resizer buffers a net near its driver when the loads t
 need hold lie behind a shared repeater, so a next try should put the delay in front of
 ``u_input.beat_sof`` and the other flag registers by hand, and start the route from the
 second round's database rather than the swap's.
+
+Fifth step, kept
+----------------
+
+``make NUM_CORES=12 top-eco5`` at commit 8470a70 started from the second round's
+database. ``flow/scripts/eco_port_delay.tcl`` took the two hold buffers off
+``pix_in_sof``, put four BUFx2 in front of ``u_input.beat_sof/D`` (hold +15.8 ps before
+extraction), gave ``h_csel[6]``'s clock repeater its super-low twin, legalised the new
+cells with every other cell locked and routed six nets. The router again found 163
+spacing violations in its first pass and cleared them in its fourth (25 min). The
+final report read setup -5.0 ps (``pix_out_ready`` to ``u_skid.head[112]``), and the
+threshold swap (173 cells) took it to +7.1 ps, hold +9.3 ps, on the flow's extraction.
+
+``signoff run signoff/feshie_scl.toml -j 14 --record`` (the first try was ended by the
+kernel's out-of-memory killer, with the own checks running beside it)::
+
+    SIGNOFF PASS feshie_scl
+
+=====================  ==================  ==================
+figure                 after the swap      after the fifth step
+=====================  ==================  ==================
+setup SS / TT / FF     -11.5 / +97.9 /     +2.1 / +110.4 /
+                       +154.5 ps           +163.6 ps
+hold FF / SS / TT      +9.8 / +24.1 /      +9.7 / +24.0 /
+                       +17.1 ps            +17.1 ps
+port skew              47.0 ps             42.5 ps
+clock pin slew (TT)    50.6 ps             50.6 ps
+IR drop                1.92%               1.92%
+power                  299.4 mW            299.4 mW
+placed cells           42,406              42,408
+wire                   787,951 um          787,949 um
+=====================  ==================  ==================
+
+Own checks on the same database and lane-full-i: flat timing PASS in both modes at SS
+and FF (func SS setup +2.1 ps, hold +7.5 ps at FF), channels, SLVT share (top 10.8%)
+and the top's scan shift pass; ``frame_time_edge`` fails as before.

@@ -11,7 +11,7 @@ the register port.
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
 The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-s after its threshold swap, lanes as
+edge), and the top as routed in run top-s after its fifth ECO step, lanes as
 abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
@@ -29,9 +29,9 @@ frame started right after an isp reset ignored a pending commit (`reset_commit`)
 frames took too long where outputs run past the right edge or the frame has one row
 (`frame_time`). The crossing list, the hand-off views and the verdict of `make signoff`
 were repaired with them. The lane's RTL did not change, and the lane was rebuilt and
-signed off again; the top was rebuilt from synthesis. The design is not signed off:
-the top's `signoff run` has not passed on the new layout, and `make signoff` would fail
-on the own check `frame_time_edge` (below). The slacks at SS and FF and the power are
+signed off again; the top was rebuilt from synthesis. Both levels now say `SIGNOFF PASS`,
+but the design is not signed off: `make signoff` would fail on the own check
+`frame_time_edge` (below), and it has not been run whole. The slacks at SS and FF and the power are
 estimates at both levels, because the fakeram macros have a typical view only (0.7 V,
 25 C), which stands in at every corner derated by 10%.
 
@@ -50,29 +50,25 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 - Closed: the hand-off views of the top. `make top-abstract` wrote `feshie_scl.lef`,
   `feshie_scl_slow.lib`, `feshie_scl_fast.lib` and the SDC of each mode
   (`feshie_scl_func.sdc`, `feshie_scl_shift.sdc`, plain SDC that reads without the
-  sign-off tool) from run top-s after its threshold swap, and read each SDC back alone
+  sign-off tool) from run top-s after its fifth ECO step, and read each SDC back alone
   in OpenSTA without a warning.
-- Open: the top (`feshie_scl`), run top-s (run record "Top rebuilt with the repaired
-  RTL"), synthesis to GDS and the three ECO steps of `make top-eco3` at commit bf397c4.
-  `signoff run` said `SIGNOFF FAIL feshie_scl (not signed off): 27 passed; failed:
-  slack, clocks, record`: setup -11.5 ps at SS on 16 input set registers from
-  `pix_in_sof` (TT +97.9 ps, FF +154.5 ps), and the port skew of
-  `u_hctrl.h_csel[6]` at 47.0 ps against 45.45; record failed on figures that the RTL
-  changed (28,158 synthesised cells against 27,288, 22,932 timed endpoints, the latency).
-  Hold +9.8 ps at FF, +24.1 ps at SS; clock slew 50.6 ps; IR drop 1.92%; 299.4 mW;
-  routing, LVS and the rule deck clean. All three misses stand in signoff/pending, and
-  `signoff run --only slack,clocks,record` on the same database then read `OPEN` on
-  each. The setup paths run through two hold buffers
-  that the tree stage's hold repair put at the `pix_in_sof` pin for the stage 1 flag
-  register alone. A fourth step, `make top-eco4` (flow/scripts/eco_port_hold.tcl, run
-  at commit 1418dff), took such chains off the input pins and gave `h_csel[6]`'s clock
-  repeater its super-low twin, but its timing round's hold repair put buffers back on
-  the pin's trunk and left setup at -51.1 ps on the flow's extraction, so it is not
-  part of `make signoff`, and the database of the threshold swap is the result. A fifth
-  step, `make top-eco5` (flow/scripts/eco_port_delay.tcl), puts the delay in front of
-  `u_input.beat_sof` alone instead, on the second round's database, then swaps
-  thresholds again; it was started on run top-s at this commit, and its result is not
-  in it.
+- Closed: the top (`feshie_scl`), run top-s (run record "Top rebuilt with the repaired
+  RTL"): synthesis to GDS and the three ECO steps of `make top-eco3` at commit bf397c4,
+  then `make top-eco5` (flow/scripts/eco_port_delay.tcl) at commit 8470a70, which starts
+  again from the second ECO round's database, takes the two hold buffers off the
+  `pix_in_sof` pin and puts the delay in front of the stage 1 flag register
+  `u_input.beat_sof` alone, gives `u_hctrl.h_csel[6]`'s clock repeater its super-low
+  twin, and swaps thresholds again. `signoff run` (both modes, `--record`) said
+  `SIGNOFF PASS feshie_scl`, with setup +2.1 ps at SS, +110.4 ps at TT, +163.6 ps at FF;
+  hold +9.7 ps at FF, +24.0 ps at SS, +17.1 ps at TT (worst of func and shift); clock
+  pin slew 50.6 ps at TT against 60; port skew 42.5 ps against 45.45; IR drop 1.92%;
+  power 299.4 mW; routing, LVS and the rule deck clean. Its figures are the top's rows of
+  runs/signoff.csv. Before the fifth step, the threshold swap's database had failed
+  slack (-11.5 ps at SS on 16 input set registers behind the two hold buffers), clocks
+  (`h_csel[6]` 47.0 ps from the mean) and record. A fourth step, `make top-eco4`
+  (flow/scripts/eco_port_hold.tcl, run at commit 1418dff), had taken the same buffers
+  off but left hold to a timing round whose repair put them back on the pin's trunk
+  (-51.1 ps); it stays in the tree and out of `make signoff`.
 - Open, own check `frame_time_edge`: 143 x 9 to 143 x 9 at H_STEP = V_STEP = 4.0 takes
   408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
   past the right edge can only follow all of its input sheets, and the window issues
@@ -85,13 +81,12 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   bf397c4's RTL, against 1,988 on the RTL before the repairs; 81 of them are centred
   upscales, one to five cycles over (228 x 1 to 399 x 1: 71 cycles against 66), and
   the rest crops at upscale ratios or outputs past the right edge.
-- Open: flat timing (own check) on run top-s after its threshold swap: setup -11.5 ps
-  at SS in the functional mode on the same 16 input set registers as sign-off's miss;
-  setup met at FF, hold met in both modes (+7.5 ps at FF, +23.0 ps at SS). Run top-r's
-  miss from lane 6 to `scan_out[12]` is gone. Passing on the same database: partition
-  utilisation (50.4%), channels (7.96 to 8.01 um), SLVT share (top 10.8%, lane 8.5%),
-  the summed IR drop (2.34% on VDD, 2.19% on VSS), the scan shift simulation at both
-  levels and the four-state reset check.
+- Closed, own checks on run top-s after its fifth step: flat timing across the levels
+  (setup +2.1 ps at SS and +163.6 ps at FF in the functional mode, hold +23.0 ps at SS
+  and +7.5 ps at FF in both modes), channels (7.96 to 8.01 um), SLVT share (top 10.8%,
+  lane 8.5%), the top's scan shift simulation; partition utilisation (50.4%), the
+  lane's scan shift and the four-state reset check on the same lane and RTL; the summed
+  IR drop is given in the targets.
 - Open: when the detailed router was started again on the threshold swap's database
   (in `make top-eco4`), it read 162 metal spacing violations on M1 and M2 beside clock
   gates, which its last pass in the second ECO round had not reported; the third
@@ -131,17 +126,17 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 | coverage | 90% of lines and branches | passed at both levels | `signoff run` of lane-full-i and top-s |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
 | hold, lane | met at FF | +7.5 ps at FF and +23.0 ps at SS (est.), worst of func and shift | lane-full-g |
-| setup, top | 909 ps at SS with OCV | -11.5 ps at SS (est.) on 16 endpoints, +97.9 ps at TT, +154.5 ps at FF (est.) | top-s after its threshold swap |
-| hold, top | met at FF | +9.8 ps at FF and +24.1 ps at SS (est.), +17.1 ps at TT, worst of func and shift | top-s after its threshold swap |
-| flat timing across the levels | setup and hold met at SS and FF | setup -11.5 ps at SS (est.) in func (`pix_in_sof` to the input set), met at FF (est.); hold +23.0 ps at SS and +7.5 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-s after its threshold swap and lane-full-i |
+| setup, top | 909 ps at SS with OCV | +2.1 ps at SS (est.), +110.4 ps at TT, +163.6 ps at FF (est.) | top-s after its fifth ECO step |
+| hold, top | met at FF | +9.7 ps at FF and +24.0 ps at SS (est.), +17.1 ps at TT, worst of func and shift | top-s after its fifth ECO step |
+| flat timing across the levels | setup and hold met at SS and FF | setup +2.1 ps at SS and +163.6 ps at FF in func (est.); hold +23.0 ps at SS and +7.5 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-s after its fifth ECO step and lane-full-i |
 | partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-s |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 10.8% (4,596 of 42,406) | `scripts/checks/slvt_share.tcl`, lane-full-i and top-s |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-i and top-s after its threshold swap |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-i, top-s after its threshold swap, `scripts/checks/ir_sum.py` |
-| power | none | 34.9 mW a lane and 299.4 mW in all (est.), workload at TT | lane-full-i, top-s after its threshold swap |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-s after its fifth ECO step |
+| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 10.8% (4,575 of 42,408) | `scripts/checks/slvt_share.tcl`, lane-full-i and top-s after its fifth ECO step |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-i and top-s after its fifth ECO step |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.33% VSS; top 1.92% VDD, 1.87% VSS; summed 2.34% and 2.19% | lane-full-i, top-s after its fifth ECO step, `scripts/checks/ir_sum.py` |
+| power | none | 34.9 mW a lane and 299.4 mW in all (est.), workload at TT | lane-full-i, top-s after its fifth ECO step |
 | cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
-| cells, top | about 14,000 (bar 28,000) | 28,158 synthesised (25,841 logic cells, each lane one cell, no clock gates from synthesis), 42,406 routed | top-s after its threshold swap |
+| cells, top | about 14,000 (bar 28,000) | 28,158 synthesised (25,841 logic cells, each lane one cell, no clock gates from synthesis), 42,408 routed | top-s after its fifth ECO step |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
 Figures marked est. are estimates, because they rest on the fakeram macros' typical
@@ -176,7 +171,7 @@ same targets (Status).
 | `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
-| `make top-eco`, `make top-eco2`, `make top-eco3` | the top's timing ECO on the routed database, a second round from the first's result, and the threshold swap without new routing; `make signoff` takes the top through all three (`make top-eco4`, hold chains off the input pins with a third round and a second swap, made run top-s worse and is not in the chain) |
+| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco5` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and the hold delay moved from the `pix_in_sof` pin to the register that needs it, from the second round's database, with a second swap; `make signoff` takes the top through all of them (`make top-eco4`, run at commit 1418dff, made setup worse and is not in the chain) |
 | `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
