@@ -3,16 +3,19 @@
 # this Makefile runs levels side by side.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Threads are pinned by level, because results repeat exactly only at a fixed count.
+# Run lane-full-i was built with 8 and run top-s with 12.
+LANE_CORES ?= 8
+TOP_CORES  ?= 12
 BUILD     ?= $(CURDIR)/build/flow
 STAMPS    := $(BUILD)/stamps
 JOBS      ?= 8
 
 include flow/dont_use.mk
 
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/scl_lane/config.mk WORK_HOME=$(BUILD)/scl_lane
-TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUILD)/feshie_scl
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(DONT_USE)'
+LANE = $(ORFS) NUM_CORES=$(LANE_CORES) DESIGN_CONFIG=$(CURDIR)/flow/scl_lane/config.mk WORK_HOME=$(BUILD)/scl_lane
+TOP  = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/feshie_scl/config.mk WORK_HOME=$(BUILD)/feshie_scl
 
 LANE_RESULTS = $(BUILD)/scl_lane/results/asap7/scl_lane/base
 TOP_RESULTS  = $(BUILD)/feshie_scl/results/asap7/feshie_scl/base
@@ -353,13 +356,16 @@ OWN_CHECKS = \
 
 .PHONY: signoff signoff-lane signoff-top checks checks-bad-inputs
 # A run that stops before its verdict writes no report, so the last one is removed first.
+# With make -j2 the lane's sign-off runs beside the top's flow, so it gets few cores.
+LANE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS  ?= 14
 signoff-lane: lane-abstract
 	rm -f $(SIGNOFF_RUNS)/scl_lane/report.json
-	-signoff run signoff/scl_lane.toml 2>&1 | tee build/signoff-scl_lane.log
+	-signoff run signoff/scl_lane.toml -j $(LANE_SIGNOFF_JOBS) 2>&1 | tee build/signoff-scl_lane.log
 
 signoff-top: top-eco5
 	rm -f $(SIGNOFF_RUNS)/feshie_scl/report.json
-	-signoff run signoff/feshie_scl.toml 2>&1 | tee build/signoff-feshie_scl.log
+	-signoff run signoff/feshie_scl.toml -j $(TOP_SIGNOFF_JOBS) 2>&1 | tee build/signoff-feshie_scl.log
 
 checks:
 	scripts/run_checks.sh $(OWN_CHECKS)

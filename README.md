@@ -179,8 +179,8 @@ same targets (Status).
 | `make pictures` | the layout pictures in doc/images |
 
 Every stage is redone when the content of its inputs changes (stamps under
-build/flow/stamps). build/ may be a link to a folder elsewhere. The flow runs at 8
-threads (`NUM_CORES`), so runs repeat exactly.
+build/flow/stamps). build/ may be a link to a folder elsewhere. The flow runs the lane at 8
+threads and the top at 12 (`LANE_CORES`, `TOP_CORES`), so runs repeat exactly.
 
 ## Layout of the repository
 
