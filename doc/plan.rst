@@ -2,7 +2,8 @@ Feshie-SCL plan
 ===============
 
 Feshie-SCL resamples an 8-bit YCbCr 4:2:2 stream by any ratio from 1/4 to 4 in each
-direction with separable 5-tap, 64-phase polyphase filters. It runs on ``isp_clk`` at
+direction with separable 64-phase polyphase filters, five taps vertically and six
+horizontally. It runs on ``isp_clk`` at
 1.1 GHz (909 ps) and is built from eight identical lane partitions (``scl_lane``,
 instances ``u_lane0`` to ``u_lane7``) and a top level (``feshie_scl``) that holds the
 control along a spine. Lane k owns input columns c with c mod 8 = k. The ports and
@@ -12,8 +13,8 @@ the function, the pipeline, the partitions and the floorplan.
 Filtering
 ---------
 
-Every filter has five taps with 10-bit two's complement coefficients in units of
-1/256. A filter output is
+The vertical filters have five taps and the horizontal filters six (see "Tap count"),
+with 10-bit two's complement coefficients in units of 1/256. A filter output is
 
     y = clamp((sum of c_i * s_i + 128) >> 8, 0, 255)
 
@@ -40,14 +41,14 @@ H_STEP = 1.0, H_INIT = 0.5, and a centre-aligned scale by H_STEP has H_INIT =
 H_STEP / 2.
 
 Luma. With f = floor(a) and phase p = bits [15:10] of a (the top six fraction bits),
-the taps are columns f-2 to f+2 and tap i multiplies column f-2+i. The filter of phase
+the six taps are columns f-3 to f+2 and tap i multiplies column f-3+i. The filter of phase
 p is centred at f - 0.5 + p/64, a group delay of 2.5 - p/64 counted from the newest
 tap, so the 64 phases cover group delays from 2.5 down to 1.5 in equal steps.
 
 Chroma. Output column j carries Cb when j is even and Cr when j is odd, and its
 chroma taps are samples of that kind only (columns of the parity k = j mod 2). With
 b = a + 0.5, F = floor(b) and e = (F xor k) and 1, the anchor is g = F - e and the
-taps are columns g-4, g-2, g, g+2, g+4. The chroma phase is 32e + bits [15:11] of b.
+taps are columns g-6, g-4, g-2, g, g+2, g+4. The chroma phase is 32e + bits [15:11] of b.
 The coefficient word read at luma phase p holds both chroma sets that can follow from
 p, one for e = 0 and one for e = 1 (see the word layout in the interface document),
 so the hardware only selects the set by e. The model fills the word of phase p with
@@ -57,9 +58,9 @@ centres the chroma filter on the luma filter's centre.
 For example, at 1:1 with H_INIT = 0.5 every output has p = 32, f = j, F = j + 1, e = 1
 and g = j: each output takes its own column's luma and chroma at the zero-delay phase.
 
-Rows. Output row i uses rows floor(v_i) - 2 to floor(v_i) + 2 with the vertical luma
-and chroma sets of phase bits [15:10] of v_i. Chroma is filtered vertically on the
-same rows as luma, since 4:2:2 has full vertical chroma resolution.
+Rows. Output row i uses rows floor(v_i) - 2 to floor(v_i) + 2 with the vertical set
+of phase bits [15:10] of v_i, one set for luma and chroma. Chroma is filtered
+vertically on the same rows as luma, since 4:2:2 has full vertical chroma resolution.
 
 Edges. A tap outside the image takes the nearest sample of its own kind inside it:
 
@@ -72,18 +73,20 @@ Edges. A tap outside the image takes the nearest sample of its own kind inside i
 Filter bank
 -----------
 
-A five-tap bank is built as the reference paper describes ("Hardware Implementation
-of an Advanced Image Scaler for Mobile Device Using the Group Delay", section 2.2).
-Filters with group delays from 2.0 to 2.5 are designed, and the half from 2.0 down to
-1.5 is their mirror image. In our phase numbering, phase 32 is the symmetric filter,
-phases 0 to 32 are designed, and phase 32+d is phase 32-d reversed, for d from 1
-to 31. With six taps (columns f-3 to f+2) the symmetric filter is phase 0, and every
-phase is designed from its centre with no mirror. Every set sums to exactly 256, so
+The bank is built as the reference paper describes ("Hardware Implementation of an
+Advanced Image Scaler for Mobile Device Using the Group Delay", section 2.2). For the
+five vertical taps, filters with group delays from 2.0 to 2.5 are designed, and the
+half from 2.0 down to 1.5 is their mirror image. In our phase numbering, phase 32 is
+the symmetric filter, phases 0 to 32 are designed, and phase 32+d is phase 32-d
+reversed, for d from 1 to 31. For the six horizontal taps (columns f-3 to f+2) the
+symmetric filter is phase 0, and every phase is designed from its centre with no
+mirror. Every set sums to exactly 256, so
 flat areas pass unchanged. The model generates the sets, and software writes them
 through the register port. The reference model is the definition of the default bank.
 
 The linear bank is a second bank used in testing: each phase interpolates linearly
-between the two taps that surround its centre, so phase 32 is [0, 0, 256, 0, 0]. A 1:1
+between the two taps that surround its centre, so phase 32 puts all 256 on the tap of
+row or column f (vertically [0, 0, 256, 0, 0]). A 1:1
 run with the linear bank must reproduce its input exactly, which catches any phase or
 anchor error, luma or chroma.
 
@@ -93,7 +96,7 @@ Tap count
 The horizontal tap count (parameter ``H_TAPS`` of ``scl_lane``) sizes the lane. Five is
 planned and four to six are allowed, set after the first synthesis. With T taps the
 luma taps are columns f - floor(T/2) + i and the chroma taps g + 2(i - floor(T/2)), for i
-from 0 to T-1, so five taps give the figures above. The vertical filters keep five
+from 0 to T-1, so six taps give the figures above. The vertical filters keep five
 taps. The word layout packs the horizontal luma set and the two chroma sets of T taps
 each from bit 0 upwards, then the vertical luma and chroma sets of five taps. With six
 taps the two vertical sets are one shared set (230 bits in all), because separate sets

@@ -92,9 +92,6 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   gates, which its last pass in the second ECO round had not reported; the third
   round's route cleared them and left one on M3. Sign-off's routing check and rule deck
   (36 of 126 windows) passed the swap's database; the cause was not found.
-- Open: the plan still says in places (its opening, "Filtering", "Positions and
-  taps") that every filter has five taps and that the vertical luma and chroma sets are
-  separate; the built design has six horizontal taps and one vertical set.
 - Open: repeated code that `duplicates` lists: the ECO scripts' load preamble
   (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl), and the setup of
   write_mode_sdc.tcl and write_top_abstract.tcl.
