@@ -513,9 +513,17 @@ sheets, which go in at one a cycle, and they then go at eight a cycle once the w
 holds only padding. A row with P such outputs therefore takes S + ceil(P/8) cycles
 plus a row gap of 7 to 9, which is over the bound once ceil(P/8) exceeds B - S by more
 than about 8. For example, 143 x 9 in and out at H_STEP = V_STEP = 4.0 takes 408
-cycles a frame against 306. That setting also waits for the next frame's five
-priming rows, which the line buffer cannot take while the older frame's rows are
-still read.
+cycles a frame against 306, and no schedule of this design can meet the bound there.
+Each of its nine output rows takes at least 32 cycles at the horizontal side (18
+sheets, then 106 outputs at eight a cycle), 288 in all. The next frame's row 4 can
+only be written once the older frame's last replay row has been read, because the five
+macros hold the new rows 0 to 3 and the older row 8 until then, and with a sheet FIFO
+of the vertical depth plus two that read ends at most about 20 cycles before the
+older frame's last output. After its output row 0 the new frame then waits for input
+rows 5 to 8 (72 cycles) before output row 1 can finish, so the horizontal side idles
+at least 40 cycles a frame, and the frame takes at least about 320 cycles. Meeting
+the bound would need the vertical side to run rows ahead of the horizontal side,
+with a sheet FIFO of tens of sheets.
 
 A frame of one row has only one row's allowance for the frame start too, and some
 upscaled ones take one to five cycles over the bound (228 x 1 to 399 x 1 takes 71

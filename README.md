@@ -73,8 +73,10 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
   past the right edge can only follow all of its input sheets, and the window issues
   them eight a cycle, so such a row takes S + ceil(P/8) cycles plus the row gap (40
-  against 34 here); the frame also waits for the next frame's five priming rows. The
-  test runs as an own check, because in the sign-off bench its failing run also stopped
+  against 34 here); the frame also waits for the next frame's five priming rows. With
+  five line buffer macros and a sheet FIFO of the vertical depth plus two, no schedule
+  takes this setting under about 320 cycles (plan, "Frame time"), so the miss stays
+  until the architecture changes. The test runs as an own check, because in the sign-off bench its failing run also stopped
   the coverage and mutation checks. It stands in signoff/pending.
 - Open, found by a probe: a sweep of 2,278 frames of one input row and one output row
   (scripts not in the repository) found 160 over the frame-time bound on commit
