@@ -70,6 +70,8 @@ NEAR_SOF_SECOND = setting((19, 3), (12, 3), 0x14000, 0x18000, 0x8000, 0x10000)
 FRAME_TIME_SETTINGS = [
     setting((301, 1), (147, 1), 0x20C30, 0x10618, 0x10000, 0x8000),
     setting((110, 4), (110, 2), 0x40000, 0x20000, 0x20000, 0x10000),
+    # One-row frames have a single row's allowance for the frame start as well
+    model.centred(228, 1, 399, 1),
 ]
 
 # Outputs far past the right edge, which miss the frame time (plan, "Frame time")

@@ -211,6 +211,7 @@ module feshie_scl (
   logic         vcoef_req;
   logic [5:0]   vcoef_phase;
   logic         vcoef_fired;
+  logic         coef_write;
   logic [13:0]  out_in_width;
   logic [10:0]  out_beats;
   logic [13:0]  out_width;
@@ -253,6 +254,7 @@ module feshie_scl (
     .vcoef_req        (vcoef_req),
     .vcoef_phase      (vcoef_phase),
     .vcoef_fired      (vcoef_fired),
+    .coef_write       (coef_write),
     .out_in_width     (out_in_width),
     .out_beats        (out_beats),
     .out_width        (out_width),
@@ -292,6 +294,8 @@ module feshie_scl (
     .pop             (pop),
     .sheet_data      (sheet_data)
   );
+
+  assign coef_write = cmd_fire && cmd_op == 2'd1;
 
   // horizontal control
   logic         vcoef_load;

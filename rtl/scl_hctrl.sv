@@ -209,6 +209,14 @@ module scl_hctrl (
   assign real_left = sheets != in_beats;
   assign available = real_left ? real_available : 1'b1;
 
+  // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
+  // and the input scheduler is idle, so that the next frame's set and the scheduler can
+  // start during the pause. The scheduler can end the frame later than this side does.
+  logic schedule_idle;
+  logic frame_tail;
+
+  assign frame_tail = !flush && !real_left && schedule_idle && out_row + 14'd1 == out_height;
+
   scl_hrule #(
     .CARRIED_BELOW (1'b1)
   ) u_rule (
@@ -261,7 +269,7 @@ module scl_hctrl (
   assign fire_cmd    = want_cmd && !stall;
   assign fire        = fire_vcoef || fire_cmd;
 
-  assign deciding = state == H_ROW && block == 2'd0 && !command;
+  assign deciding = state == H_ROW && block == 2'd0 && !command && pause == 3'd0;
 
   // beat fill for every count, picked by the one-hot count
   always_comb
@@ -379,7 +387,9 @@ module scl_hctrl (
       flush_offset_after = flush_offset;
 
       case (state)
-        H_IDLE:
+        H_IDLE: begin
+          if (pause != 3'd0)
+            pause_after = pause - 3'd1;
           if (out_load) begin
             state_after      = H_ROW;
             rest_after       = out_width;
@@ -390,7 +400,10 @@ module scl_hctrl (
             sheets_after     = 11'd0;
             padded_after     = 2'd0;
           end
+        end
         H_ROW: begin
+          if (pause != 3'd0)
+            pause_after = pause - 3'd1;
           position_after   = position_next[a];
           below_after      = below_next[a];
           rest_after       = rest_next[a];
@@ -411,7 +424,9 @@ module scl_hctrl (
           flush_after = 1'b0;
           if (drain)
             sheets_after = sheets + 11'd1;
-          if (pause != 3'd0)
+          if (frame_tail)
+            state_after = H_IDLE;
+          else if (pause != 3'd0)
             pause_after = pause - 3'd1;
           else if (row_done) begin
             rest_after       = out_width;
@@ -635,6 +650,7 @@ module scl_hctrl (
     .clk            (clk),
     .rst            (rst),
     .out_load       (out_load),
+    .h_pause        (pause),
     .multiples      (multiples),
     .thresholds     (thresholds),
     .in_beats       (in_beats),
@@ -647,7 +663,8 @@ module scl_hctrl (
     .pop            (scheduled_pop),
     .issue_ok       (issue_ok),
     .issue_ok_idle  (issue_ok_idle),
-    .issue_ok_issue (issue_ok_issue)
+    .issue_ok_issue (issue_ok_issue),
+    .idle           (schedule_idle)
   );
 
   // coefficient commands

@@ -12,6 +12,7 @@ module scl_lookahead #(
   input  logic         rst,
 
   input  logic         out_load,
+  input  logic [2:0]   h_pause,
   input  logic [175:0] multiples,
   input  logic [191:0] thresholds,
   input  logic [10:0]  in_beats,
@@ -25,7 +26,8 @@ module scl_lookahead #(
   input  logic         pop,
   output logic         issue_ok,
   output logic         issue_ok_idle,
-  output logic         issue_ok_issue
+  output logic         issue_ok_issue,
+  output logic         idle
 );
 
   localparam int          PIPELINE   = 4;
@@ -75,6 +77,7 @@ module scl_lookahead #(
   logic        work_full;
 
   assign work_full = work_count == 3'(WORK_DEPTH);
+  assign idle      = state == C_IDLE;
   assign flooded   = padded == 2'd3;
   assign stepping  = state != C_IDLE && !work_full;
 
@@ -277,6 +280,12 @@ module scl_lookahead #(
     .value     ({need_next, owed_next, read_next, count_next, outstanding_next, issue_ok_next})
   );
 
+  // A frame's set can load while the older frame's last row still pauses, and the
+  // horizontal side starts its first row only after the pause.
+  logic signed [12:0] need_first;
+
+  assign need_first = (h_pause > 3'd1) ? 13'(h_pause - 3'd1) : 13'sd0;
+
   always_ff @(posedge clk)
     if (rst) begin
       need        <= 13'sd0;
@@ -284,7 +293,7 @@ module scl_lookahead #(
       outstanding <= 3'd0;
       issue_ok    <= 1'b0;
     end else begin
-      need        <= out_load ? 13'sd0 : need_next;
+      need        <= out_load ? need_first : need_next;
       owed        <= owed_next;
       outstanding <= outstanding_next;
       issue_ok    <= issue_ok_next;

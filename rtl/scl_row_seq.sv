@@ -38,6 +38,7 @@ module scl_row_seq (
   output logic         vcoef_req,
   output logic [5:0]   vcoef_phase,
   input  logic         vcoef_fired,
+  input  logic         coef_write,
 
   // output side set
   output logic [13:0]  out_in_width,
@@ -151,6 +152,7 @@ module scl_row_seq (
   logic        replay_last;
   logic        vcoef_ready;
   logic        vcoef_settle;
+  logic        vcoef_kept;
   logic        bound_done;
 
   // input side state
@@ -386,7 +388,7 @@ module scl_row_seq (
             macro_origin  <= in_origin;
             macro_top_tap <= mod5_add(in_origin, 4'(in_first_row) + 4'd3);
             macro_last    <= mod5_add(in_origin, 4'(in_last_macro));
-            vcoef_ready   <= 1'b0;
+            vcoef_ready   <= vcoef_kept;
           end
         T_SETUP: begin
           track           <= T_TAPS;
@@ -424,6 +426,26 @@ module scl_row_seq (
           track <= T_IDLE;
       endcase
     end
+
+  // vertical sets in the lanes' next buffer
+  // A row start copies the next buffer and leaves it as it is, so a frame whose first
+  // row has the phase loaded last needs no load, unless a coefficient write came since.
+  logic [5:0] loaded_phase;
+  logic       loaded_valid;
+
+  always_ff @(posedge clk)
+    if (rst)
+      loaded_valid <= 1'b0;
+    else if (coef_write)
+      loaded_valid <= 1'b0;
+    else if (vcoef_fired)
+      loaded_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (vcoef_fired)
+      loaded_phase <= vcoef_phase;
+
+  assign vcoef_kept = loaded_valid && !coef_write && loaded_phase == in_set[128:123];
 
   // Vertical sets of the next row to start. The request is a register, and it drops in
   // the cycle after the horizontal control takes it.
