@@ -1,5 +1,5 @@
 name,figure,value
-feshie_scl,bench_latency_cycles,15
+feshie_scl,bench_latency_cycles,13
 feshie_scl,bench_row_overhead_cycles,8
 feshie_scl,cell_area_um2,5842.77
 feshie_scl,core_area_um2,168579
@@ -14,7 +14,7 @@ feshie_scl,setup_slack_ns,0.002132
 feshie_scl,synth_cells,28158
 feshie_scl,timed_endpoints,22932
 feshie_scl,wire_length_um,787949
-scl_lane,bench_latency_cycles,15
+scl_lane,bench_latency_cycles,13
 scl_lane,bench_row_overhead_cycles,8
 scl_lane,cell_area_um2,3016.75
 scl_lane,core_area_um2,11052.1
