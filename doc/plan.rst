@@ -490,9 +490,13 @@ while the previous frame's replay rows go out. The line buffer has room for this
 The first replay row reads four macros while the next frame writes its row 0 into the
 fifth, and the second reads three while rows 0 and 1 take the other two. Each frame
 keeps its own loaded set through the overlap (interface, section "Commit"). The row
-sequencer takes the next frame's set once it has issued the older frame's last row,
-and the horizontal side loads its own copy when it finishes that row, so the next
-frame's first row is set up during the older frame's row end.
+sequencer takes the next frame's set once it has issued the older frame's last row.
+The horizontal side leaves that row's end pause for its idle state as soon as the row
+has taken all its sheets and the input scheduler is idle, and counts the rest of the
+pause there, so it loads its own copy and the scheduler starts the next frame's first
+sheets during the pause. The slots stay empty until the pause has ended, as at any row
+end. The lanes' vertical sets are loaded for each row in the row gap, and a frame whose
+first row has the phase loaded last keeps it, unless a coefficient write came since.
 
 An isolated frame has nothing to overlap with and takes two more row times than the
 bound, for its own priming rows.
@@ -525,9 +529,11 @@ at least 40 cycles a frame, and the frame takes at least about 320 cycles. Meeti
 the bound would need the vertical side to run rows ahead of the horizontal side,
 with a sheet FIFO of tens of sheets.
 
-A frame of one row has only one row's allowance for the frame start too, and some
-upscaled ones take one to five cycles over the bound (228 x 1 to 399 x 1 takes 71
-cycles against 66).
+A frame of one row has only one row's allowance for the frame start too. A stream of
+centred one-row frames meets the bound (228 x 1 to 399 x 1 takes 66 cycles against
+66). The first frame after a commit that changes the vertical phase, or after a
+coefficient write, loads the vertical sets in its row gap, which costs about five
+cycles, so a one-row frame of that kind can be over the bound.
 
 RTL freeze
 ----------
