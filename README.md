@@ -21,6 +21,13 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
+Commit 37a3b0b changed the top's RTL once more, so that streams of one-row frames meet
+the frame-time bound (bench test `frame_time`, now with 228 x 1 to 399 x 1: 71 cycles
+before, 66 after, bound 66), and the bench's latency figure fell from 15 to 13 cycles.
+The top's layout and sign-off figures below (run top-s) are of the RTL before that
+commit. A `make signoff` run (run top-t) rebuilds the top from synthesis on the new RTL;
+until its result is recorded here, the top at this commit is not signed off.
+
 The RTL now carries five repairs found at the top's ports, each with a bench test that
 failed before it: one-row frames read stale rows above the image (test `height1`),
 vertical positions of 16,384 rows and more wrapped (`tall`), a commit that replaced a
