@@ -24,9 +24,12 @@ the interface (ports, registers, resets), the design review and the integration 
 Commit 37a3b0b changed the top's RTL once more, so that streams of one-row frames meet
 the frame-time bound (bench test `frame_time`, now with 228 x 1 to 399 x 1: 71 cycles
 before, 66 after, bound 66), and the bench's latency figure fell from 15 to 13 cycles.
-The top's layout and sign-off figures below (run top-s) are of the RTL before that
-commit. A `make signoff` run (run top-t) rebuilds the top from synthesis on the new RTL;
-until its result is recorded here, the top at this commit is not signed off.
+`make -j2 signoff` was then started as one command at commit cbbc0ad, in an empty build
+folder on a fresh clone. Its lane part (run lane-full-j) repeated run lane-full-i's
+figures exactly and said `SIGNOFF PASS scl_lane: 28 passed`. Its top part (run top-t)
+rebuilds the top from synthesis on the new RTL and is not finished at this commit, so
+the top at this commit is not signed off; the top's figures below (run top-s) are of the
+RTL before commit 37a3b0b.
 
 The RTL now carries five repairs found at the top's ports, each with a bench test that
 failed before it: one-row frames read stale rows above the image (test `height1`),
@@ -36,9 +39,9 @@ frame started right after an isp reset ignored a pending commit (`reset_commit`)
 frames took too long where outputs run past the right edge or the frame has one row
 (`frame_time`). The crossing list, the hand-off views and the verdict of `make signoff`
 were repaired with them. The lane's RTL did not change, and the lane was rebuilt and
-signed off again; the top was rebuilt from synthesis. Both levels now say `SIGNOFF PASS`,
-but the design is not signed off: `make signoff` would fail on the own check
-`frame_time_edge` (below), and it has not been run whole. The slacks at SS and FF and the power are
+signed off again; the top was rebuilt from synthesis. On that RTL both levels said
+`SIGNOFF PASS`, but the design was not signed off: `make signoff` fails on the own check
+`frame_time_edge` (below). The slacks at SS and FF and the power are
 estimates at both levels, because the fakeram macros have a typical view only (0.7 V,
 25 C), which stands in at every corner derated by 10%.
 
