@@ -294,6 +294,9 @@ $(TOP_RESULTS)/eco4.done: $(TOP_RESULTS)/6_final_eco3.odb $(STAMPS)/top-eco4.sha
 
 # Hold delay moved from the input pins to the registers that need it, on the second
 # round's database, then the threshold swap again (flow/scripts/eco_port_delay.tcl).
+# The swap takes paths within 25 ps of missing setup, or 35 ps at an output: run
+# top-t's route read setup 17 ps worse than run top-s's, whose swap at 10 and 25 ps left
+# +7.1 ps on the flow's extraction and +2.1 ps at sign-off.
 # After the first swap of run top-s, sign-off read setup -11.5 ps from pix_in_sof to 16
 # input set registers, behind two hold buffers at the pin that only the stage 1 flag
 # register needs, and the port skew of u_hctrl.h_csel[6] at 47.0 ps (limit 45.45).
@@ -302,7 +305,7 @@ $(TOP_RESULTS)/eco5.done: $(TOP_RESULTS)/6_final_eco2.odb $(STAMPS)/top-eco5.sha
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_delay.tcl ECO_START=6_final_eco2 ECO_PORT_HOLD_PORTS="pix_in_sof" ECO_HOLD_MARGIN=10 ECO_DELAY_CELL=BUFx2_ASAP7_75t_L ECO_CLOCK_SL_REGISTERS="u_hctrl.h_csel[6]" DETAILED_ROUTE_END_ITERATION=6 RUN_LOG_NAME_STEM=eco_port_delay
 	$(TOP_LATE) do-6_report
 	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco5.$$suffix; done
-	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco5 ECO_SWAP_MARGIN=10 ECO_SWAP_PORT_MARGIN=25 RUN_LOG_NAME_STEM=eco_vt_swap3
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_START=6_final_eco5 ECO_SWAP_MARGIN=25 ECO_SWAP_PORT_MARGIN=35 RUN_LOG_NAME_STEM=eco_vt_swap3
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
