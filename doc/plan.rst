@@ -516,7 +516,7 @@ bound. A row's outputs past the last input column can only follow its S input
 sheets, which go in at one a cycle, and they then go at eight a cycle once the window
 holds only padding. A row with P such outputs therefore takes S + ceil(P/8) cycles
 plus a row gap of 7 to 9, which is over the bound once ceil(P/8) exceeds B - S by more
-than about 8. For example, 143 x 9 in and out at H_STEP = V_STEP = 4.0 takes 408
+than about 8. For example, 143 x 9 in and out at H_STEP = V_STEP = 4.0 takes 403
 cycles a frame against 306, and no schedule of this design can meet the bound there.
 Each of its nine output rows takes at least 32 cycles at the horizontal side (18
 sheets, then 106 outputs at eight a cycle), 288 in all. The next frame's row 4 can

@@ -174,6 +174,16 @@ table.
      - 0
      - 24,782
      - 3,017
+   * - lane-full-j
+     - scl_lane
+     - GDS and ``signoff run`` in ``make signoff``, SIGNOFF PASS (repeats lane-full-i)
+     - +9.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 24,782
+     - 3,017
    * - top-e
      - feshie_scl
      - global route, stopped (30 overflows)
@@ -344,6 +354,16 @@ table.
      - 0 router violations; LVS clean; rule deck clean
      - 28,158
      - 5,843
+   * - top-t
+     - feshie_scl
+     - routed, GDS, first ECO round; stopped in the second round (DRT-1231), not signed off
+     - -26.8 (flow)
+     - -2,132 (flow)
+     - -3.7 (flow)
+     - 0
+     - 0 router violations after the first round
+     - not run
+     - not run
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -366,7 +386,8 @@ chains by leaf" (top-n) and "Top with clock repeaters and repair on global-route
 wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves moved"
 (top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
 (top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r) and "Top
-rebuilt with the repaired RTL" (top-s).
+rebuilt with the repaired RTL" (top-s) and "Top rebuilt for one-row frames by make
+signoff, stopped in the second ECO round" (top-t, with lane-full-j).
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-f, and top-r after its threshold

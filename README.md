@@ -24,12 +24,15 @@ the interface (ports, registers, resets), the design review and the integration 
 Commit 37a3b0b changed the top's RTL once more, so that streams of one-row frames meet
 the frame-time bound (bench test `frame_time`, now with 228 x 1 to 399 x 1: 71 cycles
 before, 66 after, bound 66), and the bench's latency figure fell from 15 to 13 cycles.
-`make -j2 signoff` was then started as one command at commit cbbc0ad, in an empty build
-folder on a fresh clone. Its lane part (run lane-full-j) repeated run lane-full-i's
-figures exactly and said `SIGNOFF PASS scl_lane: 28 passed`. Its top part (run top-t)
-rebuilds the top from synthesis on the new RTL and is not finished at this commit, so
-the top at this commit is not signed off; the top's figures below (run top-s) are of the
-RTL before commit 37a3b0b.
+`make -j2 signoff` was then run as one command for the first time, in a fresh clone and
+an empty build folder, and started three times in that folder (run record "Top rebuilt
+for one-row frames by make signoff, stopped in the second ECO round"). Its lane part
+(run lane-full-j) repeated run lane-full-i's figures exactly and said `SIGNOFF PASS
+scl_lane: 28 passed`. Its top part (run top-t) was routed and went through the first
+ECO round (setup -26.8 ps on the flow's extraction), then stopped in the second round's
+detailed route with DRT-1231, a pin without an access point, which the ECO script's
+retry could not handle. So the top at this commit is not signed off, and the top's
+figures below (run top-s) are of the RTL before commit 37a3b0b.
 
 The RTL now carries five repairs found at the top's ports, each with a bench test that
 failed before it: one-row frames read stale rows above the image (test `height1`),
@@ -46,9 +49,11 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 25 C), which stands in at every corner derated by 10%.
 
 - Closed: the specification, the reference model, the RTL of both levels and the
-  self-checking testbench: 16 of 16 bench runs at the top and 24 of 24 gate-level runs
-  on the top's final netlist (run top-s), coverage and the mutation check at both
-  levels, the four-state reset check (`tests/xprop`, on the RTL of commit e110ea9).
+  self-checking testbench: 16 of 16 bench runs at the top and coverage on the RTL of
+  commit 37a3b0b (`signoff run --only lock,design,bench,coverage`), 24 of 24 gate-level
+  runs on run top-s's netlist of the RTL before it, the mutation check at both levels
+  (the top's on the RTL before commit 37a3b0b), the four-state reset check
+  (`tests/xprop`, on the RTL of commit 37a3b0b).
 - Closed: the lane (`scl_lane`), run lane-full-i, built from an empty build folder at
   commit a6f3572 (lane RTL and flow as at commit c11586c) and signed off on the tree of
   commit e110ea9: `SIGNOFF PASS scl_lane: 28 passed`, with setup +9.7 ps at SS and hold
@@ -80,7 +85,8 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   off but left hold to a timing round whose repair put them back on the pin's trunk
   (-51.1 ps); it stays in the tree and out of `make signoff`.
 - Open, own check `frame_time_edge`: 143 x 9 to 143 x 9 at H_STEP = V_STEP = 4.0 takes
-  408 cycles a frame against the bound of 306 (plan, "Frame time"). A row's columns
+  403 cycles a frame against the bound of 306 on the RTL of commit 37a3b0b (408 before
+  it) (plan, "Frame time"). A row's columns
   past the right edge can only follow all of its input sheets, and the window issues
   them eight a cycle, so such a row takes S + ceil(P/8) cycles plus the row gap (40
   against 34 here); the frame also waits for the next frame's five priming rows. With
@@ -88,11 +94,14 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   takes this setting under about 320 cycles (plan, "Frame time"), so the miss stays
   until the architecture changes. The test runs as an own check, because in the sign-off bench its failing run also stopped
   the coverage and mutation checks. It stands in signoff/pending.
-- Open, found by a probe: a sweep of 2,278 frames of one input row and one output row
-  (scripts not in the repository) found 160 over the frame-time bound on commit
-  bf397c4's RTL, against 1,988 on the RTL before the repairs; 81 of them are centred
-  upscales, one to five cycles over (228 x 1 to 399 x 1: 71 cycles against 66), and
-  the rest crops at upscale ratios or outputs past the right edge.
+- Open, found by a probe: a sweep of 2,795 frame settings, 2,309 of them of one input
+  row and one output row (scripts not in the repository), found 97 one-row settings
+  over the frame-time bound on commit 37a3b0b's RTL (223 on the RTL before it, 1,988
+  before the repairs of commit bf397c4): 78 with outputs past the right edge and 19
+  crops or uncentred steps, which the plan says miss by design. No centred one-row
+  setting is over (83 before). The first frame after a change of the vertical phase or
+  a coefficient write loads the vertical sets in its row gap, about five cycles, and a
+  one-row frame of that kind can be over the bound; this was not measured.
 - Closed, own checks on run top-s after its fifth step: flat timing across the levels
   (setup +2.1 ps at SS and +163.6 ps at FF in the functional mode, hold +23.0 ps at SS
   and +7.5 ps at FF in both modes), channels (7.96 to 8.01 um), SLVT share (top 10.8%,
@@ -115,12 +124,19 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 - Open: latency 18 for 72x6 in and 288x6 out at H_STEP 0.25 with H_INIT 3.0 or 3.25,
   whose last outputs lie beyond the input's right edge. The plan's latency table leaves
   such settings out; whether the requirement's bound covers them is not settled.
-- Not run whole: `make signoff`. Its parts were run one by one through the same
-  Makefile targets from an empty build folder on this machine (15 cores): the lane's
-  flow 30 min on 8 threads and its `signoff run` 19 min with `-j 3`; the top from
-  synthesis to GDS 99 min on 12 threads (detailed routing 38 min), its ECO rounds 36
-  and 34 min and the threshold swap 8 min, its `signoff run` 32 min with `-j 12`, and
-  the own checks 12 min.
+- Open, the top at this commit (run top-t): `make signoff` stopped in the second ECO
+  round. `flow/scripts/eco_timing.tcl` catches the router's DRT-1231 and should clear
+  the named pin's net and route again, but the caught message holds only the code, not
+  the pin, so the retry gives up at once. After the first round the top read setup
+  -26.8 ps, TNS -2.13 ns and hold -3.7 ps on the flow's extraction (run top-s: -23.2 ps
+  and -0.60 ns). The wider threshold swap of `make top-eco5` (25 ps, commit 6c7e030)
+  has not run yet.
+- Times of `make signoff` on this machine (15 cores): the lane's flow 30 min on 8
+  threads and its `signoff run` 19 to 24 min with `-j 3` beside the top's flow; the top
+  from synthesis to GDS 2 h 38 min on 12 threads in run top-t (99 min in run top-s;
+  top-t's detailed route took 66 min and 30 passes), its first ECO round 63 min. From
+  run top-s: the second round 34 min, the fifth step 50 min, the top's `signoff run`
+  32 min and the own checks 12 min.
 - Open: the anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
@@ -129,8 +145,8 @@ estimates at both levels, because the fakeram macros have a typical view only (0
 | target | requirement | measured | source |
 |---|---|---|---|
 | function | every output beat equals the model | 16 of 16 at the top, also 24 of 24 gate-level runs on the top's final netlist; lane bench and gate-level runs pass | `signoff run` of top-s and lane-full-i |
-| latency | at most 17 cycles | 15 (workload) | bench, commit e110ea9 |
-| frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames), met by `frame_time`; missed by `frame_time_edge` (408 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh`, commit e110ea9 |
+| latency | at most 17 cycles | 13 (workload) | bench, commit 37a3b0b |
+| frame time | at most 16 cycles a row over the bound | 8 (workload), 16 (up4 crop frames), met by `frame_time` (228 x 1 to 399 x 1: 66 cycles against 66); missed by `frame_time_edge` (403 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh`, commit 37a3b0b |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run` of lane-full-i and top-s |
 | coverage | 90% of lines and branches | passed at both levels | `signoff run` of lane-full-i and top-s |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
@@ -171,8 +187,9 @@ HOME it passed in 14 minutes on this 15-core machine at commit 23c7126.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It fails unless
-both levels say `SIGNOFF PASS` and every own check passes. It has not been
-run as one command yet: runs lane-full-g and top-k ran its parts one by one through the
+both levels say `SIGNOFF PASS` and every own check passes. Its first run as one
+command (runs lane-full-j and top-t) stopped in the top's second ECO round (Status).
+Before that, runs lane-full-g and top-k ran its parts one by one through the
 same targets (Status).
 
 | target | what it does |
