@@ -288,13 +288,21 @@ puts "eco_timing: [llength $changed] cells changed, [dict size $near] with their
 
 global_route -end_incremental
 
-# A pin without an access point (DRT-1231) loses its net's wires too, and the route
-# starts again, at most ECO_ROUTE_TRIES times. So do the nets of violations left at the
-# end of a route: in run top-p the ECO's first route still ended with violations on
+# A pin without an access point (DRT-1231) gets its cell flipped in its row, which keeps
+# the footprint and gives the pins other access, and the cell's nets lose their wires;
+# the route then starts again, at most ECO_ROUTE_TRIES times. The error that the catch
+# returns holds only the code, so the pin is read from the router's output. In run
+# top-t the second round stopped on the D pin of a sheet bus register, whose net had
+# already lost its wires. Nets of violations left at the end of a route are routed
+# again too: in run top-p the ECO's first route still ended with violations on
 # cfg_addr[5].
 set eco_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set flip {R0 MY MY R0 MX R180 R180 MX}
 for {set try 1} {1} {incr try} {
-  if {![catch {detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+  set route_output [utl::teeStringEnd]
+  if {!$failed} {
     set left [eco_report_nets $block $eco_drc]
     if {[llength $left] == 0} {
       break
@@ -314,20 +322,30 @@ for {set try 1} {1} {incr try} {
   if {$try >= $::env(ECO_ROUTE_TRIES) || ![string match *DRT-1231* $message]} {
     error "eco_timing: detailed route failed after $try tries: $message"
   }
-  set cleared 0
-  foreach word [regexp -all -inline {[^ \t\n'"()]+/[A-Za-z0-9_]+} $message] {
-    set iterm [$block findITerm $word]
+  set flipped 0
+  foreach line [split $route_output "\n"] {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} continue
+    set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+    set inst [$iterm getInst]
+    set orient [$inst getOrient]
+    if {![dict exists $flip $orient]} continue
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get $flip $orient]
+    $inst setLocation $x $y
+    foreach inst_iterm [$inst getITerms] {
+      set net [$inst_iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    puts "eco_timing: $pin_name has no access point, [$inst getName] flipped from $orient"
+    incr flipped
   }
-  if {$cleared == 0} {
-    error "eco_timing: DRT-1231 named no pin with a routed net: $message"
+  if {$flipped == 0} {
+    error "eco_timing: DRT-1231 named no pin of a cell that can be flipped: $message"
   }
-  puts "eco_timing: try $try stopped with DRT-1231, $cleared nets cleared, routing again"
+  puts "eco_timing: try $try stopped with DRT-1231, $flipped cells flipped, routing again"
 }
 
 filler_placement $::env(FILL_CELLS)
