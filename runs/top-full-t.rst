@@ -77,3 +77,12 @@ the cell before routing again.
 
 ``make signoff`` therefore exited with status 2 after 34 minutes of its third start.
 Run top-s, on the RTL before commit 37a3b0b, stays the last signed-off top.
+
+Commit 64e0f79 reads the pin from the router's output (``utl::teeStringBegin``) and
+flips the pin's cell in its row, keeping its footprint, before the next try. The
+first round's database was kept: that round's route had no DRT-1231, so the changed
+code is not reached there and its result stays the same, and its input stamp was
+renewed by hand (``scripts/stamp.sh``) rather than running it again. From there,
+``make signoff-top``, ``make checks`` and ``scripts/signoff_verdict.py`` (the steps of
+the ``signoff`` target after the lane, whose sign-off had passed twice) were started at
+commit 64e0f79.
