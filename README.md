@@ -31,7 +31,7 @@ for one-row frames by make signoff, stopped in the second ECO round"). Its lane 
 scl_lane: 28 passed`. Its top part (run top-t) was routed and went through the first
 ECO round (setup -26.8 ps on the flow's extraction), then stopped in the second round's
 detailed route with DRT-1231, a pin without an access point, which the ECO script's
-retry could not handle. So the top at this commit is not signed off, and the top's
+retry could not handle (mended at commit 64e0f79, and the round started again). So the top at this commit is not signed off, and the top's
 figures below (run top-s) are of the RTL before commit 37a3b0b.
 
 The RTL now carries five repairs found at the top's ports, each with a bench test that
@@ -42,8 +42,9 @@ frame started right after an isp reset ignored a pending commit (`reset_commit`)
 frames took too long where outputs run past the right edge or the frame has one row
 (`frame_time`). The crossing list, the hand-off views and the verdict of `make signoff`
 were repaired with them. The lane's RTL did not change, and the lane was rebuilt and
-signed off again; the top was rebuilt from synthesis. On that RTL both levels said
-`SIGNOFF PASS`, but the design was not signed off: `make signoff` fails on the own check
+signed off again; the top was rebuilt from synthesis. On the RTL of commit bf397c4
+both levels said `SIGNOFF PASS` (runs lane-full-i and top-s), but the design was not
+signed off: `make signoff` fails on the own check
 `frame_time_edge` (below). The slacks at SS and FF and the power are
 estimates at both levels, because the fakeram macros have a typical view only (0.7 V,
 25 C), which stands in at every corner derated by 10%.
