@@ -85,4 +85,12 @@ code is not reached there and its result stays the same, and its input stamp was
 renewed by hand (``scripts/stamp.sh``) rather than running it again. From there,
 ``make signoff-top``, ``make checks`` and ``scripts/signoff_verdict.py`` (the steps of
 the ``signoff`` target after the lane, whose sign-off had passed twice) were started at
-commit 64e0f79.
+commit 64e0f79. The second round's route stopped in its third pass on the same pin as
+before, and this time the retry worked::
+
+    [ERROR DRT-1231] Pin u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_/D does not have access point
+    eco_timing: u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_/D has no access point, u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_ flipped from R0
+    eco_timing: try 1 stopped with DRT-1231, 1 cells flipped, routing again
+
+The session ended during that second try, so the second round's result, the fifth
+step, the top's sign-off and the own checks are not known.

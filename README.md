@@ -133,7 +133,8 @@ estimates at both levels, because the fakeram macros have a typical view only (0
   and -0.60 ns). The wider threshold swap of `make top-eco5` (25 ps, commit 6c7e030)
   has not run yet. Commit 64e0f79 reads the pin from the router's output and flips its
   cell before the next try; the second round was started again from the first round's
-  database with it, and its result is not in this commit.
+  database with it, met the same pin, flipped its cell and routed again, and its result
+  is not known at this commit.
 - Times of `make signoff` on this machine (15 cores): the lane's flow 30 min on 8
   threads and its `signoff run` 19 to 24 min with `-j 3` beside the top's flow; the top
   from synthesis to GDS 2 h 38 min on 12 threads in run top-t (99 min in run top-s;
