@@ -92,5 +92,5 @@ before, and this time the retry worked::
     eco_timing: u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_/D has no access point, u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_ flipped from R0
     eco_timing: try 1 stopped with DRT-1231, 1 cells flipped, routing again
 
-The session ended during that second try, so the second round's result, the fifth
+The second try was still running when this record was written, so the second round's result, the fifth
 step, the top's sign-off and the own checks are not known.
