@@ -313,7 +313,7 @@ top-clean:
 	rm -rf $(BUILD)/feshie_scl $(BUILD)/feshie_scl_early $(HANDOFF) $(STAMPS)/top-*
 
 # Model, cases and own checks
-.PHONY: model-test cases xprop
+.PHONY: model-test cases xprop window
 model-test:
 	python3 -m pytest -q model/test_model.py
 
@@ -322,6 +322,9 @@ cases:
 
 xprop:
 	bash tests/xprop/run.sh
+
+window:
+	bash tests/window/run.sh
 
 # Sign-off command, by group; each run gets its own folder because a run empties it
 SIGNOFF_OUT = $(CURDIR)/build/signoff-make
@@ -388,7 +391,7 @@ signoff: signoff-lane signoff-top
 
 # The test command of the README and CI
 .PHONY: test
-test: model-test xprop bench mutants lane-check early-lane early-top
+test: model-test xprop window bench mutants lane-check early-lane early-top
 	@echo "make test: all steps passed"
 
 # Layout pictures for the README, from the routed databases, or from the top's clock tree

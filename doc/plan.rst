@@ -173,13 +173,20 @@ coef_rdata          out   32     part read by the last read command, valid 3 cyc
 sheet_valid         in    1      sheet_data becomes the newest window sheet
 sheet_first         in    1      first sheet of a row: older window sheets get left padding
 sheet_data          in    128    eight vertically filtered pixels, edge values already applied
-h_lpos              in    5      window index of the leftmost luma tap
+h_lpos              in    5      window index of the leftmost luma tap (0 to 27), or 31
 h_phase             in    6      luma phase, the coefficient word read this cycle
-h_cpos              in    5      window index of the leftmost chroma tap
+h_cpos              in    5      window index of the leftmost chroma tap (0 to 25)
 h_csel              in    1      chroma set select e
 h_stall             in    1      from the spine, not registered: holds stages 6 to 9
 slot_pixel          out   16     horizontal result of the inputs presented 4 unstalled cycles earlier
 ==================  ====  =====  =============================================================
+
+Window indices 24 to 35 read as right-edge padding of the newest sheet: Y of index 23,
+and C of index 22 or 23, whichever has the tap's parity. When a sheet with
+``sheet_first`` enters, the lane keeps Y of index 23 and C of indices 22 and 23 of the
+sheet that was newest until then (the held edge). A slot with ``h_lpos`` = 31 takes
+every luma tap from the held Y and every chroma tap from the held C of the parity of
+``h_cpos``.
 
 Rules the top keeps:
 
