@@ -141,7 +141,23 @@ module scl_hctrl (
   logic        flush;
   logic [2:0]  flush_offset;
 
-  assign h_idle = state == H_IDLE;
+  // frame start
+  // The stall can close the state gate in the cycle of out_load, because a frame's last
+  // row goes idle with beats still in stages 5 to 9. The load is kept in its own
+  // register until the state registers take it, and the row sequencer sees this side as
+  // busy meanwhile.
+  logic load_held;
+  logic starting;
+
+  assign starting = out_load || load_held;
+
+  always_ff @(posedge clk)
+    if (rst)
+      load_held <= 1'b0;
+    else
+      load_held <= state == H_IDLE && starting;
+
+  assign h_idle = state == H_IDLE && !load_held;
 
   // After three padding sheets the window is all padding, whose columns repeat every
   // two, so the columns left in the row are issued eight a cycle at window positions
@@ -345,7 +361,7 @@ module scl_hctrl (
       else if (block != 2'd0)
         block <= block - 2'd1;
 
-      if (state == H_IDLE && out_load)
+      if (state == H_IDLE && starting)
         out_row <= 14'd0;
       else if (state == H_END && pause == 3'd0 && row_done && out_row + 14'd1 != out_height)
         out_row <= out_row + 14'd1;
@@ -390,7 +406,7 @@ module scl_hctrl (
         H_IDLE: begin
           if (pause != 3'd0)
             pause_after = pause - 3'd1;
-          if (out_load) begin
+          if (starting) begin
             state_after      = H_ROW;
             rest_after       = out_width;
             offset_after     = 3'd0;
