@@ -260,8 +260,22 @@ module scl_lookahead #(
     .value     ({outstanding_idle, outstanding_issue})
   );
 
-  assign issue_ok_idle  = !owed_idle && need_idle <= 13'(PIPELINE) && outstanding < 3'(FIFO_DEPTH);
-  assign issue_ok_issue = !owed_issue && need_issue <= 13'(PIPELINE) && outstanding < 3'(FIFO_DEPTH - 1);
+  logic allowed_idle;
+  logic allowed_issue;
+
+  assign allowed_idle  = !owed_idle && need_idle <= 13'(PIPELINE) && outstanding < 3'(FIFO_DEPTH);
+  assign allowed_issue = !owed_issue && need_issue <= 13'(PIPELINE) && outstanding < 3'(FIFO_DEPTH - 1);
+
+  // Between frames every count in the queue belongs to a sheet of the older frame, and
+  // the input port holds the new frame's first beat until out_load. Sent any earlier,
+  // it would wait out the older row's pause, and the beats after it would wait for its
+  // count. A beat already held in stage 1 goes on issue_ok as before. No beat goes while
+  // a count is owed, so the owed count is the only one taken in such a cycle.
+  logic between;
+
+  assign between        = state == C_IDLE && !out_load;
+  assign issue_ok_idle  = allowed_idle && !(between && work_count <= 3'(owed));
+  assign issue_ok_issue = allowed_issue && !(between && work_count == 3'd1);
 
   // Every update is formed with and without a beat of the row, and the late beat only
   // picks one.
@@ -270,8 +284,8 @@ module scl_lookahead #(
   logic [2:0]  outstanding_next;
   logic        issue_ok_next;
 
-  assign update_idle  = {need_idle, owed_idle, read_idle, count_idle, outstanding_idle, issue_ok_idle};
-  assign update_issue = {need_issue, owed_issue, read_issue, count_issue, outstanding_issue, issue_ok_issue};
+  assign update_idle  = {need_idle, owed_idle, read_idle, count_idle, outstanding_idle, allowed_idle};
+  assign update_issue = {need_issue, owed_issue, read_issue, count_issue, outstanding_issue, allowed_issue};
 
   scl_late_pick #(.WIDTH(23)) u_beat_pick (
     .pick      (beat_in_row),
