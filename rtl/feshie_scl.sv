@@ -276,7 +276,6 @@ module feshie_scl (
   logic [127:0] vout;
   logic         real_available;
   logic         present;
-  logic         present_padding;
   logic         pop;
   logic [127:0] sheet_data;
 
@@ -290,7 +289,6 @@ module feshie_scl (
     .vout            (vout),
     .real_available  (real_available),
     .present         (present),
-    .present_padding (present_padding),
     .pop             (pop),
     .sheet_data      (sheet_data)
   );
@@ -331,7 +329,6 @@ module feshie_scl (
     .h_idle          (h_idle),
     .real_available  (real_available),
     .present         (present),
-    .present_padding (present_padding),
     .pop             (pop),
     .beat_in_row     (beat_in_row),
     .issue_idle      (issue_idle),

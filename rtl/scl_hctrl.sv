@@ -21,7 +21,6 @@ module scl_hctrl (
   // sheet bus
   input  logic         real_available,
   output logic         present,
-  output logic         present_padding,
   output logic         pop,
 
   // input scheduler
@@ -135,8 +134,9 @@ module scl_hctrl (
   logic [7:0]  below;
   logic [10:0] sheets;
   logic [2:0]  pause;
-  logic [1:0]  padded;
-  logic        flooded;
+  logic        filled;
+  logic        closing;
+  logic        beyond;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
@@ -159,11 +159,6 @@ module scl_hctrl (
 
   assign h_idle = state == H_IDLE && !load_held;
 
-  // After three padding sheets the window is all padding, whose columns repeat every
-  // two, so the columns left in the row are issued eight a cycle at window positions
-  // of the same parity, without moving the window.
-  assign flooded = padded == 2'd3;
-
   // stage 5 to 9 slot control, tracked alongside the lanes
   logic [3:0] count_pipe  [5:9];
   logic [2:0] offset_pipe [5:9];
@@ -177,6 +172,7 @@ module scl_hctrl (
   logic [175:0]     multiples;
   logic [191:0]     thresholds;
   logic [183:0]     sums;
+  logic [7:0]       wrapped;
   logic [22:0]      sum [8];
   logic             real_left;
   logic             available;
@@ -207,6 +203,7 @@ module scl_hctrl (
   logic [1:0]       sof;
   logic             drain;
   logic             row_done;
+  logic [1:0][7:0]  past;
 
   for (genvar i = 0; i < 8; i++) begin : g_sum
     assign sum[i] = sums[23*i +: 23];
@@ -222,7 +219,7 @@ module scl_hctrl (
     assign thresholds[24*i +: 24] = threshold[i];
   end
 
-  assign real_left = sheets != in_beats;
+  assign real_left = !filled;
   assign available = real_left ? real_available : 1'b1;
 
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
@@ -244,8 +241,10 @@ module scl_hctrl (
     .rest            (rest),
     .deciding        (deciding),
     .available       (available),
-    .flooded         (flooded),
+    .filled          (filled),
+    .closing         (closing),
     .sums            (sums),
+    .sums_wrapped    (wrapped),
     .advance         (unused_advance),
     .first_fits      (first_fits),
     .advance_fitting (advance_fitting),
@@ -316,15 +315,16 @@ module scl_hctrl (
   // cannot merge with the others.
   localparam int ADVANCE_POSITION = 0;
   localparam int ADVANCE_STATE    = 1;
-  localparam int ADVANCE_SLOT     = 2;
+  localparam int ADVANCE_LUMA     = 2;
   localparam int ADVANCE_PIPE     = 3;
   localparam int ADVANCE_SHEET    = 4;
   localparam int ADVANCE_SCHEDULE = 5;
+  localparam int ADVANCE_CHROMA   = 6;
 
-  logic [5:0] advance;
+  logic [6:0] advance;
   logic       scheduled_pop;
 
-  for (genvar c = 0; c < 6; c++) begin : g_advance
+  for (genvar c = 0; c < 7; c++) begin : g_advance
     scl_late_pick u_pick (
       .pick      (first_fits),
       .when_high (advance_fitting),
@@ -333,12 +333,12 @@ module scl_hctrl (
     );
   end
 
-  assign present         = advance[ADVANCE_SHEET] && !stall;
-  assign present_padding = !real_left;
-  assign pop             = ((advance[ADVANCE_SHEET] && real_left) || drain) && !stall;
+  // The window advances only while real sheets are left.
+  assign present = advance[ADVANCE_SHEET] && !stall;
+  assign pop     = (advance[ADVANCE_SHEET] || drain) && !stall;
 
   // the same pop for the input scheduler, from its own copy of the advance
-  assign scheduled_pop = ((advance[ADVANCE_SCHEDULE] && real_left) || drain) && !stall;
+  assign scheduled_pop = (advance[ADVANCE_SCHEDULE] || drain) && !stall;
 
   // state update
   // The gate is held open during the reset so that the reset values load.
@@ -369,7 +369,7 @@ module scl_hctrl (
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 2 + 1 + 3;
+  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 3 + 1 + 3;
 
   logic [1:0][30:0]         position_outcome;
   logic [1:0][ROW_BITS-1:0] row_outcome;
@@ -385,7 +385,9 @@ module scl_hctrl (
     logic [7:0]  below_after;
     logic [10:0] sheets_after;
     logic [2:0]  pause_after;
-    logic [1:0]  padded_after;
+    logic        filled_after;
+    logic        closing_after;
+    logic        beyond_after;
     logic        flush_after;
     logic [2:0]  flush_offset_after;
 
@@ -398,7 +400,7 @@ module scl_hctrl (
       below_after        = below;
       sheets_after       = sheets;
       pause_after        = pause;
-      padded_after       = padded;
+      beyond_after       = beyond;
       flush_after        = flush;
       flush_offset_after = flush_offset;
 
@@ -414,7 +416,7 @@ module scl_hctrl (
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = start_below;
             sheets_after     = 11'd0;
-            padded_after     = 2'd0;
+            beyond_after     = 1'b0;
           end
         end
         H_ROW: begin
@@ -425,10 +427,9 @@ module scl_hctrl (
           rest_after       = rest_next[a];
           offset_after     = offset_next[a];
           first_beat_after = first_beat && !(|(pick[a] & fill_full));
-          if (a == 1 && real_left)
+          if (a == 1)
             sheets_after = sheets + 11'd1;
-          if (a == 1 && !real_left && !flooded)
-            padded_after = padded + 2'd1;
+          beyond_after = beyond || ((a == 1 ? closing : filled) && &past[a][1:0]);
           if (row_end[a]) begin
             state_after        = H_END;
             pause_after        = 3'(ROW_PAUSE);
@@ -451,19 +452,22 @@ module scl_hctrl (
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = restart_below;
             sheets_after     = 11'd0;
-            padded_after     = 2'd0;
+            beyond_after     = 1'b0;
             state_after      = (out_row + 14'd1 == out_height) ? H_IDLE : H_ROW;
           end
         end
         default:
           state_after = H_IDLE;
       endcase
+
+      filled_after  = sheets_after == in_beats;
+      closing_after = sheets_after + 11'd1 == in_beats;
     end
 
     assign position_outcome[a] = {position_after, below_after};
     assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, pause_after, padded_after, flush_after,
-                                  flush_offset_after};
+                                  sheets_after, pause_after, filled_after, closing_after,
+                                  beyond_after, flush_after, flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -491,22 +495,27 @@ module scl_hctrl (
       below        <= 8'd0;
       sheets       <= 11'd0;
       pause        <= 3'd0;
-      padded       <= 2'd0;
+      filled       <= 1'b0;
+      closing      <= 1'b0;
+      beyond       <= 1'b0;
       flush        <= 1'b0;
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, rest, offset, first_beat, sheets, pause, padded, flush, flush_offset} <= row_picked;
+      {state, rest, offset, first_beat, sheets, pause, filled, closing, beyond, flush,
+       flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands
-  // The advance moves every position down by one sheet, which changes neither parity
-  // nor phase nor the low three bits of a window index, so only the top two bits of
-  // each index wait for it.
+  // A column whose taps all lie past window index 23 reads the right-edge padding at
+  // index 24 and its own parity. Once the window stays, the position runs on and its
+  // integer part can wrap. A slot whose sum wrapped is past, and once the first two
+  // pending columns are past, every later one of the row is too (beyond), which covers
+  // the position's own wrap.
   logic        slot_clk;
-  logic [31:0] window_stay;
-  logic [31:0] window_advanced;
-  logic [31:0] window_picked;
+  logic [79:0] command_stay;
+  logic [79:0] command_advanced;
+  logic [79:0] command_picked;
 
   scl_clock_gate u_slot_gate (
     .clk         (clk),
@@ -518,35 +527,50 @@ module scl_hctrl (
   for (genvar i = 0; i < 8; i++) begin : g_slot
     logic [6:0] centre;
     logic       select;
-    logic [4:0] luma_now;
-    logic [4:0] chroma_now;
-    logic [4:0] luma_advanced;
-    logic [4:0] chroma_advanced;
+    logic [6:0] luma_index;
+    logic [6:0] chroma_index;
+    logic [6:0] luma_advanced;
+    logic [6:0] chroma_advanced;
+    logic [4:0] chroma_edge;
 
     assign centre          = sum[i][22:16] + 7'(sum[i][15]);
     assign select          = centre[0] ^ offset[0] ^ 1'(i);
-    assign luma_now        = 5'(sum[i][22:16] - 7'(LUMA_LEFT));
-    assign chroma_now      = 5'(centre - 7'(select) - 7'(CHROMA_LEFT));
-    assign luma_advanced   = luma_now - 5'd8;
-    assign chroma_advanced = chroma_now - 5'd8;
+    assign luma_index      = sum[i][22:16] - 7'(LUMA_LEFT);
+    assign chroma_index    = centre - 7'(select) - 7'(CHROMA_LEFT);
+    assign luma_advanced   = luma_index - 7'd8;
+    assign chroma_advanced = chroma_index - 7'd8;
+    assign chroma_edge     = {4'b1100, offset[0] ^ 1'(i)};
 
-    assign window_stay[4*i +: 4]     = flooded ? 4'd0 : {luma_now[4:3], chroma_now[4:3]};
-    assign window_advanced[4*i +: 4] = {luma_advanced[4:3], chroma_advanced[4:3]};
+    assign past[0][i] = beyond || wrapped[i] || chroma_index > 7'd23;
+    assign past[1][i] = wrapped[i] || chroma_index > 7'd31;
+
+    assign command_stay[10*i +: 10]     = past[0][i] ? {5'd24, chroma_edge} :
+                                          {luma_index[4:0], chroma_index[4:0]};
+    assign command_advanced[10*i +: 10] = past[1][i] ? {5'd24, chroma_edge} :
+                                          {luma_advanced[4:0], chroma_advanced[4:0]};
 
     always_ff @(posedge slot_clk) begin
-      h_lpos[5*i +: 5]  <= {window_picked[4*i + 2 +: 2], luma_now[2:0]};
+      {h_lpos[5*i +: 5], h_cpos[5*i +: 5]} <= command_picked[10*i +: 10];
       h_phase[6*i +: 6] <= sum[i][15:10];
-      h_cpos[5*i +: 5]  <= {window_picked[4*i +: 2], chroma_now[2:0]};
       h_csel[i]         <= select;
     end
   end
 
-  scl_late_pick #(.WIDTH(32)) u_window_pick (
-    .pick      (advance[ADVANCE_SLOT]),
-    .when_high (window_advanced),
-    .when_low  (window_stay),
-    .value     (window_picked)
-  );
+  for (genvar i = 0; i < 8; i++) begin : g_command_pick
+    scl_late_pick #(.WIDTH(5)) u_luma_pick (
+      .pick      (advance[ADVANCE_LUMA]),
+      .when_high (command_advanced[10*i + 5 +: 5]),
+      .when_low  (command_stay[10*i + 5 +: 5]),
+      .value     (command_picked[10*i + 5 +: 5])
+    );
+
+    scl_late_pick #(.WIDTH(5)) u_chroma_pick (
+      .pick      (advance[ADVANCE_CHROMA]),
+      .when_high (command_advanced[10*i +: 5]),
+      .when_low  (command_stay[10*i +: 5]),
+      .value     (command_picked[10*i +: 5])
+    );
+  end
 
   // slot control pipeline
   logic            pipe_clk;

@@ -45,8 +45,8 @@ module scl_lookahead #(
   logic [13:0]      row;
   logic [10:0]      sheets;
   logic [2:0]       pause;
-  logic [1:0]       padded;
-  logic             flooded;
+  logic             filled;
+  logic             closing;
   logic [10:0]      work;
   logic             counting;
   logic             stepping;
@@ -61,10 +61,10 @@ module scl_lookahead #(
   logic [1:0][3:0]  unused_count;
   logic [1:0][8:0]  unused_pick;
   logic [183:0]     unused_sums;
+  logic [7:0]       unused_wrapped;
   logic             unused_first_fits;
   logic             unused_advance_fitting;
   logic             unused_advance_blocked;
-  logic             real_advance;
   logic             drain;
   logic             frame_end;
   logic             record;
@@ -78,7 +78,8 @@ module scl_lookahead #(
 
   assign work_full = work_count == 3'(WORK_DEPTH);
   assign idle      = state == C_IDLE;
-  assign flooded   = padded == 2'd3;
+  assign filled    = sheets == in_beats;
+  assign closing   = sheets + 11'd1 == in_beats;
   assign stepping  = state != C_IDLE && !work_full;
 
   scl_hrule u_rule (
@@ -90,8 +91,10 @@ module scl_lookahead #(
     .rest            (rest),
     .deciding        (stepping && state == C_ROW),
     .available       (1'b1),
-    .flooded         (flooded),
+    .filled          (filled),
+    .closing         (closing),
     .sums            (unused_sums),
+    .sums_wrapped    (unused_wrapped),
     .advance         (advance),
     .first_fits      (unused_first_fits),
     .advance_fitting (unused_advance_fitting),
@@ -111,11 +114,10 @@ module scl_lookahead #(
   // Sheets that the row never reaches are drained one a cycle from the row end on.
   // The horizontal control takes them during its row-end pause, and the model must
   // count them there too, or they come late and the next row waits for them.
-  assign real_advance = advance && sheets != in_beats;
-  assign drain        = stepping && state == C_END && sheets != in_beats;
-  assign frame_end    = stepping && state == C_END && pause == 3'd0 && sheets == in_beats &&
-                        row + 14'd1 == out_height;
-  assign record       = counting && (real_advance || drain || frame_end);
+  assign drain     = stepping && state == C_END && !filled;
+  assign frame_end = stepping && state == C_END && pause == 3'd0 && filled &&
+                     row + 14'd1 == out_height;
+  assign record    = counting && (advance || drain || frame_end);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -125,7 +127,6 @@ module scl_lookahead #(
       row      <= 14'd0;
       sheets   <= 11'd0;
       pause    <= 3'd0;
-      padded   <= 2'd0;
       work     <= 11'd0;
       counting <= 1'b0;
     end else if (state == C_IDLE) begin
@@ -135,12 +136,11 @@ module scl_lookahead #(
         rest     <= out_width;
         row      <= 14'd0;
         sheets   <= 11'd0;
-        padded   <= 2'd0;
         work     <= 11'd0;
         counting <= 1'b0;
       end
     end else if (stepping) begin
-      if (real_advance || drain) begin
+      if (advance || drain) begin
         work     <= 11'd1;
         counting <= 1'b1;
         sheets   <= sheets + 11'd1;
@@ -151,8 +151,6 @@ module scl_lookahead #(
         C_ROW: begin
           position <= position_next;
           rest     <= rest_next;
-          if (advance && sheets == in_beats && !flooded)
-            padded <= padded + 2'd1;
           if (row_end) begin
             state <= C_END;
             pause <= 3'(ROW_PAUSE);
@@ -161,11 +159,10 @@ module scl_lookahead #(
         C_END:
           if (pause != 3'd0)
             pause <= pause - 3'd1;
-          else if (sheets == in_beats) begin
+          else if (filled) begin
             position <= ROW_ORIGIN + 23'(h_init);
             rest     <= out_width;
             sheets   <= 11'd0;
-            padded   <= 2'd0;
             if (frame_end)
               state <= C_IDLE;
             else begin
