@@ -153,6 +153,8 @@ module scl_row_seq (
   logic        vcoef_ready;
   logic        vcoef_settle;
   logic        vcoef_kept;
+  logic [5:0]  phase_wanted;
+  logic        phase_kept;
   logic        bound_done;
 
   // input side state
@@ -416,6 +418,7 @@ module scl_row_seq (
           if (replay_step)
             replay_steps <= replay_steps + 11'd1;
           if (row_done) begin
+            vcoef_ready   <= vcoef_ready || vcoef_settle || phase_kept;
             out_row       <= out_row + 14'd1;
             position      <= position_next;
             macro_top_tap <= mod5_add(macro_top_tap, position_next[19:16] - position[19:16]);
@@ -428,8 +431,9 @@ module scl_row_seq (
     end
 
   // vertical sets in the lanes' next buffer
-  // A row start copies the next buffer and leaves it as it is, so a frame whose first
-  // row has the phase loaded last needs no load, unless a coefficient write came since.
+  // A row start copies the next buffer and leaves it as it is, so a row or a frame whose
+  // first row has the phase loaded last needs no load, unless a coefficient write came
+  // since.
   logic [5:0] loaded_phase;
   logic       loaded_valid;
 
@@ -445,7 +449,9 @@ module scl_row_seq (
     if (vcoef_fired)
       loaded_phase <= vcoef_phase;
 
-  assign vcoef_kept = loaded_valid && !coef_write && loaded_phase == in_set[128:123];
+  assign vcoef_kept   = loaded_valid && !coef_write && loaded_phase == in_set[128:123];
+  assign phase_wanted = (track == T_START || track == T_RUN) ? position_next[15:10] : position[15:10];
+  assign phase_kept   = loaded_valid && !coef_write && loaded_phase == phase_wanted;
 
   // Vertical sets of the next row to start. The request is a register, and it drops in
   // the cycle after the horizontal control takes it.
@@ -453,12 +459,12 @@ module scl_row_seq (
     if (rst)
       vcoef_req <= 1'b0;
     else
-      vcoef_req <= !vcoef_ready && !vcoef_settle && !vcoef_fired && !start_now &&
+      vcoef_req <= !vcoef_ready && !vcoef_settle && !vcoef_fired && !start_now && !phase_kept &&
                    (track == T_SETUP || track == T_TAPS || track == T_READY ||
                     ((track == T_START || track == T_RUN) && !last_out_row && !row_done));
 
   always_ff @(posedge clk)
-    vcoef_phase <= (track == T_START || track == T_RUN) ? position_next[15:10] : position[15:10];
+    vcoef_phase <= phase_wanted;
 
   // input side
   // A frame start sets up the input side whatever else happens in its cycle.
