@@ -218,6 +218,8 @@ module feshie_scl (
   logic [13:0]  out_height;
   logic [18:0]  out_h_step;
   logic [18:0]  out_h_init;
+  logic [15:0]  out_v_step_low;
+  logic [15:0]  out_v_init_low;
   logic         out_load;
   logic         wr_valid;
   logic         wr_first;
@@ -261,6 +263,8 @@ module feshie_scl (
     .out_height       (out_height),
     .out_h_step       (out_h_step),
     .out_h_init       (out_h_init),
+    .out_v_step_low   (out_v_step_low),
+    .out_v_init_low   (out_v_init_low),
     .out_load         (out_load),
     .wr_valid         (wr_valid),
     .wr_first         (wr_first),
@@ -325,6 +329,8 @@ module feshie_scl (
     .out_height      (out_height),
     .h_step          (out_h_step),
     .h_init          (out_h_init),
+    .v_step          (out_v_step_low),
+    .v_init          (out_v_init_low),
     .out_load        (out_load),
     .h_idle          (h_idle),
     .real_available  (real_available),

@@ -15,6 +15,8 @@ module scl_hctrl (
   input  logic [13:0]  out_height,
   input  logic [18:0]  h_step,
   input  logic [18:0]  h_init,
+  input  logic [15:0]  v_step,
+  input  logic [15:0]  v_init,
   input  logic         out_load,
   output logic         h_idle,
 
@@ -222,13 +224,33 @@ module scl_hctrl (
   assign real_left = !filled;
   assign available = real_left ? real_available : 1'b1;
 
+  // row chaining
+  // A row whose last sheet is in goes straight on to the next row of its frame. The
+  // row-end pause is kept for a waiting command and for a row whose vertical phase
+  // differs from the row before, whose sets the lanes must load. The input scheduler
+  // decides the same from its own copy of the vertical position. A spilled beat still
+  // takes one cycle.
+  logic [15:0] vertical;
+  logic [15:0] vertical_next;
+  logic        reload;
+  logic        waiting;
+  logic        last_row;
+  logic [1:0]  chain;
+
+  assign vertical_next = vertical + v_step;
+  assign reload        = vertical_next[15:10] != vertical[15:10];
+  assign waiting       = reload || cmd_pending;
+  assign last_row = out_row + 14'd1 == out_height;
+  assign chain[0] = filled && !waiting && !last_row;
+  assign chain[1] = closing && !waiting && !last_row;
+
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
   // start during the pause. The scheduler can end the frame later than this side does.
   logic schedule_idle;
   logic frame_tail;
 
-  assign frame_tail = !flush && !real_left && schedule_idle && out_row + 14'd1 == out_height;
+  assign frame_tail = !flush && !real_left && schedule_idle && last_row;
 
   scl_hrule #(
     .CARRIED_BELOW (1'b1)
@@ -352,24 +374,16 @@ module scl_hctrl (
   );
 
   always_ff @(posedge state_clk)
-    if (rst) begin
-      out_row <= 14'd0;
-      block   <= 2'd0;
-    end else begin
-      if (command)
-        block <= 2'd2;
-      else if (block != 2'd0)
-        block <= block - 2'd1;
-
-      if (state == H_IDLE && starting)
-        out_row <= 14'd0;
-      else if (state == H_END && pause == 3'd0 && row_done && out_row + 14'd1 != out_height)
-        out_row <= out_row + 14'd1;
-    end
+    if (rst)
+      block <= 2'd0;
+    else if (command)
+      block <= 2'd2;
+    else if (block != 2'd0)
+      block <= block - 2'd1;
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 3 + 1 + 3;
+  localparam int ROW_BITS = 2 + 14 + 16 + 14 + 3 + 1 + 11 + 3 + 3 + 1 + 3;
 
   logic [1:0][30:0]         position_outcome;
   logic [1:0][ROW_BITS-1:0] row_outcome;
@@ -378,6 +392,8 @@ module scl_hctrl (
 
   for (genvar a = 0; a < 2; a++) begin : g_outcome
     logic [1:0]  state_after;
+    logic [13:0] out_row_after;
+    logic [15:0] vertical_after;
     logic [13:0] rest_after;
     logic [2:0]  offset_after;
     logic        first_beat_after;
@@ -393,6 +409,8 @@ module scl_hctrl (
 
     always_comb begin
       state_after        = state;
+      out_row_after      = out_row;
+      vertical_after     = vertical;
       rest_after         = rest;
       offset_after       = offset;
       first_beat_after   = first_beat;
@@ -410,6 +428,8 @@ module scl_hctrl (
             pause_after = pause - 3'd1;
           if (starting) begin
             state_after      = H_ROW;
+            out_row_after    = 14'd0;
+            vertical_after   = v_init;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
@@ -420,6 +440,7 @@ module scl_hctrl (
           end
         end
         H_ROW: begin
+          flush_after = 1'b0;
           if (pause != 3'd0)
             pause_after = pause - 3'd1;
           position_after   = position_next[a];
@@ -431,10 +452,23 @@ module scl_hctrl (
             sheets_after = sheets + 11'd1;
           beyond_after = beyond || ((a == 1 ? closing : filled) && &past[a][1:0]);
           if (row_end[a]) begin
-            state_after        = H_END;
-            pause_after        = 3'(ROW_PAUSE);
             flush_after        = spill[a];
             flush_offset_after = offset_next[a];
+            if (chain[a]) begin
+              out_row_after    = out_row + 14'd1;
+              vertical_after   = vertical_next;
+              rest_after       = out_width;
+              offset_after     = 3'd0;
+              first_beat_after = 1'b1;
+              position_after   = ROW_ORIGIN + 23'(h_init);
+              below_after      = restart_below;
+              sheets_after     = 11'd0;
+              beyond_after     = 1'b0;
+              pause_after      = 3'(spill[a]);
+            end else begin
+              state_after = H_END;
+              pause_after = (waiting || last_row) ? 3'(ROW_PAUSE) : 3'd0;
+            end
           end
         end
         H_END: begin
@@ -446,6 +480,8 @@ module scl_hctrl (
           else if (pause != 3'd0)
             pause_after = pause - 3'd1;
           else if (row_done) begin
+            out_row_after    = last_row ? out_row : out_row + 14'd1;
+            vertical_after   = vertical_next;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
@@ -453,7 +489,7 @@ module scl_hctrl (
             below_after      = restart_below;
             sheets_after     = 11'd0;
             beyond_after     = 1'b0;
-            state_after      = (out_row + 14'd1 == out_height) ? H_IDLE : H_ROW;
+            state_after      = last_row ? H_IDLE : H_ROW;
           end
         end
         default:
@@ -465,9 +501,10 @@ module scl_hctrl (
     end
 
     assign position_outcome[a] = {position_after, below_after};
-    assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, pause_after, filled_after, closing_after,
-                                  beyond_after, flush_after, flush_offset_after};
+    assign row_outcome[a]      = {state_after, out_row_after, vertical_after, rest_after,
+                                  offset_after, first_beat_after, sheets_after, pause_after,
+                                  filled_after, closing_after, beyond_after, flush_after,
+                                  flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -488,6 +525,8 @@ module scl_hctrl (
   always_ff @(posedge state_clk)
     if (rst) begin
       state        <= H_IDLE;
+      out_row      <= 14'd0;
+      vertical     <= 16'd0;
       rest         <= 14'd0;
       offset       <= 3'd0;
       first_beat   <= 1'b1;
@@ -502,8 +541,8 @@ module scl_hctrl (
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, rest, offset, first_beat, sheets, pause, filled, closing, beyond, flush,
-       flush_offset} <= row_picked;
+      {state, out_row, vertical, rest, offset, first_beat, sheets, pause, filled, closing, beyond,
+       flush, flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands
@@ -591,7 +630,7 @@ module scl_hctrl (
     .gated_clk   (pipe_clk)
   );
 
-  assign flushing = state == H_END && flush;
+  assign flushing = flush;
 
   for (genvar a = 0; a < 2; a++) begin : g_stage
     assign stage_outcome[a] = {1'(a), a == 1 && sheets == 11'd0,
@@ -690,6 +729,9 @@ module scl_hctrl (
     .clk            (clk),
     .rst            (rst),
     .out_load       (out_load),
+    .cmd_pending    (cmd_pending),
+    .v_step         (v_step),
+    .v_init         (v_init),
     .h_pause        (pause),
     .multiples      (multiples),
     .thresholds     (thresholds),

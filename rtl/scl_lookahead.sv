@@ -12,6 +12,9 @@ module scl_lookahead #(
   input  logic         rst,
 
   input  logic         out_load,
+  input  logic         cmd_pending,
+  input  logic [15:0]  v_step,
+  input  logic [15:0]  v_init,
   input  logic [2:0]   h_pause,
   input  logic [175:0] multiples,
   input  logic [191:0] thresholds,
@@ -58,7 +61,7 @@ module scl_lookahead #(
   logic [1:0][22:0] outcome_position;
   logic [1:0][7:0]  unused_below;
   logic [1:0][13:0] outcome_rest;
-  logic [1:0][3:0]  unused_count;
+  logic [1:0][3:0]  outcome_count;
   logic [1:0][8:0]  unused_pick;
   logic [183:0]     unused_sums;
   logic [7:0]       unused_wrapped;
@@ -89,7 +92,7 @@ module scl_lookahead #(
     .thresholds      (thresholds),
     .below_carried   (8'd0),
     .rest            (rest),
-    .deciding        (stepping && state == C_ROW),
+    .deciding        (stepping && state == C_ROW && pause == 3'd0),
     .available       (1'b1),
     .filled          (filled),
     .closing         (closing),
@@ -99,7 +102,7 @@ module scl_lookahead #(
     .first_fits      (unused_first_fits),
     .advance_fitting (unused_advance_fitting),
     .advance_blocked (unused_advance_blocked),
-    .count           (unused_count),
+    .count           (outcome_count),
     .pick            (unused_pick),
     .row_end         (outcome_end),
     .position_next   (outcome_position),
@@ -111,12 +114,29 @@ module scl_lookahead #(
   assign position_next = outcome_position[advance];
   assign rest_next     = outcome_rest[advance];
 
+  // Rows chain as in the horizontal control: a row whose last sheet is in goes on to the
+  // next, one cycle later if its last beat spills, and a waiting command gets the pause.
+  logic [15:0] vertical;
+  logic [15:0] vertical_next;
+  logic        waiting;
+  logic [2:0]  offset;
+  logic        spill;
+  logic        last_row;
+  logic        chain;
+
+  assign vertical_next = vertical + v_step;
+  assign waiting       = vertical_next[15:10] != vertical[15:10] || cmd_pending;
+
+  assign offset        = 3'(out_width - rest);
+  assign spill         = 4'(offset) + outcome_count[advance] > 4'd8;
+  assign last_row      = row + 14'd1 == out_height;
+  assign chain         = (advance ? closing : filled) && !waiting && !last_row;
+
   // Sheets that the row never reaches are drained one a cycle from the row end on.
   // The horizontal control takes them during its row-end pause, and the model must
   // count them there too, or they come late and the next row waits for them.
   assign drain     = stepping && state == C_END && !filled;
-  assign frame_end = stepping && state == C_END && pause == 3'd0 && filled &&
-                     row + 14'd1 == out_height;
+  assign frame_end = stepping && state == C_END && pause == 3'd0 && filled && last_row;
   assign record    = counting && (advance || drain || frame_end);
 
   always_ff @(posedge clk)
@@ -125,6 +145,7 @@ module scl_lookahead #(
       position <= ROW_ORIGIN;
       rest     <= 14'd0;
       row      <= 14'd0;
+      vertical <= 16'd0;
       sheets   <= 11'd0;
       pause    <= 3'd0;
       work     <= 11'd0;
@@ -135,6 +156,7 @@ module scl_lookahead #(
         position <= ROW_ORIGIN + 23'(h_init);
         rest     <= out_width;
         row      <= 14'd0;
+        vertical <= v_init;
         sheets   <= 11'd0;
         work     <= 11'd0;
         counting <= 1'b0;
@@ -151,9 +173,18 @@ module scl_lookahead #(
         C_ROW: begin
           position <= position_next;
           rest     <= rest_next;
-          if (row_end) begin
+          if (pause != 3'd0)
+            pause <= pause - 3'd1;
+          if (row_end && chain) begin
+            position <= ROW_ORIGIN + 23'(h_init);
+            rest     <= out_width;
+            sheets   <= 11'd0;
+            row      <= row + 14'd1;
+            vertical <= vertical_next;
+            pause    <= 3'(spill);
+          end else if (row_end) begin
             state <= C_END;
-            pause <= 3'(ROW_PAUSE);
+            pause <= (waiting || last_row) ? 3'(ROW_PAUSE) : 3'd0;
           end
         end
         C_END:
@@ -166,8 +197,9 @@ module scl_lookahead #(
             if (frame_end)
               state <= C_IDLE;
             else begin
-              state <= C_ROW;
-              row   <= row + 14'd1;
+              state    <= C_ROW;
+              row      <= row + 14'd1;
+              vertical <= vertical_next;
             end
           end
         default:

@@ -47,6 +47,8 @@ module scl_row_seq (
   output logic [13:0]  out_height,
   output logic [18:0]  out_h_step,
   output logic [18:0]  out_h_init,
+  output logic [15:0]  out_v_step_low,
+  output logic [15:0]  out_v_init_low,
   output logic         out_load,
 
   // lanes, vertical side
@@ -351,11 +353,15 @@ module scl_row_seq (
 
   always_ff @(posedge h_clk)
     if (tracker_load)
-      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
-        {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]};
+      {out_beats, out_width, out_height, out_h_step, out_h_init, out_v_step_low,
+       out_v_init_low} <=
+        {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75], in_set[109:94],
+         in_set[128:113]};
     else
-      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
-        {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75]};
+      {out_beats, out_width, out_height, out_h_step, out_h_init, out_v_step_low,
+       out_v_init_low} <=
+        {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75],
+         out_set[109:94], out_set[128:113]};
 
   always_ff @(posedge clk)
     if (rst) begin
