@@ -139,6 +139,9 @@ module scl_hctrl (
   logic        filled;
   logic        closing;
   logic        beyond;
+  logic [1:0]  preloaded;
+  logic        keep_left;
+  logic        long_tail;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
@@ -222,7 +225,7 @@ module scl_hctrl (
   end
 
   assign real_left = !filled;
-  assign available = real_left ? real_available : 1'b1;
+  assign available = real_available && !keep_left;
 
   // row chaining
   // A row whose last sheet is in goes straight on to the next row of its frame. The
@@ -240,9 +243,30 @@ module scl_hctrl (
   assign vertical_next = vertical + v_step;
   assign reload        = vertical_next[15:10] != vertical[15:10];
   assign waiting       = reload || cmd_pending;
+
+  // preload
+  // With H_STEP of 1 or more, once every column left in the row lies past the right edge,
+  // the next row's first two sheets enter the window in the row's last two cycles. The
+  // lanes form the row's last columns from the edge they held when the first of these
+  // sheets came in (h_lpos 31), and the next row starts with the sheets already in.
+  // Only a row that spends at least eight cycles after its last sheet preloads (long_tail),
+  // because the vertical side takes about five cycles from one row to the next, and its
+  // sheets would not be there in time. Taking them earlier gains nothing.
+  logic step_whole;
+  logic preload;
+  logic preload_more;
+
+  assign step_whole   = multiple[1][21:16] != 6'd0;
+  assign preload_more = preloaded != 2'd2 && 11'(preloaded) != in_beats &&
+                        rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8);
+  assign preload      = beyond && long_tail && step_whole && preload_more && !waiting && !last_row;
+
+  // A row with preloaded sheets always chains. After two, the window holds sheets -1 to 1,
+  // and its first decision must not advance, or the first columns would lose their left
+  // padding. After one it holds sheets -2 to 0, as after a row's first advance.
+  assign chain[0] = filled && !last_row && (!waiting || preloaded != 2'd0);
+  assign chain[1] = (closing || filled) && !last_row && (!waiting || filled || preloaded != 2'd0);
   assign last_row = out_row + 14'd1 == out_height;
-  assign chain[0] = filled && !waiting && !last_row;
-  assign chain[1] = closing && !waiting && !last_row;
 
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
@@ -265,6 +289,7 @@ module scl_hctrl (
     .available       (available),
     .filled          (filled),
     .closing         (closing),
+    .preload         (preload),
     .sums            (sums),
     .sums_wrapped    (wrapped),
     .advance         (unused_advance),
@@ -383,7 +408,7 @@ module scl_hctrl (
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 16 + 14 + 3 + 1 + 11 + 3 + 3 + 1 + 3;
+  localparam int ROW_BITS = 2 + 14 + 16 + 14 + 3 + 1 + 11 + 2 + 1 + 1 + 3 + 3 + 1 + 3;
 
   logic [1:0][30:0]         position_outcome;
   logic [1:0][ROW_BITS-1:0] row_outcome;
@@ -400,6 +425,9 @@ module scl_hctrl (
     logic [22:0] position_after;
     logic [7:0]  below_after;
     logic [10:0] sheets_after;
+    logic [1:0]  preloaded_after;
+    logic        keep_left_after;
+    logic        long_tail_after;
     logic [2:0]  pause_after;
     logic        filled_after;
     logic        closing_after;
@@ -417,6 +445,9 @@ module scl_hctrl (
       position_after     = position;
       below_after        = below;
       sheets_after       = sheets;
+      preloaded_after    = preloaded;
+      keep_left_after    = keep_left && !deciding;
+      long_tail_after    = long_tail || (filled && rest >= 14'd64);
       pause_after        = pause;
       beyond_after       = beyond;
       flush_after        = flush;
@@ -436,6 +467,8 @@ module scl_hctrl (
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = start_below;
             sheets_after     = 11'd0;
+            preloaded_after  = 2'd0;
+            long_tail_after  = 1'b0;
             beyond_after     = 1'b0;
           end
         end
@@ -448,7 +481,9 @@ module scl_hctrl (
           rest_after       = rest_next[a];
           offset_after     = offset_next[a];
           first_beat_after = first_beat && !(|(pick[a] & fill_full));
-          if (a == 1)
+          if (a == 1 && filled)
+            preloaded_after = preloaded + 2'd1;
+          else if (a == 1)
             sheets_after = sheets + 11'd1;
           beyond_after = beyond || ((a == 1 ? closing : filled) && &past[a][1:0]);
           if (row_end[a]) begin
@@ -460,9 +495,12 @@ module scl_hctrl (
               rest_after       = out_width;
               offset_after     = 3'd0;
               first_beat_after = 1'b1;
-              position_after   = ROW_ORIGIN + 23'(h_init);
+              position_after   = ROW_ORIGIN + 23'(h_init) - (23'(preloaded_after) << 19);
               below_after      = restart_below;
-              sheets_after     = 11'd0;
+              sheets_after     = 11'(preloaded_after);
+              keep_left_after  = preloaded_after == 2'd2;
+              long_tail_after  = 1'b0;
+              preloaded_after  = 2'd0;
               beyond_after     = 1'b0;
               pause_after      = 3'(spill[a]);
             end else begin
@@ -489,6 +527,7 @@ module scl_hctrl (
             below_after      = restart_below;
             sheets_after     = 11'd0;
             beyond_after     = 1'b0;
+            long_tail_after  = 1'b0;
             state_after      = last_row ? H_IDLE : H_ROW;
           end
         end
@@ -502,9 +541,9 @@ module scl_hctrl (
 
     assign position_outcome[a] = {position_after, below_after};
     assign row_outcome[a]      = {state_after, out_row_after, vertical_after, rest_after,
-                                  offset_after, first_beat_after, sheets_after, pause_after,
-                                  filled_after, closing_after, beyond_after, flush_after,
-                                  flush_offset_after};
+                                  offset_after, first_beat_after, sheets_after, preloaded_after,
+                                  keep_left_after, long_tail_after, pause_after, filled_after,
+                                  closing_after, beyond_after, flush_after, flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -533,6 +572,9 @@ module scl_hctrl (
       position     <= ROW_ORIGIN;
       below        <= 8'd0;
       sheets       <= 11'd0;
+      preloaded    <= 2'd0;
+      keep_left    <= 1'b0;
+      long_tail    <= 1'b0;
       pause        <= 3'd0;
       filled       <= 1'b0;
       closing      <= 1'b0;
@@ -541,8 +583,8 @@ module scl_hctrl (
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, out_row, vertical, rest, offset, first_beat, sheets, pause, filled, closing, beyond,
-       flush, flush_offset} <= row_picked;
+      {state, out_row, vertical, rest, offset, first_beat, sheets, preloaded, keep_left,
+       long_tail, pause, filled, closing, beyond, flush, flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands
@@ -552,9 +594,16 @@ module scl_hctrl (
   // pending columns are past, every later one of the row is too (beyond), which covers
   // the position's own wrap.
   logic        slot_clk;
+  logic [4:0]  edge_stay;
+  logic [4:0]  edge_advanced;
   logic [79:0] command_stay;
   logic [79:0] command_advanced;
   logic [79:0] command_picked;
+
+  // Once a preloaded sheet is in, or enters with this advance, the lanes' newest sheet is
+  // the next row's, and past columns read the held edge.
+  assign edge_stay     = (preloaded != 2'd0) ? 5'd31 : 5'd24;
+  assign edge_advanced = filled ? 5'd31 : 5'd24;
 
   scl_clock_gate u_slot_gate (
     .clk         (clk),
@@ -581,11 +630,11 @@ module scl_hctrl (
     assign chroma_edge     = {4'b1100, offset[0] ^ 1'(i)};
 
     assign past[0][i] = beyond || wrapped[i] || chroma_index > 7'd23;
-    assign past[1][i] = wrapped[i] || chroma_index > 7'd31;
+    assign past[1][i] = beyond || wrapped[i] || chroma_index > 7'd31;
 
-    assign command_stay[10*i +: 10]     = past[0][i] ? {5'd24, chroma_edge} :
+    assign command_stay[10*i +: 10]     = past[0][i] ? {edge_stay, chroma_edge} :
                                           {luma_index[4:0], chroma_index[4:0]};
-    assign command_advanced[10*i +: 10] = past[1][i] ? {5'd24, chroma_edge} :
+    assign command_advanced[10*i +: 10] = past[1][i] ? {edge_advanced, chroma_edge} :
                                           {luma_advanced[4:0], chroma_advanced[4:0]};
 
     always_ff @(posedge slot_clk) begin
@@ -633,7 +682,7 @@ module scl_hctrl (
   assign flushing = flush;
 
   for (genvar a = 0; a < 2; a++) begin : g_stage
-    assign stage_outcome[a] = {1'(a), a == 1 && sheets == 11'd0,
+    assign stage_outcome[a] = {1'(a), a == 1 && (filled ? preloaded == 2'd0 : sheets == 11'd0),
                                flushing ? 4'd0 : count[a],
                                flushing || emit[a],
                                flushing || (row_end[a] && !spill[a]),

@@ -8,7 +8,8 @@
 // leave the advance as the last select before its registers. Once the row's last real
 // sheet is in the window (filled), every column fits, the ones past the sheet on the
 // window's right-edge padding, and the window stays. The same holds after an advance
-// that brings the last sheet (closing).
+// that brings the last sheet (closing). A filled window still advances for the next
+// row's first sheets when the user asks for it (preload).
 module scl_hrule #(
   parameter bit CARRIED_BELOW = 1'b0
 ) (
@@ -22,6 +23,7 @@ module scl_hrule #(
   input  logic         available,
   input  logic         filled,
   input  logic         closing,
+  input  logic         preload,
 
   output logic [183:0]     sums,
   output logic [7:0]       sums_wrapped,
@@ -80,6 +82,7 @@ module scl_hrule #(
   // d = 8 after an advance. The fraction compare is shared by the four integer
   // compares of a slot (d + k = 0, 1, 8 or 9).
   logic signed [8:0] whole [4];
+  logic [7:0]        fit_stay;
   logic [7:0]        fit_now;
   logic [7:0]        fit_advanced;
   logic [7:0]        in_row;
@@ -99,7 +102,7 @@ module scl_hrule #(
     logic              kind;
 
     assign bound          = $signed(thresholds[24*i + 16 +: 8]);
-    assign bound_advanced = closing ? 9'sd127 : bound;
+    assign bound_advanced = (closing || filled) ? 9'sd127 : bound;
     assign kind           = parity ^ 1'(i);
 
     for (genvar v = 0; v < 2; v++) begin : g_variant
@@ -107,7 +110,8 @@ module scl_hrule #(
       assign fit[v + 2] = below[i] ? whole[v + 2] <= bound_advanced : whole[v + 2] < bound_advanced;
     end
 
-    assign fit_now[i]      = filled || (kind ? fit[1] : fit[0]);
+    assign fit_stay[i]     = kind ? fit[1] : fit[0];
+    assign fit_now[i]      = filled || fit_stay[i];
     assign fit_advanced[i] = kind ? fit[3] : fit[2];
     assign in_row[i]       = rest > 14'(i);
   end
@@ -117,8 +121,8 @@ module scl_hrule #(
   // advance, split on the first fit test
   assign last_index      = (rest >= 14'd8) ? 3'd7 : 3'(rest - 14'd1);
   assign first_fits      = fit_now[0];
-  assign advance_blocked = deciding && available && !filled;
-  assign advance_fitting = advance_blocked && !fit_now[last_index] && fit_advanced[0];
+  assign advance_blocked = deciding && available && (!filled || preload);
+  assign advance_fitting = advance_blocked && (filled || !fit_stay[last_index]) && fit_advanced[0];
   assign advance         = first_fits ? advance_fitting : advance_blocked;
 
   // taken columns as a thermometer code, then one-hot by count, for both outcomes

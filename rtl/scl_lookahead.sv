@@ -36,6 +36,7 @@ module scl_lookahead #(
   localparam int          PIPELINE   = 4;
   localparam int          WORK_DEPTH = 4;
   localparam logic [22:0] ROW_ORIGIN = 23'(24) << 16;
+  localparam int          CHROMA_LEFT = 2 * (scl_pkg::H_TAPS / 2);
 
   localparam logic [1:0] C_IDLE = 2'd0;
   localparam logic [1:0] C_ROW  = 2'd1;
@@ -63,8 +64,8 @@ module scl_lookahead #(
   logic [1:0][13:0] outcome_rest;
   logic [1:0][3:0]  outcome_count;
   logic [1:0][8:0]  unused_pick;
-  logic [183:0]     unused_sums;
-  logic [7:0]       unused_wrapped;
+  logic [183:0]     sums;
+  logic [7:0]       wrapped;
   logic             unused_first_fits;
   logic             unused_advance_fitting;
   logic             unused_advance_blocked;
@@ -85,6 +86,27 @@ module scl_lookahead #(
   assign closing   = sheets + 11'd1 == in_beats;
   assign stepping  = state != C_IDLE && !work_full;
 
+  // Rows chain and preload as in the horizontal control: a row whose last sheet is in
+  // goes on to the next, one cycle later if its last beat spills, and a waiting command
+  // gets the pause. Once the first two pending columns lie past the right edge, so does
+  // the rest of the row (beyond), and the next row's first sheets may enter.
+  logic [15:0] vertical;
+  logic [15:0] vertical_next;
+  logic        waiting;
+  logic [2:0]  offset;
+  logic        spill;
+  logic        last_row;
+  logic        beyond;
+  logic        beyond_next;
+  logic [1:0]  past_stay;
+  logic [1:0]  past_advanced;
+  logic [1:0]  preloaded;
+  logic [1:0]  preloaded_next;
+  logic        keep_left;
+  logic        long_tail;
+  logic        preload;
+  logic        chain;
+
   scl_hrule u_rule (
     .position        (position),
     .parity          (out_width[0] ^ rest[0]),
@@ -93,11 +115,12 @@ module scl_lookahead #(
     .below_carried   (8'd0),
     .rest            (rest),
     .deciding        (stepping && state == C_ROW && pause == 3'd0),
-    .available       (1'b1),
+    .available       (!keep_left),
     .filled          (filled),
     .closing         (closing),
-    .sums            (unused_sums),
-    .sums_wrapped    (unused_wrapped),
+    .preload         (preload),
+    .sums            (sums),
+    .sums_wrapped    (wrapped),
     .advance         (advance),
     .first_fits      (unused_first_fits),
     .advance_fitting (unused_advance_fitting),
@@ -114,23 +137,32 @@ module scl_lookahead #(
   assign position_next = outcome_position[advance];
   assign rest_next     = outcome_rest[advance];
 
-  // Rows chain as in the horizontal control: a row whose last sheet is in goes on to the
-  // next, one cycle later if its last beat spills, and a waiting command gets the pause.
-  logic [15:0] vertical;
-  logic [15:0] vertical_next;
-  logic        waiting;
-  logic [2:0]  offset;
-  logic        spill;
-  logic        last_row;
-  logic        chain;
-
   assign vertical_next = vertical + v_step;
   assign waiting       = vertical_next[15:10] != vertical[15:10] || cmd_pending;
 
-  assign offset        = 3'(out_width - rest);
-  assign spill         = 4'(offset) + outcome_count[advance] > 4'd8;
-  assign last_row      = row + 14'd1 == out_height;
-  assign chain         = (advance ? closing : filled) && !waiting && !last_row;
+  assign offset   = 3'(out_width - rest);
+  assign spill    = 4'(offset) + outcome_count[advance] > 4'd8;
+  assign last_row = row + 14'd1 == out_height;
+
+  for (genvar i = 0; i < 2; i++) begin : g_past
+    logic [22:0] sum;
+    logic [6:0]  centre;
+    logic [6:0]  chroma_index;
+
+    assign sum              = sums[23*i +: 23];
+    assign centre           = sum[22:16] + 7'(sum[15]);
+    assign chroma_index     = centre - 7'(centre[0] ^ offset[0] ^ 1'(i)) - 7'(CHROMA_LEFT);
+    assign past_stay[i]     = beyond || wrapped[i] || chroma_index > 7'd23;
+    assign past_advanced[i] = beyond || wrapped[i] || chroma_index > 7'd31;
+  end
+
+  assign beyond_next    = beyond || (advance ? closing && &past_advanced : filled && &past_stay);
+  assign preload        = beyond && long_tail && multiples[21:16] != 6'd0 && preloaded != 2'd2 &&
+                          11'(preloaded) != in_beats && rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8) &&
+                          !waiting && !last_row;
+  assign preloaded_next = preloaded + 2'(advance && filled);
+  assign chain          = (advance ? closing || filled : filled) && !last_row &&
+                          (!waiting || preloaded_next != 2'd0);
 
   // Sheets that the row never reaches are drained one a cycle from the row end on.
   // The horizontal control takes them during its row-end pause, and the model must
@@ -147,6 +179,10 @@ module scl_lookahead #(
       row      <= 14'd0;
       vertical <= 16'd0;
       sheets   <= 11'd0;
+      preloaded <= 2'd0;
+      keep_left <= 1'b0;
+      long_tail <= 1'b0;
+      beyond   <= 1'b0;
       pause    <= 3'd0;
       work     <= 11'd0;
       counting <= 1'b0;
@@ -158,6 +194,9 @@ module scl_lookahead #(
         row      <= 14'd0;
         vertical <= v_init;
         sheets   <= 11'd0;
+        preloaded <= 2'd0;
+        long_tail <= 1'b0;
+        beyond   <= 1'b0;
         work     <= 11'd0;
         counting <= 1'b0;
       end
@@ -165,21 +204,31 @@ module scl_lookahead #(
       if (advance || drain) begin
         work     <= 11'd1;
         counting <= 1'b1;
-        sheets   <= sheets + 11'd1;
+        if (!filled)
+          sheets <= sheets + 11'd1;
       end else if (work != 11'h7ff)
         work <= work + 11'd1;
 
       case (state)
         C_ROW: begin
-          position <= position_next;
-          rest     <= rest_next;
+          position  <= position_next;
+          rest      <= rest_next;
+          beyond    <= beyond_next;
+          preloaded <= preloaded_next;
+          long_tail <= long_tail || (filled && rest >= 14'd64);
+          if (pause == 3'd0)
+            keep_left <= 1'b0;
           if (pause != 3'd0)
             pause <= pause - 3'd1;
           if (row_end && chain) begin
-            position <= ROW_ORIGIN + 23'(h_init);
-            rest     <= out_width;
-            sheets   <= 11'd0;
-            row      <= row + 14'd1;
+            position  <= ROW_ORIGIN + 23'(h_init) - (23'(preloaded_next) << 19);
+            rest      <= out_width;
+            sheets    <= 11'(preloaded_next);
+            keep_left <= preloaded_next == 2'd2;
+            long_tail <= 1'b0;
+            preloaded <= 2'd0;
+            beyond    <= 1'b0;
+            row       <= row + 14'd1;
             vertical <= vertical_next;
             pause    <= 3'(spill);
           end else if (row_end) begin
@@ -194,6 +243,8 @@ module scl_lookahead #(
             position <= ROW_ORIGIN + 23'(h_init);
             rest     <= out_width;
             sheets   <= 11'd0;
+            beyond   <= 1'b0;
+            long_tail <= 1'b0;
             if (frame_end)
               state <= C_IDLE;
             else begin
