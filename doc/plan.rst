@@ -538,23 +538,16 @@ cycles, so a one-row frame of that kind can be over the bound.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 2160b5a on. The changes after the first full runs were
-the tap registers of the line buffer (run lane-full-c), the RAW pass-through's first
-stage without its clock gate and the output skid buffer as a ring (run top-j); each
-commit names the report that called for it. From here an RTL change needs a reason
-from a report, a review or a failing test, and its commit says which. The one planned
-change is the anti-ringing limiter, which goes into the same outlines and pins.
+The RTL is frozen. A change needs a reason from a report, a review or a failing test,
+and its commit says which. The one planned change is the anti-ringing limiter, which
+goes into the same outlines and pins.
 
-Since the freeze, run top-k's setup report has called for one change at the top. Its
-worst paths after the skid buffer ended on clock gate enables that are decided late in
-the cycle, while each gate's clock pin leads its registers by its subtree. The sheet
-register and the input row count now take the late decision as the last pick in front of
-the register, the input set loads through an enable instead of a gate, and the sheet FIFO's entry gates no longer see the late pop, since a bypassed step
-may be written into the free entry at the write pointer.
-
-Five failing bench tests have since called for repairs at the top, in the row
-sequencer, the commit crossing, the input stage and the horizontal side (commits
-f97f735, c021ec8, 0411487 and bf397c4, each naming its test). The lane did not change.
+Three structures at the top keep late decisions away from clock gate enables, whose
+clock pins lead their registers by the gate's subtree. The sheet register and the input
+row count take the late decision as the last pick in front of the register, the input
+set loads through an enable instead of a gate, and the sheet FIFO's entry gates do not
+see the late pop, since a bypassed step may be written into the free entry at the write
+pointer.
 
 Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):
 
