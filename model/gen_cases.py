@@ -77,6 +77,10 @@ FRAME_TIME_SETTINGS = [
 # Outputs far past the right edge, which miss the frame time (plan, "Frame time")
 FRAME_TIME_EDGE_SETTINGS = [
     setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((76, 7), (76, 7), 0x30000, 0x18000, 0x30000, 0x18000),
+    setting((157, 4), (157, 4), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((121, 6), (121, 6), 0x20000, 0x10000, 0x20000, 0x10000),
+    setting((189, 4), (189, 4), 0x30000, 0x18000, 0x30000, 0x18000),
 ]
 
 
