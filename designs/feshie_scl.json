@@ -65,14 +65,14 @@
       "+test=unit,height1",
       "+test=up4",
       "+test=down4",
-      "+test=down1p3",
+      "+test=down1p3,tail_stall_sizes",
       "+test=frac",
       "+test=unequal",
       "+test=gap,frame_time",
       "+test=resets,reset_commit",
       "+test=commit,commit_near_sof",
       "+test=wide,tall",
-      "+test=flags",
+      "+test=flags,tail_stall",
       "+test=workload"
     ]
   },

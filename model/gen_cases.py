@@ -83,6 +83,17 @@ FRAME_TIME_EDGE_SETTINGS = [
     setting((189, 4), (189, 4), 0x30000, 0x18000, 0x30000, 0x18000),
 ]
 
+# Output stalls before the last beats of every line, on frames of several sizes
+TAIL_STALL_SETTINGS = [
+    one_to_one(20, 2),
+    one_to_one(8, 1),
+    one_to_one(57, 4),
+    one_to_one(44, 1),
+    model.centred(48, 3, 24, 3),
+    model.centred(24, 2, 48, 4),
+    model.centred(100, 5, 64, 3),
+]
+
 
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
@@ -129,6 +140,9 @@ CASES = [
          [Frame(config) for config in FRAME_TIME_SETTINGS for _ in range(5)]),
     Case("frame_time_edge", "default",
          [Frame(config) for config in FRAME_TIME_EDGE_SETTINGS for _ in range(5)]),
+    Case("tail_stall", "linear", [Frame(one_to_one(36, 3)) for _ in range(16)]),
+    Case("tail_stall_sizes", "default",
+         [Frame(config) for config in TAIL_STALL_SETTINGS for _ in range(4)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

@@ -78,6 +78,12 @@ module feshie_scl_tb;
   localparam int ResetLengths    = 10;
   // Frames of each frame time setting
   localparam int FrameTimeRepeats = 5;
+  // Output stalls in front of the last beats of every line, and frames a group
+  localparam int TailBeats       = 3;
+  localparam int TailHoldMax     = 6;
+  localparam int TailRepeats     = 4;
+  // Idle cycles in front of a frame sent alone
+  localparam int AloneIdleCycles = 40;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -203,7 +209,7 @@ module feshie_scl_tb;
   int           probe_cycle = -1;
 
   // Pixel sink
-  typedef enum int {SinkAlways, SinkRandom, SinkLineEnd} sink_mode_t;
+  typedef enum int {SinkAlways, SinkRandom, SinkLineEnd, SinkLineTail} sink_mode_t;
   sink_mode_t   sink_mode = SinkAlways;
   int           sink_ready_pct = 100;
   int           line_end_index = -1;
@@ -706,7 +712,7 @@ module feshie_scl_tb;
 
   task automatic drive_sink();
     bit ready;
-    int index;
+    int f, index;
 
     case (sink_mode)
       SinkRandom:  ready = $urandom_range(99) < sink_ready_pct;
@@ -718,6 +724,22 @@ module feshie_scl_tb;
             if (line_end_index != index) begin
               line_end_index = index;
               line_end_wait = $urandom_range(8, 1);
+            end
+            ready = (line_end_wait == 0);
+            if (line_end_wait > 0)
+              line_end_wait--;
+          end
+        end
+      end
+      SinkLineTail: begin
+        ready = $urandom_range(99) < sink_ready_pct;
+        if (out_play < plays) begin
+          f = play_frame[out_play];
+          index = out_start[f] + out_beat;
+          if (out_beat % out_bpl[f] >= out_bpl[f] - TailBeats) begin
+            if (line_end_index != index) begin
+              line_end_index = index;
+              line_end_wait = $urandom_range(TailHoldMax, 1);
             end
             ready = (line_end_wait == 0);
             if (line_end_wait > 0)
@@ -862,6 +884,18 @@ module feshie_scl_tb;
              $sformatf("matches neither case frame %0d nor %0d", play_frame[p], g));
   endtask
 
+  function automatic string flag_note(logic [129:0] want, logic [129:0] got);
+    if (got[129] === 1'b1 && want[129] !== 1'b1)
+      return ", a new frame starts inside this one";
+    if (want[129] === 1'b1 && got[129] !== 1'b1)
+      return ", frame starts without pix_out_sof";
+    if (want[128] === 1'b1 && got[128] !== 1'b1)
+      return ", line ends without pix_out_eol";
+    if (got[128] === 1'b1 && want[128] !== 1'b1)
+      return ", pix_out_eol inside a line";
+    return "";
+  endfunction
+
   task automatic monitor_output();
     int           f, index, line, in_index;
     logic [129:0] got, want, from_input;
@@ -893,9 +927,9 @@ module feshie_scl_tb;
     if (got !== want) begin
       mismatches++;
       if (mismatches - test_first_mismatch <= MismatchShown)
-        report($sformatf("out beat %0d (frame %0d line %0d beat %0d): expected sof=%0d eol=%0d %032h, got sof=%0d eol=%0d %032h",
+        report($sformatf("out beat %0d (frame %0d line %0d beat %0d): expected sof=%0d eol=%0d %032h, got sof=%0d eol=%0d %032h%s",
                          index, f, line, out_beat % out_bpl[f], want[129], want[128], want[127:0],
-                         got[129], got[128], got[127:0]));
+                         got[129], got[128], got[127:0], flag_note(want, got)));
       else
         errors++;
     end
@@ -964,8 +998,10 @@ module feshie_scl_tb;
       monitor_input();
       monitor_output();
       check_raw();
-      if (!streaming || sink_stopped || source_idle > 0 || source_holding || probe_pending ||
-          (in_play >= plays && out_play >= plays))
+      // Holding the next sof excuses a pause only once every earlier frame is out,
+      // because a frame whose input is all in must still come out whole.
+      if (!streaming || sink_stopped || source_idle > 0 || (source_holding && out_play >= in_play) ||
+          probe_pending || (in_play >= plays && out_play >= plays))
         last_progress_cycle = cycle;
       if (cycle - last_progress_cycle > StallLimit)
         fatal($sformatf("no pixel transfer for %0d cycles (input frame %0d beat %0d, output frame %0d beat %0d)",
@@ -1935,6 +1971,34 @@ module feshie_scl_tb;
       report($sformatf("%0d frame periods measured", measured));
   endtask
 
+  // Frames come in groups of `repeats` on one set. The first frame of a group waits
+  // for its commit and the first `alone` frames wait until the block is idle. The
+  // others are released at once, so they follow back to back.
+  task automatic run_groups(input int repeats, input int alone);
+    int last;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += repeats) begin
+      last = (first + repeats < plays) ? first + repeats : plays;
+      for (int p = first; p < last; p++) begin
+        if (p > first && p >= first + alone) begin
+          play_release_time[p] = $realtime;
+          play_released[p] = 1'b1;
+          continue;
+        end
+        if (p > 0)
+          wait_previous_load(p);
+        if (p > 0 && p < first + alone) begin
+          wait_play_out(p - 1);
+          repeat (AloneIdleCycles) @(posedge isp_clk);
+        end
+        commit_play(p, 1'b0);
+      end
+    end
+    wait_streams_done();
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2068,6 +2132,16 @@ module feshie_scl_tb;
       "commit_near_sof": run_commit_near_sof();
       "reset_commit": run_reset_commit();
       "frame_time", "frame_time_edge": run_frame_time();
+      "tail_stall": begin
+        check_vs_input = 1'b1;
+        sink_mode = SinkLineTail;
+        run_groups(TailRepeats, 1);
+      end
+      "tail_stall_sizes": begin
+        sink_mode = SinkLineTail;
+        sink_ready_pct = 70;
+        run_groups(TailRepeats, 0);
+      end
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
