@@ -68,7 +68,7 @@
       "+test=down1p3,tail_stall_sizes",
       "+test=frac",
       "+test=unequal",
-      "+test=gap,frame_time",
+      "+test=gap,frame_time,stream_latency",
       "+test=resets,reset_commit",
       "+test=commit,commit_near_sof",
       "+test=wide,tall",

@@ -94,6 +94,14 @@ TAIL_STALL_SETTINGS = [
     model.centred(100, 5, 64, 3),
 ]
 
+# Streams of short frames at H_STEP 4.0, 1.0, 2.0 and 0.25
+STREAM_LATENCY_SETTINGS = [
+    model.centred(1024, 2, 256, 2),
+    *[model.centred(width, height, out_width, height)
+      for width, out_width in [(64, 64), (128, 64), (256, 64), (24, 96)]
+      for height in range(2, 6)],
+]
+
 
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
@@ -143,6 +151,8 @@ CASES = [
     Case("tail_stall", "linear", [Frame(one_to_one(36, 3)) for _ in range(16)]),
     Case("tail_stall_sizes", "default",
          [Frame(config) for config in TAIL_STALL_SETTINGS for _ in range(4)]),
+    Case("stream_latency", "default",
+         [Frame(config) for config in STREAM_LATENCY_SETTINGS for _ in range(3)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

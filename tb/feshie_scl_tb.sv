@@ -84,6 +84,8 @@ module feshie_scl_tb;
   localparam int TailRepeats     = 4;
   // Idle cycles in front of a frame sent alone
   localparam int AloneIdleCycles = 40;
+  // Frames of each latency setting
+  localparam int StreamRepeats   = 3;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -1388,6 +1390,10 @@ module feshie_scl_tb;
       check_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
+    if (test_name == "stream_latency") begin
+      check_frame_latency(LatencyBound, worst_latency);
+      $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
+    end
     if (test_name == "gap") begin
       $display("%0d idle gaps checked", gaps_checked);
       if (gaps_checked == 0)
@@ -1433,6 +1439,47 @@ module feshie_scl_tb;
           errors++;
         shown++;
       end
+    end
+  endtask
+
+  // Worst latency of each frame, with the sheet and the output beat that gave it
+  task automatic check_frame_latency(input int limit, output int worst);
+    int first_pair = 0;
+    int input_index, output_index, latency, frame_worst, worst_in, worst_out, sheet, beat;
+
+    worst = -1;
+    if (total_pairs == 0)
+      report("lat.hex holds no latency pair");
+    for (int f = 0; f < frames; f++) begin
+      frame_worst = -1;
+      for (int k = first_pair; k < first_pair + n_lat[f]; k++) begin
+        input_index = int'(lat_mem[k][63:32]);
+        output_index = int'(lat_mem[k][31:0]);
+        if (in_cycle[input_index] < 0 || out_cycle[output_index] < 0) begin
+          report($sformatf("frame %0d latency pair %0d: beat not transferred", f, k));
+          continue;
+        end
+        latency = out_cycle[output_index] - in_cycle[input_index];
+        if (latency > frame_worst) begin
+          frame_worst = latency;
+          worst_in = input_index;
+          worst_out = output_index;
+        end
+      end
+      first_pair += n_lat[f];
+      if (frame_worst < 0)
+        continue;
+      worst = max2(worst, frame_worst);
+      sheet = worst_in - in_start[f] - sof_offset[f];
+      beat = worst_out - out_start[f];
+      $display("frame %0d %0dx%0d -> %0dx%0d: worst latency %0d cycles, input line %0d sheet %0d to output line %0d beat %0d",
+               f, in_width[f], in_height[f], out_width[f], out_height[f], frame_worst,
+               sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f]);
+      if (frame_worst > limit)
+        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: input line %0d sheet %0d to output line %0d beat %0d took %0d cycles, bound %0d",
+                         f, in_width[f], in_height[f], out_width[f], out_height[f],
+                         sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f],
+                         frame_worst, limit));
     end
   endtask
 
@@ -2142,6 +2189,7 @@ module feshie_scl_tb;
         sink_ready_pct = 70;
         run_groups(TailRepeats, 0);
       end
+      "stream_latency": run_groups(StreamRepeats, 0);
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
