@@ -62,7 +62,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=unit,height1",
+      "+test=unit,height1,one_row",
       "+test=up4",
       "+test=down4",
       "+test=down1p3,tail_stall_sizes",

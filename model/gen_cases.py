@@ -102,6 +102,9 @@ STREAM_LATENCY_SETTINGS = [
       for height in range(2, 6)],
 ]
 
+ONE_ROW_SETTINGS = [model.centred(40, 1, 40, 1), model.centred(160, 1, 40, 1),
+                    model.centred(24, 1, 96, 1)]
+
 
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
@@ -153,6 +156,8 @@ CASES = [
          [Frame(config) for config in TAIL_STALL_SETTINGS for _ in range(4)]),
     Case("stream_latency", "default",
          [Frame(config) for config in STREAM_LATENCY_SETTINGS for _ in range(3)]),
+    Case("one_row", "default",
+         [Frame(config) for config in ONE_ROW_SETTINGS for _ in range(6)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

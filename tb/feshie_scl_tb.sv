@@ -84,8 +84,10 @@ module feshie_scl_tb;
   localparam int TailRepeats     = 4;
   // Idle cycles in front of a frame sent alone
   localparam int AloneIdleCycles = 40;
-  // Frames of each latency setting
+  // Frames of each latency setting, and how many of them go alone
   localparam int StreamRepeats   = 3;
+  localparam int OneRowRepeats   = 6;
+  localparam int OneRowAlone     = 3;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -1390,7 +1392,7 @@ module feshie_scl_tb;
       check_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
-    if (test_name == "stream_latency") begin
+    if (test_name == "stream_latency" || test_name == "one_row") begin
       check_frame_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
@@ -2190,6 +2192,7 @@ module feshie_scl_tb;
         run_groups(TailRepeats, 0);
       end
       "stream_latency": run_groups(StreamRepeats, 0);
+      "one_row": run_groups(OneRowRepeats, OneRowAlone);
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
