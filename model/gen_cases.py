@@ -77,7 +77,33 @@ FRAME_TIME_SETTINGS = [
 # Outputs far past the right edge, which miss the frame time (plan, "Frame time")
 FRAME_TIME_EDGE_SETTINGS = [
     setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((76, 7), (76, 7), 0x30000, 0x18000, 0x30000, 0x18000),
+    setting((157, 4), (157, 4), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((121, 6), (121, 6), 0x20000, 0x10000, 0x20000, 0x10000),
+    setting((189, 4), (189, 4), 0x30000, 0x18000, 0x30000, 0x18000),
 ]
+
+# Output stalls before the last beats of every line, on frames of several sizes
+TAIL_STALL_SETTINGS = [
+    one_to_one(20, 2),
+    one_to_one(8, 1),
+    one_to_one(57, 4),
+    one_to_one(44, 1),
+    model.centred(48, 3, 24, 3),
+    model.centred(24, 2, 48, 4),
+    model.centred(100, 5, 64, 3),
+]
+
+# Streams of short frames at H_STEP 4.0, 1.0, 2.0 and 0.25
+STREAM_LATENCY_SETTINGS = [
+    model.centred(1024, 2, 256, 2),
+    *[model.centred(width, height, out_width, height)
+      for width, out_width in [(64, 64), (128, 64), (256, 64), (24, 96)]
+      for height in range(2, 6)],
+]
+
+ONE_ROW_SETTINGS = [model.centred(40, 1, 40, 1), model.centred(160, 1, 40, 1),
+                    model.centred(24, 1, 96, 1)]
 
 
 CASES = [
@@ -125,6 +151,13 @@ CASES = [
          [Frame(config) for config in FRAME_TIME_SETTINGS for _ in range(5)]),
     Case("frame_time_edge", "default",
          [Frame(config) for config in FRAME_TIME_EDGE_SETTINGS for _ in range(5)]),
+    Case("tail_stall", "linear", [Frame(one_to_one(36, 3)) for _ in range(16)]),
+    Case("tail_stall_sizes", "default",
+         [Frame(config) for config in TAIL_STALL_SETTINGS for _ in range(4)]),
+    Case("stream_latency", "default",
+         [Frame(config) for config in STREAM_LATENCY_SETTINGS for _ in range(3)]),
+    Case("one_row", "default",
+         [Frame(config) for config in ONE_ROW_SETTINGS for _ in range(6)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded
