@@ -468,6 +468,15 @@ covered by the table. The bench cases give 17 (``gap``, 24 x 4 to 96 x 16) and 1
 (``workload``), with a row overhead of 8 cycles in ``workload`` and at most 13 in the
 back-to-back cases above.
 
+Frame starts. The first sheet of a frame's first output row is issued only once the
+input scheduler has the frame, so that the sheets after it follow at once. In a frame
+of one input row the ``pix_in_sof`` beat itself completes outputs, so the frame is set
+up before that beat is taken. Between such frames ``pix_in_ready`` stays low. A
+``pix_in_sof`` beat at the port loads the offered set, and the beat is taken once its
+row is open, at most 24 cycles later. A beat still waiting then is taken and held in
+stage 1. The commit crossing takes no newer set in between, and the set is reported as
+loaded when the beat is taken.
+
 The limiter adds one pipeline stage after the sum of each filter, vertical and
 horizontal. This makes 13 stages, and every figure above grows by two, so the worst
 sheet reaches 19 against the bound of 19.

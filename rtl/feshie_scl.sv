@@ -113,6 +113,7 @@ module feshie_scl (
   logic [10:0]  offered_last_beat;
   logic [13:0]  offered_last_row;
   logic         set_load;
+  logic         commit_freeze;
   logic         cmd_pending;
   logic [1:0]   cmd_op;
   logic [5:0]   cmd_phase;
@@ -136,6 +137,7 @@ module feshie_scl (
     .offered_last_beat (offered_last_beat),
     .offered_last_row  (offered_last_row),
     .set_load          (set_load),
+    .commit_freeze     (commit_freeze),
     .coef_req          (coef_req),
     .coef_op           (coef_op),
     .coef_phase        (coef_phase),
@@ -155,6 +157,11 @@ module feshie_scl (
 
   // input stage
   logic         ready_next;
+  logic         prepare_ok;
+  logic         prepare;
+  logic         prepare_load;
+  logic         prepared;
+  logic         sof_in_row;
   logic [131:0] in_set;
   logic [10:0]  in_beats;
   logic [13:0]  in_last_row;
@@ -179,6 +186,12 @@ module feshie_scl (
     .pix_in_sof       (pix_in_sof),
     .pix_in_eol       (pix_in_eol),
     .ready_next       (ready_next),
+    .prepare_ok       (prepare_ok),
+    .prepare          (prepare),
+    .prepare_load     (prepare_load),
+    .prepared         (prepared),
+    .sof_in_row       (sof_in_row),
+    .commit_freeze    (commit_freeze),
     .set_offered      (set_offered),
     .offered_set      (offered_set),
     .offered_last_beat (offered_last_beat),
@@ -208,6 +221,7 @@ module feshie_scl (
   logic         issue_idle;
   logic         issue_beat;
   logic         h_idle;
+  logic         h_closing;
   logic         vcoef_req;
   logic [5:0]   vcoef_phase;
   logic         vcoef_fired;
@@ -243,6 +257,11 @@ module feshie_scl (
     .frame_last_beat  (frame_last_beat),
     .row_last_start   (row_last_start),
     .frame_last_start (frame_last_start),
+    .prepare          (prepare),
+    .prepare_load     (prepare_load),
+    .prepared         (prepared),
+    .sof_in_row       (sof_in_row),
+    .prepare_ok       (prepare_ok),
     .ready_next       (ready_next),
     .issue_ok         (issue_ok),
     .issue_ok_idle    (issue_ok_idle),
@@ -251,6 +270,7 @@ module feshie_scl (
     .issue_idle       (issue_idle),
     .issue_beat       (issue_beat),
     .h_idle           (h_idle),
+    .h_closing        (h_closing),
     .vcoef_req        (vcoef_req),
     .vcoef_phase      (vcoef_phase),
     .vcoef_fired      (vcoef_fired),
@@ -329,6 +349,7 @@ module feshie_scl (
     .h_init          (out_h_init),
     .out_load        (out_load),
     .h_idle          (h_idle),
+    .h_closing       (h_closing),
     .real_available  (real_available),
     .present         (present),
     .present_padding (present_padding),

@@ -19,6 +19,7 @@ module scl_cfg_cdc (
   output logic [10:0]  offered_last_beat,
   output logic [13:0]  offered_last_row,
   input  logic         set_load,
+  input  logic         commit_freeze,
 
   // coefficient command from the cfg side
   input  logic         coef_req,
@@ -58,7 +59,9 @@ module scl_cfg_cdc (
   logic commit_capture;
   logic commit_clk;
 
-  assign commit_capture = commit_req_s && !commit_seen;
+  // While the input side prepares a frame on the offered set, a new request is neither
+  // taken nor answered.
+  assign commit_capture = commit_req_s && !commit_seen && !commit_freeze;
 
   scl_clock_gate u_commit_gate (
     .clk         (clk),
@@ -79,7 +82,7 @@ module scl_cfg_cdc (
       commit_done <= 1'b0;
       set_offered <= 1'b0;
     end else begin
-      commit_seen <= commit_req_s;
+      commit_seen <= commit_req_s && (commit_seen || !commit_freeze);
 
       if (!commit_req_s)
         commit_done <= 1'b0;

@@ -17,6 +17,7 @@ module scl_hctrl (
   input  logic [18:0]  h_init,
   input  logic         out_load,
   output logic         h_idle,
+  output logic         h_closing,
 
   // sheet bus
   input  logic         real_available,
@@ -158,6 +159,9 @@ module scl_hctrl (
       load_held <= state == H_IDLE && starting;
 
   assign h_idle = state == H_IDLE && !load_held;
+
+  // near the end of a frame's last row
+  assign h_closing = h_idle || (out_row + 14'd1 == out_height && (state == H_END || rest <= 14'd32));
 
   // After three padding sheets the window is all padding, whose columns repeat every
   // two, so the columns left in the row are issued eight a cycle at window positions

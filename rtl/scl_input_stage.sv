@@ -17,6 +17,12 @@ module scl_input_stage (
   input  logic         pix_in_eol,
 
   input  logic         ready_next,
+  input  logic         prepare_ok,
+  output logic         prepare,
+  output logic         prepare_load,
+  output logic         prepared,
+  output logic         sof_in_row,
+  output logic         commit_freeze,
 
   // configuration
   input  logic         set_offered,
@@ -44,24 +50,25 @@ module scl_input_stage (
 );
 
   // Ready stays low for two more cycles after the reset, until the commit crossing has
-  // offered again a set that was pending through the reset.
+  // offered again a set that was pending through the reset. A frame is prepared no
+  // sooner than ready could first rise.
   logic       ready_q;
-  logic [1:0] wake;
+  logic [2:0] wake;
+  logic       ready_port;
 
   always_ff @(posedge clk)
     if (rst) begin
-      wake    <= 2'b00;
+      wake    <= 3'b000;
       ready_q <= 1'b0;
     end else begin
-      wake    <= {wake[0], 1'b1};
-      ready_q <= ready_next && wake[1];
+      wake    <= {wake[1:0], 1'b1};
+      ready_q <= ready_port && wake[1];
     end
 
   assign pix_in_ready = ready_q && rst_n_raw;
   assign accept       = pix_in_valid && ready_q;
-  assign accept_plain = accept && (frame_active || !pix_in_sof);
+  assign accept_plain = accept && (frame_active || !pix_in_sof || sof_in_row);
   assign frame_start  = accept && pix_in_sof && !frame_active;
-  assign set_load     = frame_start && set_offered;
 
   // stage 1 beat
   // The capture is enabled by ready alone, so the port never reaches the gate. The held
@@ -90,11 +97,77 @@ module scl_input_stage (
     else
       beat_valid <= accept;
 
+  // prepared frame start
+  // The first beat of a one-row frame completes outputs, so the frame is set up before
+  // that beat is taken. Between such frames ready stays low, a sof beat seen at the port
+  // loads the set, and the beat is taken once its row is open, or after PREPARE_LIMIT
+  // cycles and then held, so that the set is never taken long before its beat. The
+  // commit crossing takes no newer set meanwhile.
+  localparam logic [4:0] PREPARE_LIMIT = 5'd24;
+
+  logic       offer_valid;
+  logic       offer_sof;
+  logic       one_row;
+  logic       sampling;
+  logic       took_set;
+  logic [4:0] prepare_age;
+
+  assign set_load = frame_start && (prepared ? took_set : set_offered);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      offer_valid <= 1'b0;
+      offer_sof   <= 1'b0;
+    end else begin
+      offer_valid <= pix_in_valid;
+      offer_sof   <= pix_in_sof;
+    end
+
+  assign one_row  = set_offered ? offered_last_row == 14'd0 : in_last_row == 14'd0;
+  assign sampling = !frame_active && !prepared && one_row;
+  assign prepare  = sampling && wake[2] && offer_valid && offer_sof && !beat_valid && prepare_ok;
+
+  assign commit_freeze = prepare || prepared;
+  assign prepare_load  = prepare && set_offered;
+
+  // A beat without sof between frames is taken one cycle after it was seen. A sof beat
+  // waiting past the limit gets ready for one cycle, and the source holds it until then.
+  assign ready_port = sampling ? offer_valid && !offer_sof && !beat_valid && !ready_q :
+                      ready_next || (prepared && prepare_age == PREPARE_LIMIT - 5'd1);
+
+  logic prepared_next;
+
+  scl_late_pick u_prepared_pick (
+    .pick      (frame_start),
+    .when_high (1'b0),
+    .when_low  (prepared || prepare),
+    .value     (prepared_next)
+  );
+
+  logic row_ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      prepared    <= 1'b0;
+      row_ready   <= 1'b0;
+      prepare_age <= 5'd0;
+    end else begin
+      prepared    <= prepared_next;
+      row_ready   <= ready_next;
+      prepare_age <= !prepared ? 5'd0 : (prepare_age == PREPARE_LIMIT) ? prepare_age : prepare_age + 5'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (prepare)
+      took_set <= set_offered;
+
+  assign sof_in_row = prepared && row_ready;
+
   // input set, loaded with the reset values during the reset (8 by 1, steps 1.0, first
   // positions 0.5)
   // A load enable and not a clock gate, because set_load comes from the port.
   always_ff @(posedge clk)
-    if (rst || set_load)
+    if (rst || set_load || prepare_load)
       in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : offered_set;
 
   // Sizes derived from the loaded set, one cycle behind it. A loaded set is not used in

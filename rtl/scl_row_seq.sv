@@ -23,6 +23,11 @@ module scl_row_seq (
   input  logic         frame_last_beat,
   input  logic         row_last_start,
   input  logic         frame_last_start,
+  input  logic         prepare,
+  input  logic         prepare_load,
+  input  logic         prepared,
+  input  logic         sof_in_row,
+  output logic         prepare_ok,
   output logic         ready_next,
 
   // scheduling
@@ -33,6 +38,7 @@ module scl_row_seq (
   output logic         issue_idle,
   output logic         issue_beat,
   input  logic         h_idle,
+  input  logic         h_closing,
 
   // vertical coefficients
   output logic         vcoef_req,
@@ -105,14 +111,14 @@ module scl_row_seq (
   end
 
   // The derived values above follow a set load two cycles late, so nothing that reads
-  // them decides in the two cycles after a frame start.
+  // them decides in the two cycles after a frame start or after a prepared frame's load.
   logic [1:0] started;
 
   always_ff @(posedge clk)
     if (rst)
       started <= 2'b00;
     else
-      started <= {started[0], frame_start};
+      started <= {started[0], (frame_start && !prepared) || prepare_load};
 
   assign fresh = |started;
 
@@ -461,17 +467,24 @@ module scl_row_seq (
     vcoef_phase <= (track == T_START || track == T_RUN) ? position_next[15:10] : position[15:10];
 
   // input side
-  // A frame start sets up the input side whatever else happens in its cycle.
+  // A frame start sets up the input side whatever else happens in its cycle. A prepared
+  // frame is set up without its first beat, which comes as a beat of its open row or,
+  // when the row is not open, is held.
+  logic        ahead_run;
   logic [12:0] side_run;
+  logic [12:0] side_prepared;
   logic [12:0] side_next;
 
-  assign side_run = {frame_run, tracker_load ? 1'b0 : ahead, present_held ? 1'b0 : hold,
-                     hold_last, hold_frame_last, in_origin, kind_run, macro_run};
+  assign ahead_run     = tracker_load ? 1'b0 : ahead;
+  assign side_run      = {frame_run, ahead_run, present_held ? 1'b0 : hold,
+                          hold_last, hold_frame_last, in_origin, kind_run, macro_run};
+  assign side_prepared = {1'b1, 1'b1, 1'b0, hold_last, hold_frame_last, in_macro, kind, in_macro};
 
   scl_late_pick #(.WIDTH(13)) u_start_pick (
-    .pick      (frame_start),
-    .when_high ({1'b1, 1'b1, 1'b1, row_last_start, frame_last_start, in_macro, kind, in_macro}),
-    .when_low  (side_run),
+    .pick      (frame_start && !sof_in_row),
+    .when_high ({1'b1, !prepared || ahead_run, 1'b1, row_last_start, frame_last_start,
+                 prepared ? in_origin : in_macro, prepared ? kind_base : kind, in_macro}),
+    .when_low  (prepare ? side_prepared : side_run),
     .value     (side_next)
   );
 
@@ -501,7 +514,7 @@ module scl_row_seq (
   );
 
   always_ff @(posedge clk)
-    if (rst || frame_start)
+    if (rst || (frame_start && !prepared) || prepare)
       in_row <= 14'd0;
     else
       in_row <= in_row_next;
@@ -537,7 +550,17 @@ module scl_row_seq (
     .value     (ready_picked)
   );
 
-  assign ready_next = ready_picked && !frame_start;
+  assign ready_next = ready_picked && !(frame_start && !sof_in_row);
+
+  // A one-row frame is prepared once the input side is free and both the tracker and
+  // the horizontal side are in the older frame's last row, close to its end. The input
+  // stage is at the west end, so the condition is registered here.
+  always_ff @(posedge clk)
+    if (rst)
+      prepare_ok <= 1'b0;
+    else
+      prepare_ok <= !in_frame && !ahead && !h_pending && h_closing && !prepare &&
+                    (track == T_IDLE || track == T_DONE || (track == T_RUN && last_out_row));
 
   // lane outputs
   always_ff @(posedge clk)
