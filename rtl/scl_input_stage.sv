@@ -165,10 +165,27 @@ module scl_input_stage (
 
   // input set, loaded with the reset values during the reset (8 by 1, steps 1.0, first
   // positions 0.5)
-  // A load enable and not a clock gate, because set_load comes from the port.
+  // No clock gate, because set_load comes from the port. The port's valid and sof are
+  // the last pick in front of the register, and the rest of set_load is prepared.
+  logic         sof_loads;
+  logic [131:0] set_kept;
+  logic [131:0] set_at_sof;
+  logic [131:0] set_next;
+
+  assign sof_loads  = !rst && ready_q && !frame_active && (prepared ? took_set : set_offered);
+  assign set_kept   = rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} :
+                      prepare_load ? offered_set : in_set;
+  assign set_at_sof = sof_loads ? offered_set : set_kept;
+
+  scl_late_pick #(.WIDTH(132)) u_set_pick (
+    .pick      (pix_in_valid && pix_in_sof),
+    .when_high (set_at_sof),
+    .when_low  (set_kept),
+    .value     (set_next)
+  );
+
   always_ff @(posedge clk)
-    if (rst || set_load || prepare_load)
-      in_set <= rst ? {19'h08000, 19'h10000, 19'h08000, 19'h10000, 14'd1, 14'd8, 14'd1, 14'd8} : offered_set;
+    in_set <= set_next;
 
   // Sizes derived from the loaded set, one cycle behind it. A loaded set is not used in
   // the cycle after its load because no beat is taken then.
