@@ -19,6 +19,7 @@ module scl_hctrl (
   input  logic [15:0]  v_init,
   input  logic         out_load,
   output logic         h_idle,
+  output logic         h_closing,
 
   // sheet bus
   input  logic         real_available,
@@ -267,6 +268,9 @@ module scl_hctrl (
   assign chain[0] = filled && !last_row && (!waiting || preloaded != 2'd0);
   assign chain[1] = (closing || filled) && !last_row && (!waiting || filled || preloaded != 2'd0);
   assign last_row = out_row + 14'd1 == out_height;
+
+  // near the end of a frame's last row
+  assign h_closing = h_idle || (last_row && (state == H_END || rest <= 14'd32));
 
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
