@@ -221,6 +221,7 @@ module feshie_scl (
   logic         issue_idle;
   logic         issue_beat;
   logic         h_idle;
+  logic         h_early;
   logic         h_closing;
   logic         vcoef_req;
   logic [5:0]   vcoef_phase;
@@ -272,6 +273,7 @@ module feshie_scl (
     .issue_idle       (issue_idle),
     .issue_beat       (issue_beat),
     .h_idle           (h_idle),
+    .h_early          (h_early),
     .h_closing        (h_closing),
     .vcoef_req        (vcoef_req),
     .vcoef_phase      (vcoef_phase),
@@ -353,6 +355,7 @@ module feshie_scl (
     .v_init          (out_v_init_low),
     .out_load        (out_load),
     .h_idle          (h_idle),
+    .h_early         (h_early),
     .h_closing       (h_closing),
     .real_available  (real_available),
     .present         (present),

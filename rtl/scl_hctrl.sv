@@ -19,6 +19,7 @@ module scl_hctrl (
   input  logic [15:0]  v_init,
   input  logic         out_load,
   output logic         h_idle,
+  output logic         h_early,
   output logic         h_closing,
 
   // sheet bus
@@ -151,19 +152,25 @@ module scl_hctrl (
   // The stall can close the state gate in the cycle of out_load, because a frame's last
   // row goes idle with beats still in stages 5 to 9. The load is kept in its own
   // register until the state registers take it, and the row sequencer sees this side as
-  // busy meanwhile.
+  // busy meanwhile. A load that comes during the older frame's last row (frame_next) is
+  // kept the same way until that row hands over to the new frame or goes idle.
   logic load_held;
+  logic frame_next;
+  logic frame_taken;
   logic starting;
 
-  assign starting = out_load || load_held;
+  assign starting = out_load || load_held || frame_next;
 
   always_ff @(posedge clk)
-    if (rst)
-      load_held <= 1'b0;
-    else
-      load_held <= state == H_IDLE && starting;
+    if (rst) begin
+      load_held  <= 1'b0;
+      frame_next <= 1'b0;
+    end else begin
+      load_held  <= state == H_IDLE && starting;
+      frame_next <= (frame_next || (out_load && state != H_IDLE)) && !frame_taken;
+    end
 
-  assign h_idle = state == H_IDLE && !load_held;
+  assign h_idle = state == H_IDLE && !load_held && !frame_next;
 
   // stage 5 to 9 slot control, tracked alongside the lanes
   logic [3:0] count_pipe  [5:9];
@@ -272,6 +279,11 @@ module scl_hctrl (
   // near the end of a frame's last row
   assign h_closing = h_idle || (last_row && (state == H_END || rest <= 14'd32));
 
+  // Cycles until the next row decides, for the input scheduler at a frame start.
+  logic [2:0] h_wait;
+
+  assign h_wait = (state == H_ROW) ? ((rest > 14'd48) ? 3'd7 : 3'((rest + 14'd7) >> 3)) : pause;
+
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
   // start during the pause. The scheduler can end the frame later than this side does.
@@ -279,6 +291,28 @@ module scl_hctrl (
   logic frame_tail;
 
   assign frame_tail = !flush && !real_left && schedule_idle && last_row;
+
+  // The frame's last row goes idle with its last column, so that the next frame's set can
+  // load at once, unless its last beat spills, the input scheduler is still busy, or a
+  // coefficient command or the next frame's vertical sets wait, which keep the pause.
+  logic       frame_waiting;
+  logic [1:0] ending;
+
+  assign frame_waiting = cmd_pending || vcoef_req;
+  assign ending[0]     = last_row && filled && schedule_idle && !frame_waiting && !spill[0];
+  assign ending[1]     = last_row && (closing || filled) && schedule_idle && !frame_waiting &&
+                         !spill[1];
+
+  // When the next frame's horizontal set equals this one, the row sequencer may load it
+  // in the last cycles of the frame's last row (h_early), since nothing that this row
+  // still reads changes. The input scheduler then starts on the new frame, and the row
+  // hands over to the new frame's first row without a cycle between them.
+  logic [1:0] frame_chain;
+
+  assign h_early        = state == H_ROW && last_row && filled && beyond && schedule_idle &&
+                          !frame_waiting && !frame_next && rest <= 14'd48;
+  assign frame_chain[0] = frame_next && last_row && filled && !spill[0];
+  assign frame_chain[1] = frame_next && last_row && (closing || filled) && !spill[1];
 
   scl_hrule #(
     .CARRIED_BELOW (1'b1)
@@ -507,9 +541,25 @@ module scl_hctrl (
               preloaded_after  = 2'd0;
               beyond_after     = 1'b0;
               pause_after      = 3'(spill[a]);
+            end else if (frame_chain[a]) begin
+              out_row_after    = 14'd0;
+              vertical_after   = v_init;
+              rest_after       = out_width;
+              offset_after     = 3'd0;
+              first_beat_after = 1'b1;
+              position_after   = ROW_ORIGIN + 23'(h_init);
+              below_after      = start_below;
+              sheets_after     = 11'd0;
+              preloaded_after  = 2'd0;
+              long_tail_after  = 1'b0;
+              beyond_after     = 1'b0;
+              pause_after      = 3'd0;
+            end else if (ending[a]) begin
+              state_after = H_IDLE;
+              pause_after = 3'd0;
             end else begin
               state_after = H_END;
-              pause_after = (waiting || last_row) ? 3'(ROW_PAUSE) : 3'd0;
+              pause_after = (last_row ? frame_waiting : waiting) ? 3'(ROW_PAUSE) : 3'd0;
             end
           end
         end
@@ -556,6 +606,17 @@ module scl_hctrl (
     .when_low  (position_outcome[0]),
     .value     (position_picked)
   );
+
+  logic frame_chained;
+
+  scl_late_pick u_frame_pick (
+    .pick      (advance[ADVANCE_STATE]),
+    .when_high (row_end[1] && frame_chain[1]),
+    .when_low  (row_end[0] && frame_chain[0]),
+    .value     (frame_chained)
+  );
+
+  assign frame_taken = !stall && (state == H_IDLE || (state == H_ROW && frame_chained));
 
   scl_late_pick #(.WIDTH(ROW_BITS)) u_row_pick (
     .pick      (advance[ADVANCE_STATE]),
@@ -785,7 +846,7 @@ module scl_hctrl (
     .cmd_pending    (cmd_pending),
     .v_step         (v_step),
     .v_init         (v_init),
-    .h_pause        (pause),
+    .h_pause        (h_wait),
     .multiples      (multiples),
     .thresholds     (thresholds),
     .in_beats       (in_beats),

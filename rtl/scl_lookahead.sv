@@ -233,7 +233,7 @@ module scl_lookahead #(
             pause    <= 3'(spill);
           end else if (row_end) begin
             state <= C_END;
-            pause <= (waiting || last_row) ? 3'(ROW_PAUSE) : 3'd0;
+            pause <= (last_row ? cmd_pending : waiting) ? 3'(ROW_PAUSE) : 3'd0;
           end
         end
         C_END:

@@ -38,6 +38,7 @@ module scl_row_seq (
   output logic         issue_idle,
   output logic         issue_beat,
   input  logic         h_idle,
+  input  logic         h_early,
   input  logic         h_closing,
 
   // vertical coefficients
@@ -324,9 +325,22 @@ module scl_row_seq (
   logic h_load;
   logic h_clk;
 
+  // The horizontal side takes the next frame's set early only when it equals the one it
+  // has, and the new frame's first row needs no vertical load or has started.
+  logic [78:0] h_set_next;
+  logic        h_same;
+  logic        h_kept;
+
+  assign h_set_next = tracker_load ?
+                      {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]} :
+                      {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75]};
+  assign h_same     = h_set_next == {out_beats, out_width, out_height, out_h_step, out_h_init};
+  assign h_kept     = tracker_load ? vcoef_kept : vcoef_ready || track == T_START || track == T_RUN;
+
   assign tracker_load = ahead && !fresh && !h_pending && (track == T_IDLE || track == T_DONE);
   assign row_done     = track == T_RUN && (bound ? bound_done : replay_step && replay_last);
-  assign h_load       = h_idle && !out_load && (h_pending || tracker_load);
+  assign h_load       = (h_idle || (h_early && h_same && h_kept)) && !out_load &&
+                        (h_pending || tracker_load);
 
   always_ff @(posedge clk)
     if (rst) begin
