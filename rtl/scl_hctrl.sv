@@ -144,6 +144,8 @@ module scl_hctrl (
   logic [1:0]  preloaded;
   logic        keep_left;
   logic        long_tail;
+  logic        last_row;
+  logic        reload;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
@@ -240,16 +242,14 @@ module scl_hctrl (
   // row-end pause is kept for a waiting command and for a row whose vertical phase
   // differs from the row before, whose sets the lanes must load. The input scheduler
   // decides the same from its own copy of the vertical position. A spilled beat still
-  // takes one cycle.
+  // takes one cycle. Whether the row is the frame's last and whether the next one
+  // reloads are registers of the row state, set when the row starts.
   logic [15:0] vertical;
   logic [15:0] vertical_next;
-  logic        reload;
   logic        waiting;
-  logic        last_row;
   logic [1:0]  chain;
 
   assign vertical_next = vertical + v_step;
-  assign reload        = vertical_next[15:10] != vertical[15:10];
   assign waiting       = reload || cmd_pending;
 
   // preload
@@ -274,7 +274,6 @@ module scl_hctrl (
   // padding. After one it holds sheets -2 to 0, as after a row's first advance.
   assign chain[0] = filled && !last_row && (!waiting || preloaded != 2'd0);
   assign chain[1] = (closing || filled) && !last_row && (!waiting || filled || preloaded != 2'd0);
-  assign last_row = out_row + 14'd1 == out_height;
 
   // near the end of a frame's last row
   assign h_closing = h_idle || (last_row && (state == H_END || rest <= 14'd32));
@@ -446,7 +445,7 @@ module scl_hctrl (
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 16 + 14 + 3 + 1 + 11 + 2 + 1 + 1 + 3 + 3 + 1 + 3;
+  localparam int ROW_BITS = 2 + 14 + 16 + 2 + 14 + 3 + 1 + 11 + 2 + 1 + 1 + 3 + 3 + 1 + 3;
 
   logic [1:0][30:0]         position_outcome;
   logic [1:0][ROW_BITS-1:0] row_outcome;
@@ -457,6 +456,9 @@ module scl_hctrl (
     logic [1:0]  state_after;
     logic [13:0] out_row_after;
     logic [15:0] vertical_after;
+    logic [15:0] vertical_ahead;
+    logic        last_row_after;
+    logic        reload_after;
     logic [13:0] rest_after;
     logic [2:0]  offset_after;
     logic        first_beat_after;
@@ -477,6 +479,7 @@ module scl_hctrl (
       state_after        = state;
       out_row_after      = out_row;
       vertical_after     = vertical;
+      last_row_after     = last_row;
       rest_after         = rest;
       offset_after       = offset;
       first_beat_after   = first_beat;
@@ -499,6 +502,7 @@ module scl_hctrl (
             state_after      = H_ROW;
             out_row_after    = 14'd0;
             vertical_after   = v_init;
+            last_row_after   = out_height == 14'd1;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
@@ -530,6 +534,7 @@ module scl_hctrl (
             if (chain[a]) begin
               out_row_after    = out_row + 14'd1;
               vertical_after   = vertical_next;
+              last_row_after   = out_row + 14'd2 == out_height;
               rest_after       = out_width;
               offset_after     = 3'd0;
               first_beat_after = 1'b1;
@@ -544,6 +549,7 @@ module scl_hctrl (
             end else if (frame_chain[a]) begin
               out_row_after    = 14'd0;
               vertical_after   = v_init;
+              last_row_after   = out_height == 14'd1;
               rest_after       = out_width;
               offset_after     = 3'd0;
               first_beat_after = 1'b1;
@@ -574,6 +580,7 @@ module scl_hctrl (
           else if (row_done) begin
             out_row_after    = last_row ? out_row : out_row + 14'd1;
             vertical_after   = vertical_next;
+            last_row_after   = last_row || out_row + 14'd2 == out_height;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
@@ -589,15 +596,18 @@ module scl_hctrl (
           state_after = H_IDLE;
       endcase
 
-      filled_after  = sheets_after == in_beats;
-      closing_after = sheets_after + 11'd1 == in_beats;
+      filled_after   = sheets_after == in_beats;
+      closing_after  = sheets_after + 11'd1 == in_beats;
+      vertical_ahead = vertical_after + v_step;
+      reload_after   = vertical_ahead[15:10] != vertical_after[15:10];
     end
 
     assign position_outcome[a] = {position_after, below_after};
-    assign row_outcome[a]      = {state_after, out_row_after, vertical_after, rest_after,
-                                  offset_after, first_beat_after, sheets_after, preloaded_after,
-                                  keep_left_after, long_tail_after, pause_after, filled_after,
-                                  closing_after, beyond_after, flush_after, flush_offset_after};
+    assign row_outcome[a]      = {state_after, out_row_after, vertical_after, last_row_after,
+                                  reload_after, rest_after, offset_after, first_beat_after,
+                                  sheets_after, preloaded_after, keep_left_after,
+                                  long_tail_after, pause_after, filled_after, closing_after,
+                                  beyond_after, flush_after, flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -631,6 +641,8 @@ module scl_hctrl (
       state        <= H_IDLE;
       out_row      <= 14'd0;
       vertical     <= 16'd0;
+      last_row     <= 1'b0;
+      reload       <= 1'b0;
       rest         <= 14'd0;
       offset       <= 3'd0;
       first_beat   <= 1'b1;
@@ -648,8 +660,8 @@ module scl_hctrl (
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, out_row, vertical, rest, offset, first_beat, sheets, preloaded, keep_left,
-       long_tail, pause, filled, closing, beyond, flush, flush_offset} <= row_picked;
+      {state, out_row, vertical, last_row, reload, rest, offset, first_beat, sheets, preloaded,
+       keep_left, long_tail, pause, filled, closing, beyond, flush, flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands

@@ -92,6 +92,9 @@ module scl_lookahead #(
   // the rest of the row (beyond), and the next row's first sheets may enter.
   logic [15:0] vertical;
   logic [15:0] vertical_next;
+  logic [15:0] vertical_ahead;
+  logic [15:0] vertical_first;
+  logic        reload;
   logic        waiting;
   logic [2:0]  offset;
   logic        spill;
@@ -137,8 +140,10 @@ module scl_lookahead #(
   assign position_next = outcome_position[advance];
   assign rest_next     = outcome_rest[advance];
 
-  assign vertical_next = vertical + v_step;
-  assign waiting       = vertical_next[15:10] != vertical[15:10] || cmd_pending;
+  assign vertical_next  = vertical + v_step;
+  assign vertical_ahead = vertical_next + v_step;
+  assign vertical_first = v_init + v_step;
+  assign waiting        = reload || cmd_pending;
 
   assign offset   = 3'(out_width - rest);
   assign spill    = 4'(offset) + outcome_count[advance] > 4'd8;
@@ -158,8 +163,8 @@ module scl_lookahead #(
 
   assign beyond_next    = beyond || (advance ? closing && &past_advanced : filled && &past_stay);
   assign preload        = beyond && long_tail && multiples[21:16] != 6'd0 && preloaded != 2'd2 &&
-                          11'(preloaded) != in_beats && rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8) &&
-                          !waiting && !last_row;
+                          11'(preloaded) != in_beats &&
+                          rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8) && !waiting && !last_row;
   assign preloaded_next = preloaded + 2'(advance && filled);
   assign chain          = (advance ? closing || filled : filled) && !last_row &&
                           (!waiting || preloaded_next != 2'd0);
@@ -173,32 +178,34 @@ module scl_lookahead #(
 
   always_ff @(posedge clk)
     if (rst) begin
-      state    <= C_IDLE;
-      position <= ROW_ORIGIN;
-      rest     <= 14'd0;
-      row      <= 14'd0;
-      vertical <= 16'd0;
-      sheets   <= 11'd0;
+      state     <= C_IDLE;
+      position  <= ROW_ORIGIN;
+      rest      <= 14'd0;
+      row       <= 14'd0;
+      vertical  <= 16'd0;
+      reload    <= 1'b0;
+      sheets    <= 11'd0;
       preloaded <= 2'd0;
       keep_left <= 1'b0;
       long_tail <= 1'b0;
-      beyond   <= 1'b0;
-      pause    <= 3'd0;
-      work     <= 11'd0;
-      counting <= 1'b0;
+      beyond    <= 1'b0;
+      pause     <= 3'd0;
+      work      <= 11'd0;
+      counting  <= 1'b0;
     end else if (state == C_IDLE) begin
       if (out_load) begin
-        state    <= C_ROW;
-        position <= ROW_ORIGIN + 23'(h_init);
-        rest     <= out_width;
-        row      <= 14'd0;
-        vertical <= v_init;
-        sheets   <= 11'd0;
+        state     <= C_ROW;
+        position  <= ROW_ORIGIN + 23'(h_init);
+        rest      <= out_width;
+        row       <= 14'd0;
+        vertical  <= v_init;
+        reload    <= vertical_first[15:10] != v_init[15:10];
+        sheets    <= 11'd0;
         preloaded <= 2'd0;
         long_tail <= 1'b0;
-        beyond   <= 1'b0;
-        work     <= 11'd0;
-        counting <= 1'b0;
+        beyond    <= 1'b0;
+        work      <= 11'd0;
+        counting  <= 1'b0;
       end
     end else if (stepping) begin
       if (advance || drain) begin
@@ -216,10 +223,10 @@ module scl_lookahead #(
           beyond    <= beyond_next;
           preloaded <= preloaded_next;
           long_tail <= long_tail || (filled && rest >= 14'd64);
-          if (pause == 3'd0)
-            keep_left <= 1'b0;
           if (pause != 3'd0)
             pause <= pause - 3'd1;
+          else
+            keep_left <= 1'b0;
           if (row_end && chain) begin
             position  <= ROW_ORIGIN + 23'(h_init) - (23'(preloaded_next) << 19);
             rest      <= out_width;
@@ -229,8 +236,9 @@ module scl_lookahead #(
             preloaded <= 2'd0;
             beyond    <= 1'b0;
             row       <= row + 14'd1;
-            vertical <= vertical_next;
-            pause    <= 3'(spill);
+            vertical  <= vertical_next;
+            reload    <= vertical_ahead[15:10] != vertical_next[15:10];
+            pause     <= 3'(spill);
           end else if (row_end) begin
             state <= C_END;
             pause <= (last_row ? cmd_pending : waiting) ? 3'(ROW_PAUSE) : 3'd0;
@@ -240,10 +248,10 @@ module scl_lookahead #(
           if (pause != 3'd0)
             pause <= pause - 3'd1;
           else if (filled) begin
-            position <= ROW_ORIGIN + 23'(h_init);
-            rest     <= out_width;
-            sheets   <= 11'd0;
-            beyond   <= 1'b0;
+            position  <= ROW_ORIGIN + 23'(h_init);
+            rest      <= out_width;
+            sheets    <= 11'd0;
+            beyond    <= 1'b0;
             long_tail <= 1'b0;
             if (frame_end)
               state <= C_IDLE;
@@ -251,6 +259,7 @@ module scl_lookahead #(
               state    <= C_ROW;
               row      <= row + 14'd1;
               vertical <= vertical_next;
+              reload   <= vertical_ahead[15:10] != vertical_next[15:10];
             end
           end
         default:
