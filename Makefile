@@ -54,13 +54,24 @@ TOP_PLACE_IN   = flow/layout.mk flow/scripts/scan_stitch.tcl flow/scripts/top_ra
 $(STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(INPUTS_$*)
 
+# Later tries of an ECO's detailed route, each in a session of its own
+# (flow/scripts/eco_route_try.tcl): $(1) results folder, $(2) flow command, $(3) tries,
+# $(4) log name
+define eco_route_again
+	for try in $$(seq 2 $(3)); do \
+	  [ -f $(1)/eco_route.odb ] || break; \
+	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl ECO_ROUTE_TRY=$$try ECO_ROUTE_TRIES=$(3) RUN_LOG_NAME_STEM=$(4)_$$try || exit 1; \
+	done; \
+	test ! -f $(1)/eco_route.odb
+endef
+
 INPUTS_lane-synth = $(LANE_SYNTH_IN)
 INPUTS_lane-floorplan = $(LANE_FLOOR_IN)
 INPUTS_lane-place = $(LANE_PLACE_IN)
 INPUTS_lane-cts = $(CTS_IN)
 INPUTS_lane-route = $(LAYOUT_IN)
 INPUTS_lane-final = $(LAYOUT_IN)
-INPUTS_lane-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
+INPUTS_lane-eco = flow/scripts/eco_timing.tcl flow/scripts/eco_route_try.tcl flow/scripts/eco_route.tcl flow/scripts/clock_insert.tcl
 INPUTS_lane-abstract = flow/scripts/write_abstract.tcl
 INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
@@ -68,8 +79,8 @@ INPUTS_top-place = $(TOP_PLACE_IN)
 INPUTS_top-cts = $(CTS_IN) flow/scripts/clock_balance_late.tcl flow/scripts/scan_restitch.tcl flow/scripts/top_pre_cts.tcl
 INPUTS_top-route = $(LAYOUT_IN) flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl
 INPUTS_top-final = $(LAYOUT_IN) flow/scripts/pre_final_report.tcl
-INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
-INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl
+INPUTS_top-eco = flow/scripts/eco_timing.tcl flow/scripts/eco_route_try.tcl flow/scripts/eco_route.tcl flow/scripts/clock_insert.tcl
+INPUTS_top-eco2 = flow/scripts/eco_timing.tcl flow/scripts/eco_route_try.tcl flow/scripts/eco_route.tcl flow/scripts/clock_insert.tcl
 INPUTS_top-eco3 = flow/scripts/eco_vt_swap.tcl
 INPUTS_top-eco5 = flow/scripts/eco_port_delay.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-eco4 = flow/scripts/eco_port_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl flow/scripts/eco_vt_swap.tcl
@@ -126,6 +137,7 @@ $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
 lane-eco: $(LANE_RESULTS)/eco.done
 $(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 RUN_LOG_NAME_STEM=eco_timing
+	$(call eco_route_again,$(LANE_RESULTS),$(LANE),3,eco_route)
 	$(LANE) do-6_report do-gds
 	touch $@
 
@@ -219,6 +231,7 @@ $(TOP_RESULTS)/final.done: $(TOP_RESULTS)/route.done $(STAMPS)/top-final.sha
 top-eco: $(TOP_RESULTS)/eco.done
 $(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/final.done $(STAMPS)/top-eco.sha
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SCAN_IN_HOLD=20 RUN_LOG_NAME_STEM=eco_timing
+	$(call eco_route_again,$(TOP_RESULTS),$(TOP_LATE),3,eco_route)
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 
@@ -232,6 +245,7 @@ $(TOP_RESULTS)/6_final_eco1.odb: $(TOP_RESULTS)/eco.done
 	cd $(TOP_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco1.$$suffix; done
 $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/6_final_eco1.odb $(STAMPS)/top-eco2.sha
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_START=6_final_eco1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_NEIGHBOUR_UM=0 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SCAN_IN_HOLD=20 ECO_RAW_IN_HOLD=15 RUN_LOG_NAME_STEM=eco_timing2
+	$(call eco_route_again,$(TOP_RESULTS),$(TOP_LATE),3,eco_route2)
 	$(TOP_LATE) do-6_report do-gds
 	touch $@
 

@@ -3,7 +3,8 @@
 # buffers, and hold misses get delay buffers. Only the nets of new, changed or moved
 # cells are routed again. The flow's routed database is kept as 6_final_pre_eco and is
 # always the start, so the stage can be run again. It writes 6_1_fill.odb, from which
-# the final report and the GDS are made again. A second round starts from the first
+# the final report and the GDS are made again, or eco_route.odb when its route needs
+# another try (eco_route.tcl). A second round starts from the first
 # round's final database instead, named by ECO_START (its .odb, .sdc and .spef).
 
 set results $::env(RESULTS_DIR)
@@ -13,6 +14,7 @@ if {![file exists $results/6_final_pre_eco.odb]} {
   }
 }
 set start 6_final_pre_eco
+file delete $results/eco_route.odb $results/eco_route.sdc
 if {[info exists ::env(ECO_START)]} {
   set start $::env(ECO_START)
 }
@@ -250,22 +252,7 @@ dict for {name inst} $near {
     }
   }
 }
-# Signal nets named in a detailed route's violation report
-proc eco_report_nets {block report_file} {
-  set nets {}
-  if {![file exists $report_file]} {
-    return $nets
-  }
-  set report [open $report_file]
-  foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  close $report
-  return $nets
-}
+source $::env(REPO_ROOT)/flow/scripts/eco_route_try.tcl
 
 # Nets that the flow's detailed route left with violations are routed again too. In
 # run top-p it ended after 30 passes with 16, all on cfg_addr[5], which it had taken
@@ -288,68 +275,5 @@ puts "eco_timing: [llength $changed] cells changed, [dict size $near] with their
 
 global_route -end_incremental
 
-# A pin without an access point (DRT-1231) gets its cell flipped in its row, which keeps
-# the footprint and gives the pins other access, and the cell's nets lose their wires;
-# the route then starts again, at most ECO_ROUTE_TRIES times. The error that the catch
-# returns holds only the code, so the pin is read from the router's output. In run
-# top-t the second round stopped on the D pin of a sheet bus register, whose net had
-# already lost its wires. Nets of violations left at the end of a route are routed
-# again too: in run top-p the ECO's first route still ended with violations on
-# cfg_addr[5].
-set eco_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-set flip {R0 MY MY R0 MX R180 R180 MX}
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
-  set route_output [utl::teeStringEnd]
-  if {!$failed} {
-    set left [eco_report_nets $block $eco_drc]
-    if {[llength $left] == 0} {
-      break
-    }
-    if {$try >= $::env(ECO_ROUTE_TRIES)} {
-      puts "eco_timing: violations left on [llength $left] nets after $try routes"
-      break
-    }
-    foreach net $left {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco_timing: route $try left violations on [llength $left] nets, cleared, routing again"
-    continue
-  }
-  if {$try >= $::env(ECO_ROUTE_TRIES) || ![string match *DRT-1231* $message]} {
-    error "eco_timing: detailed route failed after $try tries: $message"
-  }
-  set flipped 0
-  foreach line [split $route_output "\n"] {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} continue
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} continue
-    set inst [$iterm getInst]
-    set orient [$inst getOrient]
-    if {![dict exists $flip $orient]} continue
-    lassign [$inst getLocation] x y
-    $inst setOrient [dict get $flip $orient]
-    $inst setLocation $x $y
-    foreach inst_iterm [$inst getITerms] {
-      set net [$inst_iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco_timing: $pin_name has no access point, [$inst getName] flipped from $orient"
-    incr flipped
-  }
-  if {$flipped == 0} {
-    error "eco_timing: DRT-1231 named no pin of a cell that can be flipped: $message"
-  }
-  puts "eco_timing: try $try stopped with DRT-1231, $flipped cells flipped, routing again"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+set clean [eco_route_try $block $::env(REPORTS_DIR)/eco_route_drc.rpt [expr {$::env(ECO_ROUTE_TRIES) <= 1}]]
+eco_route_write $results $clean
