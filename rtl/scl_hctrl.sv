@@ -393,8 +393,8 @@ module scl_hctrl (
   assign row_done = !real_left || (drain && sheets + 11'd1 == in_beats);
 
   // advance
-  // The advance arrives last and selects for about a hundred register bits. It is
-  // formed once for each group of them, so that placement buffers six nets of 10 to
+  // The advance arrives last and selects for about two hundred register bits. It is
+  // formed once for each group of them, so that placement buffers eight nets of 10 to
   // 40 loads instead of one long tree. Each copy is its own kept pick, which synthesis
   // cannot merge with the others.
   localparam int ADVANCE_POSITION = 0;
@@ -404,11 +404,12 @@ module scl_hctrl (
   localparam int ADVANCE_SHEET    = 4;
   localparam int ADVANCE_SCHEDULE = 5;
   localparam int ADVANCE_CHROMA   = 6;
+  localparam int ADVANCE_ROW      = 7;
 
-  logic [6:0] advance;
+  logic [7:0] advance;
   logic       scheduled_pop;
 
-  for (genvar c = 0; c < 7; c++) begin : g_advance
+  for (genvar c = 0; c < 8; c++) begin : g_advance
     scl_late_pick u_pick (
       .pick      (first_fits),
       .when_high (advance_fitting),
@@ -445,12 +446,15 @@ module scl_hctrl (
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 16 + 2 + 14 + 3 + 1 + 11 + 2 + 1 + 1 + 3 + 3 + 1 + 3;
+  localparam int ROW_BITS   = 2 + 14 + 3 + 1 + 11 + 3 + 1 + 3;
+  localparam int TRACK_BITS = 14 + 16 + 2 + 2 + 2 + 3;
 
-  logic [1:0][30:0]         position_outcome;
-  logic [1:0][ROW_BITS-1:0] row_outcome;
-  logic [30:0]              position_picked;
-  logic [ROW_BITS-1:0]      row_picked;
+  logic [1:0][30:0]           position_outcome;
+  logic [1:0][ROW_BITS-1:0]   row_outcome;
+  logic [1:0][TRACK_BITS-1:0] track_outcome;
+  logic [30:0]                position_picked;
+  logic [ROW_BITS-1:0]        row_picked;
+  logic [TRACK_BITS-1:0]      track_picked;
 
   for (genvar a = 0; a < 2; a++) begin : g_outcome
     logic [1:0]  state_after;
@@ -603,11 +607,11 @@ module scl_hctrl (
     end
 
     assign position_outcome[a] = {position_after, below_after};
-    assign row_outcome[a]      = {state_after, out_row_after, vertical_after, last_row_after,
-                                  reload_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, preloaded_after, keep_left_after,
-                                  long_tail_after, pause_after, filled_after, closing_after,
-                                  beyond_after, flush_after, flush_offset_after};
+    assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
+                                  sheets_after, pause_after, flush_after, flush_offset_after};
+    assign track_outcome[a]    = {out_row_after, vertical_after, last_row_after, reload_after,
+                                  preloaded_after, keep_left_after, long_tail_after,
+                                  filled_after, closing_after, beyond_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -635,6 +639,13 @@ module scl_hctrl (
     .value     (row_picked)
   );
 
+  scl_late_pick #(.WIDTH(TRACK_BITS)) u_track_pick (
+    .pick      (advance[ADVANCE_ROW]),
+    .when_high (track_outcome[1]),
+    .when_low  (track_outcome[0]),
+    .value     (track_picked)
+  );
+
   // The reset follows the pick, so that it also holds while the advance is unknown.
   always_ff @(posedge state_clk)
     if (rst) begin
@@ -660,8 +671,9 @@ module scl_hctrl (
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, out_row, vertical, last_row, reload, rest, offset, first_beat, sheets, preloaded,
-       keep_left, long_tail, pause, filled, closing, beyond, flush, flush_offset} <= row_picked;
+      {state, rest, offset, first_beat, sheets, pause, flush, flush_offset} <= row_picked;
+      {out_row, vertical, last_row, reload, preloaded, keep_left, long_tail, filled, closing,
+       beyond} <= track_picked;
     end
 
   // stage 5 slot commands
