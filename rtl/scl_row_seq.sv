@@ -326,16 +326,24 @@ module scl_row_seq (
   logic h_clk;
 
   // The horizontal side takes the next frame's set early only when it equals the one it
-  // has, and the new frame's first row needs no vertical load or has started.
-  logic [78:0] h_set_next;
-  logic        h_same;
-  logic        h_kept;
+  // has, and the new frame's first row needs no vertical load or has started. The compare
+  // is registered, so that the early load only picks in front of the set's clock gate.
+  // The input side's set is stable from two cycles after its frame start, and the
+  // tracker takes it no sooner, so in_same is valid at tracker_load and is kept with the
+  // pending set.
+  logic in_same;
+  logic pending_same;
+  logic h_same;
+  logic h_kept;
 
-  assign h_set_next = tracker_load ?
-                      {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]} :
-                      {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75]};
-  assign h_same     = h_set_next == {out_beats, out_width, out_height, out_h_step, out_h_init};
-  assign h_kept     = tracker_load ? vcoef_kept : vcoef_ready || track == T_START || track == T_RUN;
+  always_ff @(posedge clk) begin
+    in_same      <= {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]} ==
+                    {out_beats, out_width, out_height, out_h_step, out_h_init};
+    pending_same <= tracker_load ? in_same : pending_same;
+  end
+
+  assign h_same = tracker_load ? in_same : pending_same;
+  assign h_kept = tracker_load ? vcoef_kept : vcoef_ready || track == T_START || track == T_RUN;
 
   assign tracker_load = ahead && !fresh && !h_pending && (track == T_IDLE || track == T_DONE);
   assign row_done     = track == T_RUN && (bound ? bound_done : replay_step && replay_last);
