@@ -356,12 +356,12 @@ table.
      - 5,843
    * - top-t
      - feshie_scl
-     - routed, GDS, first ECO round; stopped in the second round (DRT-1231), not signed off
-     - -26.8 (flow)
-     - -2,132 (flow)
-     - -3.7 (flow)
+     - routed, GDS, second ECO round (route clean only when tried again in a new session); stopped, not signed off
+     - -28.5 (flow)
+     - -2,516 (flow)
+     - not run
      - 0
-     - 0 router violations after the first round
+     - 0 router violations after the second round's new-session try
      - not run
      - not run
 
@@ -387,7 +387,8 @@ wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves mov
 (top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
 (top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r) and "Top
 rebuilt with the repaired RTL" (top-s) and "Top rebuilt for one-row frames by make
-signoff, stopped in the second ECO round" (top-t, with lane-full-j).
+signoff, stopped in the second ECO round" (top-t, with lane-full-j), and "RTL changes
+after the freeze".
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-f, and top-r after its threshold

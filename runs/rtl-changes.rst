@@ -6,26 +6,53 @@ three changes: the tap registers of the line buffer (32ad8b1, run lane-full-c), 
 pass-through's first stage without its clock gate (ead349e) and the output skid buffer
 as a ring (2160b5a), both from run top-j. Every change since names its reason.
 
-=======  =====================================================  ======================================
-commit   change                                                 reason
-=======  =====================================================  ======================================
-be8e931  top enables decided late load through muxes instead    run top-k's setup report, gate
-         of clock gates                                         enables at -105 to -134 ps
-1ced742  sheet register and input row count take their late    placed timing of be8e931, input row
-         decision as the last pick in front of the register     count at -197.6 ps
-f97f735  row sequencer: one-row frames take every tap through   bench tests ``height1`` and ``tall``
-         the bypass, and vertical positions keep 16 integer
-         bits
-c021ec8  commit crossing: a set replaced near a frame start     bench test ``commit_near_sof``
-         stays on offer until the newer one is seen
-0411487  input stage: ``pix_in_ready`` opens two cycles later   bench test ``reset_commit``
-         after an isp reset, once a pending set is offered
-bf397c4  horizontal side: a flooded window issues eight         bench test ``frame_time``
-         columns a cycle, and the next frame's set is taken
-         before the last row ends
-37a3b0b  one-row frames within the frame-time bound             bench test ``frame_time`` (228 x 1 to
-                                                                399 x 1)
-=======  =====================================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
 
-The lane's RTL did not change after the freeze. Runs lane-full-i and top-s were built
-on the RTL of bf397c4, runs lane-full-j and top-t on that of 37a3b0b.
+   * - commit
+     - change
+     - reason
+   * - be8e931
+     - top enables decided late load through muxes instead of clock gates
+     - run top-k's setup report, gate enables at -105 to -134 ps
+   * - 1ced742
+     - sheet register and input row count take their late decision as the last pick in front of the register
+     - placed timing of be8e931, input row count at -197.6 ps
+   * - f97f735
+     - row sequencer: one-row frames take every tap through the bypass, and vertical positions keep 16 integer bits
+     - bench tests ``height1`` and ``tall``
+   * - c021ec8
+     - commit crossing: a set replaced near a frame start stays on offer until the newer one is seen
+     - bench test ``commit_near_sof``
+   * - 0411487
+     - input stage: ``pix_in_ready`` opens two cycles later after an isp reset, once a pending set is offered
+     - bench test ``reset_commit``
+   * - bf397c4
+     - horizontal side: a flooded window issues eight columns a cycle, and the next frame's set is taken before the last row ends
+     - bench test ``frame_time``
+   * - 37a3b0b
+     - one-row frames within the frame-time bound
+     - bench test ``frame_time`` (228 x 1 to 399 x 1)
+   * - b2c7216
+     - horizontal control keeps a frame's ``out_load`` until the stalled state registers take it
+     - bench tests ``tail_stall`` and ``tail_stall_sizes``
+   * - c7b9c79
+     - input scheduler holds a new frame's first beat at the port until ``out_load``
+     - bench test ``stream_latency``
+   * - 0df8963
+     - one-row frames are set up before their sof beat is taken
+     - bench test ``one_row``
+   * - 1bcfa2a
+     - input set register takes the port's valid and sof as its last pick
+     - trial placement of 6b0bc64, ``pix_in_valid`` to ``u_input.in_set`` at -57.1 ps
+   * - 37c969e
+     - lane window: right-edge padding past the newest sheet and a held edge at ``h_lpos`` 31 (the one lane change since the freeze)
+     - own check ``frame_time_edge`` (five settings with outputs past the right edge, 403 to 196 cycles against 306 to 160)
+   * - ffc4ec1 to e97b62f
+     - window rule without padding sheets, vertical phase kept from row to row, rows chained without a pause, preload of the next row's first two sheets, frame change without a gap, and the registers that keep these decisions off the late paths
+     - as above: 324, 141, 139, 160 and 160 cycles after, four of the five within the bound
+
+The lane's RTL did not change after the freeze until commit 37c969e. Runs lane-full-i
+and top-s were built on the RTL of bf397c4, runs lane-full-j and top-t on that of
+37a3b0b.

@@ -92,5 +92,36 @@ before, and this time the retry worked::
     eco_timing: u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_/D has no access point, u_sheet_bus.g_entry\[1\].data\[54\]$_DFF_P_ flipped from R0
     eco_timing: try 1 stopped with DRT-1231, 1 cells flipped, routing again
 
-The second try was still running when this record was written, so the second round's result, the fifth
-step, the top's sign-off and the own checks are not known.
+The second try then ran in the same OpenROAD session, from the state that the stopped
+try had left. It ended with 484 violations on 327 nets after 30 passes, the third try
+(those nets' wires cleared) stayed at 484 for another 30, and the round went on to its
+final report with them::
+
+    [INFO DRT-0199]   Number of violations = 484.
+    eco_timing: violations left on 327 nets after 3 routes
+
+262 of them were metal spacing and 141 shorts, on M1 to M3 (256 on M2), many between
+the power rails or the edge via stacks and clock gate output nets or new hold buffers.
+The run was stopped there, since the RTL had changed again, so the fifth step, the
+top's sign-off and the own checks never ran on it.
+
+The last try's database (``6_1_fill.odb``) was then routed again with no change, in a
+new session (``detailed_route`` alone, 8 threads): 484 violations fell to 284 in the
+first pass and to 0 in the fourth. So the retries had failed because they ran in the
+session of the stopped route. Commit 53ba75c moves the route into
+``flow/scripts/eco_route_try.tcl``: a try that stops on DRT-1231 or ends with
+violations writes ``eco_route.odb``, and make runs the next try in a new session
+(``flow/scripts/eco_route.tcl``). The second round was run again with it from the first
+round's database (the round's recipe by hand, since the RTL in that checkout had moved
+on):
+
+==========================  ==============================================================
+try                         violations by pass
+==========================  ==============================================================
+1 (ECO session)             3,150, 509, then DRT-1231 on the same pin, cell flipped
+2 (new session)             3,126, 506, 423, 14, 4, 0
+==========================  ==============================================================
+
+The round's final report then read setup -28.5 ps and TNS -2.52 ns on the flow's
+extraction (first round: -26.8 ps, -2.13 ns). Run top-s, on the RTL before commit
+37a3b0b, stays the last signed-off top.
