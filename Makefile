@@ -131,12 +131,13 @@ $(LANE_RESULTS)/final.done: $(LANE_RESULTS)/route.done $(STAMPS)/lane-final.sha
 	$(LANE) do-finish do-gds
 	touch $@
 
-# Timing ECO on the routed lane, then the final report and GDS again. The lane keeps
-# 6 ps more hold margin than the top (10 ps), for flat timing. Not yet part of the
-# chain to the views: in run lane-eco-c its incremental global route ended congested.
+# Timing ECO on the routed lane, then the final report and GDS again; the views are
+# written from its database. The lane keeps 6 ps more hold margin than the top (10 ps),
+# for flat timing. Run lane-full-k's route left one hold miss of 1.9 ps, one data pin
+# 0.2 ps over the slew limit and one register clock pin at 70 ps (TT) against 60.
 lane-eco: $(LANE_RESULTS)/eco.done
 $(LANE_RESULTS)/eco.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-eco.sha
-	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 RUN_LOG_NAME_STEM=eco_timing
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=16 ECO_NEIGHBOUR_UM=2 ECO_ROUTE_TRIES=3 ECO_CLOCK_SLEW=180 ECO_CLOCK_PIN_SLEW=63 ECO_SLEW_MARGIN=10 RUN_LOG_NAME_STEM=eco_timing
 	$(call eco_route_again,$(LANE_RESULTS),$(LANE),3,eco_route)
 	$(LANE) do-6_report do-gds
 	touch $@
@@ -158,7 +159,7 @@ $(LANE_CTS_VIEWS)/views.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-abstract.s
 	touch $@
 
 lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
-$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/final.done $(STAMPS)/lane-abstract.sha
+$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/eco.done $(STAMPS)/lane-abstract.sha
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
 	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical

@@ -174,6 +174,12 @@ proc eco_fix_clock_pin_slew {limit} {
 set clock_pins_fixed [eco_fix_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW)]
 puts "eco_timing: $clock_pins_fixed clock nets sized or split for register clock pin slew"
 
+# Data pins over the slew limit, where ECO_SLEW_MARGIN is set. On run lane-full-k one
+# register D pin read 200.2 ps at SS against 200 after the flow's own repair.
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
   -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
