@@ -155,3 +155,77 @@ carry a fix for each of them.
        as status, COEF_RDATA as the read result, and a new commit replacing a pending
        one (interface, "Register port", "Commit" and "Coefficients").
      - flags, resets
+
+Horizontal schedule without padding sheets
+------------------------------------------
+
+A later change of the horizontal schedule was reviewed in the same way, against the
+requirements and the plan. It let the lane's window read right-edge padding past its
+newest sheet and keep the older row's edge values (selected by ``h_lpos`` = 31), so
+that a row's outputs past the right edge go while the next row's first two sheets
+enter, and rows and frames follow each other with no gap. The review also worked
+through the claim that the frame-time bound and the latency bound conflict for some
+settings in any design, and found that it holds (1024 x 1024 at H_STEP 4.0, V_STEP
+1.0: rows at least 208 cycles apart against 144). The change was built (commits
+37c969e to e97b62f) and brought four of the five settings of ``frame_time_edge``
+within the bound, but its top placed at -237.6 ps on the horizontal control's position
+loop, and it was withdrawn. The findings stand for the next attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - 143 x 9 at 4.0: with two sheets preloaded, output 0's chroma taps (columns -4
+       to 6) keep sheet 2 out in the row's first cycle, so a replay row takes 30
+       cycles, not 29, and the frame about 311 to 314 cycles against 306.
+     - high
+     - None within the change. The built schedule measured 324 cycles; the setting
+       stays a listed miss.
+     - ``frame_time_edge``
+   * - D2
+     - The same frame: output row 1 takes input row 8 through ``wr_pixel``, and the
+       rule that a tap names a macro no sooner than three cycles after its
+       ``wr_last`` leaves up to four empty input cycles before row 8.
+     - high
+     - None within the change.
+     - ``frame_time_edge``
+   * - D3
+     - 17 x N to 68 x N at H_STEP 0.25: a row's last beat is partial and the packer
+       needs a flush cycle, in which the next, chained row already issues eight
+       outputs.
+     - high
+     - One empty issue cycle after such a row end. The built schedule passed the
+       bench with tests of every count of pixels in a row's last beat at four upscale
+       steps.
+     - ``chain_sweep`` (not in this RTL's bench)
+   * - D4
+     - A coefficient command that reaches the isp side after the next bound row's
+       sheets are admitted takes a row end's six quiet cycles with those sheets
+       waiting: latency 22.
+     - medium
+     - A row change pauses for a command only when no sheet of the next row is
+       admitted yet.
+     - ``aimed_commands`` (not in this RTL's bench)
+   * - D5
+     - The preload did not say when the sheets enter; taken early, sheet 0 waits up to
+       27 cycles.
+     - medium
+     - Preloaded sheets enter only in the row's last two issue cycles.
+     - sweep of the built schedule
+   * - D6
+     - The latency of sheets 0 and 1 at H_STEP 2.0 and above rises by one, not zero.
+     - low
+     - Figures corrected; all within 17 without commands.
+     - ``stream_latency``
+   * - D7
+     - The first widths over the bound at H_STEP 4.0, 3.0 and 2.0 are 190, 213 and 279
+       with centred inits, below the figures given.
+     - low
+     - Measured instead on the built schedule (177 to 184 at 4.0).
+     - sweep of the built schedule

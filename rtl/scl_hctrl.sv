@@ -15,16 +15,14 @@ module scl_hctrl (
   input  logic [13:0]  out_height,
   input  logic [18:0]  h_step,
   input  logic [18:0]  h_init,
-  input  logic [15:0]  v_step,
-  input  logic [15:0]  v_init,
   input  logic         out_load,
   output logic         h_idle,
-  output logic         h_early,
   output logic         h_closing,
 
   // sheet bus
   input  logic         real_available,
   output logic         present,
+  output logic         present_padding,
   output logic         pop,
 
   // input scheduler
@@ -138,14 +136,8 @@ module scl_hctrl (
   logic [7:0]  below;
   logic [10:0] sheets;
   logic [2:0]  pause;
-  logic        filled;
-  logic        closing;
-  logic        beyond;
-  logic [1:0]  preloaded;
-  logic        keep_left;
-  logic        long_tail;
-  logic        last_row;
-  logic        reload;
+  logic [1:0]  padded;
+  logic        flooded;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
@@ -154,25 +146,27 @@ module scl_hctrl (
   // The stall can close the state gate in the cycle of out_load, because a frame's last
   // row goes idle with beats still in stages 5 to 9. The load is kept in its own
   // register until the state registers take it, and the row sequencer sees this side as
-  // busy meanwhile. A load that comes during the older frame's last row (frame_next) is
-  // kept the same way until that row hands over to the new frame or goes idle.
+  // busy meanwhile.
   logic load_held;
-  logic frame_next;
-  logic frame_taken;
   logic starting;
 
-  assign starting = out_load || load_held || frame_next;
+  assign starting = out_load || load_held;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      load_held  <= 1'b0;
-      frame_next <= 1'b0;
-    end else begin
-      load_held  <= state == H_IDLE && starting;
-      frame_next <= (frame_next || (out_load && state != H_IDLE)) && !frame_taken;
-    end
+    if (rst)
+      load_held <= 1'b0;
+    else
+      load_held <= state == H_IDLE && starting;
 
-  assign h_idle = state == H_IDLE && !load_held && !frame_next;
+  assign h_idle = state == H_IDLE && !load_held;
+
+  // near the end of a frame's last row
+  assign h_closing = h_idle || (out_row + 14'd1 == out_height && (state == H_END || rest <= 14'd32));
+
+  // After three padding sheets the window is all padding, whose columns repeat every
+  // two, so the columns left in the row are issued eight a cycle at window positions
+  // of the same parity, without moving the window.
+  assign flooded = padded == 2'd3;
 
   // stage 5 to 9 slot control, tracked alongside the lanes
   logic [3:0] count_pipe  [5:9];
@@ -187,7 +181,6 @@ module scl_hctrl (
   logic [175:0]     multiples;
   logic [191:0]     thresholds;
   logic [183:0]     sums;
-  logic [7:0]       wrapped;
   logic [22:0]      sum [8];
   logic             real_left;
   logic             available;
@@ -218,7 +211,6 @@ module scl_hctrl (
   logic [1:0]       sof;
   logic             drain;
   logic             row_done;
-  logic [1:0][7:0]  past;
 
   for (genvar i = 0; i < 8; i++) begin : g_sum
     assign sum[i] = sums[23*i +: 23];
@@ -234,54 +226,8 @@ module scl_hctrl (
     assign thresholds[24*i +: 24] = threshold[i];
   end
 
-  assign real_left = !filled;
-  assign available = real_available && !keep_left;
-
-  // row chaining
-  // A row whose last sheet is in goes straight on to the next row of its frame. The
-  // row-end pause is kept for a waiting command and for a row whose vertical phase
-  // differs from the row before, whose sets the lanes must load. The input scheduler
-  // decides the same from its own copy of the vertical position. A spilled beat still
-  // takes one cycle. Whether the row is the frame's last and whether the next one
-  // reloads are registers of the row state, set when the row starts.
-  logic [15:0] vertical;
-  logic [15:0] vertical_next;
-  logic        waiting;
-  logic [1:0]  chain;
-
-  assign vertical_next = vertical + v_step;
-  assign waiting       = reload || cmd_pending;
-
-  // preload
-  // With H_STEP of 1 or more, once every column left in the row lies past the right edge,
-  // the next row's first two sheets enter the window in the row's last two cycles. The
-  // lanes form the row's last columns from the edge they held when the first of these
-  // sheets came in (h_lpos 31), and the next row starts with the sheets already in.
-  // Only a row that spends at least eight cycles after its last sheet preloads (long_tail),
-  // because the vertical side takes about five cycles from one row to the next, and its
-  // sheets would not be there in time. Taking them earlier gains nothing.
-  logic step_whole;
-  logic preload;
-  logic preload_more;
-
-  assign step_whole   = multiple[1][21:16] != 6'd0;
-  assign preload_more = preloaded != 2'd2 && 11'(preloaded) != in_beats &&
-                        rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8);
-  assign preload      = beyond && long_tail && step_whole && preload_more && !waiting && !last_row;
-
-  // A row with preloaded sheets always chains. After two, the window holds sheets -1 to 1,
-  // and its first decision must not advance, or the first columns would lose their left
-  // padding. After one it holds sheets -2 to 0, as after a row's first advance.
-  assign chain[0] = filled && !last_row && (!waiting || preloaded != 2'd0);
-  assign chain[1] = (closing || filled) && !last_row && (!waiting || filled || preloaded != 2'd0);
-
-  // near the end of a frame's last row
-  assign h_closing = h_idle || (last_row && (state == H_END || rest <= 14'd32));
-
-  // Cycles until the next row decides, for the input scheduler at a frame start.
-  logic [2:0] h_wait;
-
-  assign h_wait = (state == H_ROW) ? ((rest > 14'd48) ? 3'd7 : 3'((rest + 14'd7) >> 3)) : pause;
+  assign real_left = sheets != in_beats;
+  assign available = real_left ? real_available : 1'b1;
 
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
@@ -289,29 +235,7 @@ module scl_hctrl (
   logic schedule_idle;
   logic frame_tail;
 
-  assign frame_tail = !flush && !real_left && schedule_idle && last_row;
-
-  // The frame's last row goes idle with its last column, so that the next frame's set can
-  // load at once, unless its last beat spills, the input scheduler is still busy, or a
-  // coefficient command or the next frame's vertical sets wait, which keep the pause.
-  logic       frame_waiting;
-  logic [1:0] ending;
-
-  assign frame_waiting = cmd_pending || vcoef_req;
-  assign ending[0]     = last_row && filled && schedule_idle && !frame_waiting && !spill[0];
-  assign ending[1]     = last_row && (closing || filled) && schedule_idle && !frame_waiting &&
-                         !spill[1];
-
-  // When the next frame's horizontal set equals this one, the row sequencer may load it
-  // in the last cycles of the frame's last row (h_early), since nothing that this row
-  // still reads changes. The input scheduler then starts on the new frame, and the row
-  // hands over to the new frame's first row without a cycle between them.
-  logic [1:0] frame_chain;
-
-  assign h_early        = state == H_ROW && last_row && filled && beyond && schedule_idle &&
-                          !frame_waiting && !frame_next && rest <= 14'd48;
-  assign frame_chain[0] = frame_next && last_row && filled && !spill[0];
-  assign frame_chain[1] = frame_next && last_row && (closing || filled) && !spill[1];
+  assign frame_tail = !flush && !real_left && schedule_idle && out_row + 14'd1 == out_height;
 
   scl_hrule #(
     .CARRIED_BELOW (1'b1)
@@ -324,11 +248,8 @@ module scl_hctrl (
     .rest            (rest),
     .deciding        (deciding),
     .available       (available),
-    .filled          (filled),
-    .closing         (closing),
-    .preload         (preload),
+    .flooded         (flooded),
     .sums            (sums),
-    .sums_wrapped    (wrapped),
     .advance         (unused_advance),
     .first_fits      (first_fits),
     .advance_fitting (advance_fitting),
@@ -393,23 +314,21 @@ module scl_hctrl (
   assign row_done = !real_left || (drain && sheets + 11'd1 == in_beats);
 
   // advance
-  // The advance arrives last and selects for about two hundred register bits. It is
-  // formed once for each group of them, so that placement buffers eight nets of 10 to
+  // The advance arrives last and selects for about a hundred register bits. It is
+  // formed once for each group of them, so that placement buffers six nets of 10 to
   // 40 loads instead of one long tree. Each copy is its own kept pick, which synthesis
   // cannot merge with the others.
   localparam int ADVANCE_POSITION = 0;
   localparam int ADVANCE_STATE    = 1;
-  localparam int ADVANCE_LUMA     = 2;
+  localparam int ADVANCE_SLOT     = 2;
   localparam int ADVANCE_PIPE     = 3;
   localparam int ADVANCE_SHEET    = 4;
   localparam int ADVANCE_SCHEDULE = 5;
-  localparam int ADVANCE_CHROMA   = 6;
-  localparam int ADVANCE_ROW      = 7;
 
-  logic [7:0] advance;
+  logic [5:0] advance;
   logic       scheduled_pop;
 
-  for (genvar c = 0; c < 8; c++) begin : g_advance
+  for (genvar c = 0; c < 6; c++) begin : g_advance
     scl_late_pick u_pick (
       .pick      (first_fits),
       .when_high (advance_fitting),
@@ -418,12 +337,12 @@ module scl_hctrl (
     );
   end
 
-  // The window advances only while real sheets are left.
-  assign present = advance[ADVANCE_SHEET] && !stall;
-  assign pop     = (advance[ADVANCE_SHEET] || drain) && !stall;
+  assign present         = advance[ADVANCE_SHEET] && !stall;
+  assign present_padding = !real_left;
+  assign pop             = ((advance[ADVANCE_SHEET] && real_left) || drain) && !stall;
 
   // the same pop for the input scheduler, from its own copy of the advance
-  assign scheduled_pop = (advance[ADVANCE_SCHEDULE] || drain) && !stall;
+  assign scheduled_pop = ((advance[ADVANCE_SCHEDULE] && real_left) || drain) && !stall;
 
   // state update
   // The gate is held open during the reset so that the reset values load.
@@ -437,64 +356,53 @@ module scl_hctrl (
   );
 
   always_ff @(posedge state_clk)
-    if (rst)
-      block <= 2'd0;
-    else if (command)
-      block <= 2'd2;
-    else if (block != 2'd0)
-      block <= block - 2'd1;
+    if (rst) begin
+      out_row <= 14'd0;
+      block   <= 2'd0;
+    end else begin
+      if (command)
+        block <= 2'd2;
+      else if (block != 2'd0)
+        block <= block - 2'd1;
+
+      if (state == H_IDLE && starting)
+        out_row <= 14'd0;
+      else if (state == H_END && pause == 3'd0 && row_done && out_row + 14'd1 != out_height)
+        out_row <= out_row + 14'd1;
+    end
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS   = 2 + 14 + 3 + 1 + 11 + 3 + 1 + 3;
-  localparam int TRACK_BITS = 14 + 16 + 2 + 2 + 2 + 3;
+  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 2 + 1 + 3;
 
-  logic [1:0][30:0]           position_outcome;
-  logic [1:0][ROW_BITS-1:0]   row_outcome;
-  logic [1:0][TRACK_BITS-1:0] track_outcome;
-  logic [30:0]                position_picked;
-  logic [ROW_BITS-1:0]        row_picked;
-  logic [TRACK_BITS-1:0]      track_picked;
+  logic [1:0][30:0]         position_outcome;
+  logic [1:0][ROW_BITS-1:0] row_outcome;
+  logic [30:0]              position_picked;
+  logic [ROW_BITS-1:0]      row_picked;
 
   for (genvar a = 0; a < 2; a++) begin : g_outcome
     logic [1:0]  state_after;
-    logic [13:0] out_row_after;
-    logic [15:0] vertical_after;
-    logic [15:0] vertical_ahead;
-    logic        last_row_after;
-    logic        reload_after;
     logic [13:0] rest_after;
     logic [2:0]  offset_after;
     logic        first_beat_after;
     logic [22:0] position_after;
     logic [7:0]  below_after;
     logic [10:0] sheets_after;
-    logic [1:0]  preloaded_after;
-    logic        keep_left_after;
-    logic        long_tail_after;
     logic [2:0]  pause_after;
-    logic        filled_after;
-    logic        closing_after;
-    logic        beyond_after;
+    logic [1:0]  padded_after;
     logic        flush_after;
     logic [2:0]  flush_offset_after;
 
     always_comb begin
       state_after        = state;
-      out_row_after      = out_row;
-      vertical_after     = vertical;
-      last_row_after     = last_row;
       rest_after         = rest;
       offset_after       = offset;
       first_beat_after   = first_beat;
       position_after     = position;
       below_after        = below;
       sheets_after       = sheets;
-      preloaded_after    = preloaded;
-      keep_left_after    = keep_left && !deciding;
-      long_tail_after    = long_tail || (filled && rest >= 14'd64);
       pause_after        = pause;
-      beyond_after       = beyond;
+      padded_after       = padded;
       flush_after        = flush;
       flush_offset_after = flush_offset;
 
@@ -504,22 +412,16 @@ module scl_hctrl (
             pause_after = pause - 3'd1;
           if (starting) begin
             state_after      = H_ROW;
-            out_row_after    = 14'd0;
-            vertical_after   = v_init;
-            last_row_after   = out_height == 14'd1;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = start_below;
             sheets_after     = 11'd0;
-            preloaded_after  = 2'd0;
-            long_tail_after  = 1'b0;
-            beyond_after     = 1'b0;
+            padded_after     = 2'd0;
           end
         end
         H_ROW: begin
-          flush_after = 1'b0;
           if (pause != 3'd0)
             pause_after = pause - 3'd1;
           position_after   = position_next[a];
@@ -527,50 +429,15 @@ module scl_hctrl (
           rest_after       = rest_next[a];
           offset_after     = offset_next[a];
           first_beat_after = first_beat && !(|(pick[a] & fill_full));
-          if (a == 1 && filled)
-            preloaded_after = preloaded + 2'd1;
-          else if (a == 1)
+          if (a == 1 && real_left)
             sheets_after = sheets + 11'd1;
-          beyond_after = beyond || ((a == 1 ? closing : filled) && &past[a][1:0]);
+          if (a == 1 && !real_left && !flooded)
+            padded_after = padded + 2'd1;
           if (row_end[a]) begin
+            state_after        = H_END;
+            pause_after        = 3'(ROW_PAUSE);
             flush_after        = spill[a];
             flush_offset_after = offset_next[a];
-            if (chain[a]) begin
-              out_row_after    = out_row + 14'd1;
-              vertical_after   = vertical_next;
-              last_row_after   = out_row + 14'd2 == out_height;
-              rest_after       = out_width;
-              offset_after     = 3'd0;
-              first_beat_after = 1'b1;
-              position_after   = ROW_ORIGIN + 23'(h_init) - (23'(preloaded_after) << 19);
-              below_after      = restart_below;
-              sheets_after     = 11'(preloaded_after);
-              keep_left_after  = preloaded_after == 2'd2;
-              long_tail_after  = 1'b0;
-              preloaded_after  = 2'd0;
-              beyond_after     = 1'b0;
-              pause_after      = 3'(spill[a]);
-            end else if (frame_chain[a]) begin
-              out_row_after    = 14'd0;
-              vertical_after   = v_init;
-              last_row_after   = out_height == 14'd1;
-              rest_after       = out_width;
-              offset_after     = 3'd0;
-              first_beat_after = 1'b1;
-              position_after   = ROW_ORIGIN + 23'(h_init);
-              below_after      = start_below;
-              sheets_after     = 11'd0;
-              preloaded_after  = 2'd0;
-              long_tail_after  = 1'b0;
-              beyond_after     = 1'b0;
-              pause_after      = 3'd0;
-            end else if (ending[a]) begin
-              state_after = H_IDLE;
-              pause_after = 3'd0;
-            end else begin
-              state_after = H_END;
-              pause_after = (last_row ? frame_waiting : waiting) ? 3'(ROW_PAUSE) : 3'd0;
-            end
           end
         end
         H_END: begin
@@ -582,36 +449,25 @@ module scl_hctrl (
           else if (pause != 3'd0)
             pause_after = pause - 3'd1;
           else if (row_done) begin
-            out_row_after    = last_row ? out_row : out_row + 14'd1;
-            vertical_after   = vertical_next;
-            last_row_after   = last_row || out_row + 14'd2 == out_height;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = restart_below;
             sheets_after     = 11'd0;
-            beyond_after     = 1'b0;
-            long_tail_after  = 1'b0;
-            state_after      = last_row ? H_IDLE : H_ROW;
+            padded_after     = 2'd0;
+            state_after      = (out_row + 14'd1 == out_height) ? H_IDLE : H_ROW;
           end
         end
         default:
           state_after = H_IDLE;
       endcase
-
-      filled_after   = sheets_after == in_beats;
-      closing_after  = sheets_after + 11'd1 == in_beats;
-      vertical_ahead = vertical_after + v_step;
-      reload_after   = vertical_ahead[15:10] != vertical_after[15:10];
     end
 
     assign position_outcome[a] = {position_after, below_after};
     assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, pause_after, flush_after, flush_offset_after};
-    assign track_outcome[a]    = {out_row_after, vertical_after, last_row_after, reload_after,
-                                  preloaded_after, keep_left_after, long_tail_after,
-                                  filled_after, closing_after, beyond_after};
+                                  sheets_after, pause_after, padded_after, flush_after,
+                                  flush_offset_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -621,17 +477,6 @@ module scl_hctrl (
     .value     (position_picked)
   );
 
-  logic frame_chained;
-
-  scl_late_pick u_frame_pick (
-    .pick      (advance[ADVANCE_STATE]),
-    .when_high (row_end[1] && frame_chain[1]),
-    .when_low  (row_end[0] && frame_chain[0]),
-    .value     (frame_chained)
-  );
-
-  assign frame_taken = !stall && (state == H_IDLE || (state == H_ROW && frame_chained));
-
   scl_late_pick #(.WIDTH(ROW_BITS)) u_row_pick (
     .pick      (advance[ADVANCE_STATE]),
     .when_high (row_outcome[1]),
@@ -639,60 +484,33 @@ module scl_hctrl (
     .value     (row_picked)
   );
 
-  scl_late_pick #(.WIDTH(TRACK_BITS)) u_track_pick (
-    .pick      (advance[ADVANCE_ROW]),
-    .when_high (track_outcome[1]),
-    .when_low  (track_outcome[0]),
-    .value     (track_picked)
-  );
-
   // The reset follows the pick, so that it also holds while the advance is unknown.
   always_ff @(posedge state_clk)
     if (rst) begin
       state        <= H_IDLE;
-      out_row      <= 14'd0;
-      vertical     <= 16'd0;
-      last_row     <= 1'b0;
-      reload       <= 1'b0;
       rest         <= 14'd0;
       offset       <= 3'd0;
       first_beat   <= 1'b1;
       position     <= ROW_ORIGIN;
       below        <= 8'd0;
       sheets       <= 11'd0;
-      preloaded    <= 2'd0;
-      keep_left    <= 1'b0;
-      long_tail    <= 1'b0;
       pause        <= 3'd0;
-      filled       <= 1'b0;
-      closing      <= 1'b0;
-      beyond       <= 1'b0;
+      padded       <= 2'd0;
       flush        <= 1'b0;
       flush_offset <= 3'd0;
     end else begin
       {position, below} <= position_picked;
-      {state, rest, offset, first_beat, sheets, pause, flush, flush_offset} <= row_picked;
-      {out_row, vertical, last_row, reload, preloaded, keep_left, long_tail, filled, closing,
-       beyond} <= track_picked;
+      {state, rest, offset, first_beat, sheets, pause, padded, flush, flush_offset} <= row_picked;
     end
 
   // stage 5 slot commands
-  // A column whose taps all lie past window index 23 reads the right-edge padding at
-  // index 24 and its own parity. Once the window stays, the position runs on and its
-  // integer part can wrap. A slot whose sum wrapped is past, and once the first two
-  // pending columns are past, every later one of the row is too (beyond), which covers
-  // the position's own wrap.
+  // The advance moves every position down by one sheet, which changes neither parity
+  // nor phase nor the low three bits of a window index, so only the top two bits of
+  // each index wait for it.
   logic        slot_clk;
-  logic [4:0]  edge_stay;
-  logic [4:0]  edge_advanced;
-  logic [79:0] command_stay;
-  logic [79:0] command_advanced;
-  logic [79:0] command_picked;
-
-  // Once a preloaded sheet is in, or enters with this advance, the lanes' newest sheet is
-  // the next row's, and past columns read the held edge.
-  assign edge_stay     = (preloaded != 2'd0) ? 5'd31 : 5'd24;
-  assign edge_advanced = filled ? 5'd31 : 5'd24;
+  logic [31:0] window_stay;
+  logic [31:0] window_advanced;
+  logic [31:0] window_picked;
 
   scl_clock_gate u_slot_gate (
     .clk         (clk),
@@ -704,50 +522,35 @@ module scl_hctrl (
   for (genvar i = 0; i < 8; i++) begin : g_slot
     logic [6:0] centre;
     logic       select;
-    logic [6:0] luma_index;
-    logic [6:0] chroma_index;
-    logic [6:0] luma_advanced;
-    logic [6:0] chroma_advanced;
-    logic [4:0] chroma_edge;
+    logic [4:0] luma_now;
+    logic [4:0] chroma_now;
+    logic [4:0] luma_advanced;
+    logic [4:0] chroma_advanced;
 
     assign centre          = sum[i][22:16] + 7'(sum[i][15]);
     assign select          = centre[0] ^ offset[0] ^ 1'(i);
-    assign luma_index      = sum[i][22:16] - 7'(LUMA_LEFT);
-    assign chroma_index    = centre - 7'(select) - 7'(CHROMA_LEFT);
-    assign luma_advanced   = luma_index - 7'd8;
-    assign chroma_advanced = chroma_index - 7'd8;
-    assign chroma_edge     = {4'b1100, offset[0] ^ 1'(i)};
+    assign luma_now        = 5'(sum[i][22:16] - 7'(LUMA_LEFT));
+    assign chroma_now      = 5'(centre - 7'(select) - 7'(CHROMA_LEFT));
+    assign luma_advanced   = luma_now - 5'd8;
+    assign chroma_advanced = chroma_now - 5'd8;
 
-    assign past[0][i] = beyond || wrapped[i] || chroma_index > 7'd23;
-    assign past[1][i] = beyond || wrapped[i] || chroma_index > 7'd31;
-
-    assign command_stay[10*i +: 10]     = past[0][i] ? {edge_stay, chroma_edge} :
-                                          {luma_index[4:0], chroma_index[4:0]};
-    assign command_advanced[10*i +: 10] = past[1][i] ? {edge_advanced, chroma_edge} :
-                                          {luma_advanced[4:0], chroma_advanced[4:0]};
+    assign window_stay[4*i +: 4]     = flooded ? 4'd0 : {luma_now[4:3], chroma_now[4:3]};
+    assign window_advanced[4*i +: 4] = {luma_advanced[4:3], chroma_advanced[4:3]};
 
     always_ff @(posedge slot_clk) begin
-      {h_lpos[5*i +: 5], h_cpos[5*i +: 5]} <= command_picked[10*i +: 10];
+      h_lpos[5*i +: 5]  <= {window_picked[4*i + 2 +: 2], luma_now[2:0]};
       h_phase[6*i +: 6] <= sum[i][15:10];
+      h_cpos[5*i +: 5]  <= {window_picked[4*i +: 2], chroma_now[2:0]};
       h_csel[i]         <= select;
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_command_pick
-    scl_late_pick #(.WIDTH(5)) u_luma_pick (
-      .pick      (advance[ADVANCE_LUMA]),
-      .when_high (command_advanced[10*i + 5 +: 5]),
-      .when_low  (command_stay[10*i + 5 +: 5]),
-      .value     (command_picked[10*i + 5 +: 5])
-    );
-
-    scl_late_pick #(.WIDTH(5)) u_chroma_pick (
-      .pick      (advance[ADVANCE_CHROMA]),
-      .when_high (command_advanced[10*i +: 5]),
-      .when_low  (command_stay[10*i +: 5]),
-      .value     (command_picked[10*i +: 5])
-    );
-  end
+  scl_late_pick #(.WIDTH(32)) u_window_pick (
+    .pick      (advance[ADVANCE_SLOT]),
+    .when_high (window_advanced),
+    .when_low  (window_stay),
+    .value     (window_picked)
+  );
 
   // slot control pipeline
   logic            pipe_clk;
@@ -768,10 +571,10 @@ module scl_hctrl (
     .gated_clk   (pipe_clk)
   );
 
-  assign flushing = flush;
+  assign flushing = state == H_END && flush;
 
   for (genvar a = 0; a < 2; a++) begin : g_stage
-    assign stage_outcome[a] = {1'(a), a == 1 && (filled ? preloaded == 2'd0 : sheets == 11'd0),
+    assign stage_outcome[a] = {1'(a), a == 1 && sheets == 11'd0,
                                flushing ? 4'd0 : count[a],
                                flushing || emit[a],
                                flushing || (row_end[a] && !spill[a]),
@@ -867,10 +670,7 @@ module scl_hctrl (
     .clk            (clk),
     .rst            (rst),
     .out_load       (out_load),
-    .cmd_pending    (cmd_pending),
-    .v_step         (v_step),
-    .v_init         (v_init),
-    .h_pause        (h_wait),
+    .h_pause        (pause),
     .multiples      (multiples),
     .thresholds     (thresholds),
     .in_beats       (in_beats),

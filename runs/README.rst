@@ -364,6 +364,26 @@ table.
      - 0 router violations after the second round's new-session try
      - not run
      - not run
+   * - lane-full-k
+     - scl_lane
+     - routed, GDS; sign-off failed hold, slew and clock slew by small amounts; RTL withdrawn
+     - +9.0 (flow)
+     - 0 (flow)
+     - -1.9
+     - 0
+     - 0 router violations
+     - not run
+     - not run
+   * - top-u
+     - feshie_scl
+     - placement; stopped, RTL withdrawn
+     - -237.6
+     - -58,078
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -387,8 +407,8 @@ wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves mov
 (top-p) and "Top with no M8 capacity at global route and the RAW stages at 0.2 and 0.8"
 (top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r) and "Top
 rebuilt with the repaired RTL" (top-s) and "Top rebuilt for one-row frames by make
-signoff, stopped in the second ECO round" (top-t, with lane-full-j), and "RTL changes
-after the freeze".
+signoff, stopped in the second ECO round" (top-t, with lane-full-j), "Schedule without padding sheets, laid out and withdrawn"
+(lane-full-k, top-u) and "RTL changes after the freeze".
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-f, and top-r after its threshold

@@ -51,8 +51,9 @@ as a ring (2160b5a), both from run top-j. Every change since names its reason.
      - own check ``frame_time_edge`` (five settings with outputs past the right edge, 403 to 196 cycles against 306 to 160)
    * - ffc4ec1 to e97b62f
      - window rule without padding sheets, vertical phase kept from row to row, rows chained without a pause, preload of the next row's first two sheets, frame change without a gap, and the registers that keep these decisions off the late paths
-     - as above: 324, 141, 139, 160 and 160 cycles after, four of the five within the bound
+     - as above: 324, 141, 139, 160 and 160 cycles after, four of the five within the bound; withdrawn with 37c969e after its top placed at -237.6 ps (run top-u)
 
-The lane's RTL did not change after the freeze until commit 37c969e. Runs lane-full-i
+The lane's RTL has not changed since the freeze: commit 37c969e, its one change, was
+withdrawn. Runs lane-full-i
 and top-s were built on the RTL of bf397c4, runs lane-full-j and top-t on that of
 37a3b0b.

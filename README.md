@@ -21,14 +21,13 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The design at this commit is not signed off. Its RTL carries repairs at the top and a
-new horizontal schedule, which changes the lane's window too, and neither level has
-been laid out and signed off on it yet. The last sign-offs are of earlier RTL: the lane
-in run lane-full-j (`SIGNOFF PASS scl_lane: 28 passed`, lane RTL before commit
-37c969e) and the top in run top-s (`SIGNOFF PASS feshie_scl`, RTL of commit bf397c4).
-The layout figures in the targets below are from those runs. The slacks at SS and FF
-and the power are estimates at both levels, because the fakeram macros have a typical
-view only (0.7 V, 25 C), which stands in at every corner derated by 10%.
+The design at this commit is not signed off. The lane is: its RTL has not changed since
+run lane-full-j, which said `SIGNOFF PASS scl_lane: 28 passed`. The top's RTL carries
+three repairs since its last layout, and the top has not been laid out on it. Its last
+sign-off, run top-s (`SIGNOFF PASS feshie_scl`), is of the RTL of commit bf397c4, and
+the top's layout figures in the targets below are from that run. The slacks at SS and
+FF and the power are estimates at both levels, because the fakeram macros have a
+typical view only (0.7 V, 25 C), which stands in at every corner derated by 10%.
 
 Closed on the RTL of this commit:
 
@@ -36,7 +35,7 @@ Closed on the RTL of this commit:
   bench (`signoff run --only lock,design,bench,coverage`) passes 16 of 16 runs at the
   top and 15 of 15 at the lane, with coverage, the latency figure 13 cycles and the row
   overhead 8 cycles; the mutation check passes at both levels; the four-state reset
-  check (`tests/xprop`) and the window check (`tests/window`) pass.
+  check (`tests/xprop`) passes.
 - Bench tests of the faults repaired in this RTL, each of which failed on the RTL
   before its repair: output stalls in front of a line's last beats (`tail_stall`,
   `tail_stall_sizes`), latency at the start of each frame of a stream
@@ -44,24 +43,28 @@ Closed on the RTL of this commit:
 
 Open:
 
-- Layout and sign-off of both levels on this RTL. `make signoff` was started on it
-  (runs lane-full-k and top-u, run records under runs/).
+- Layout and sign-off of the top on this RTL. A trial placement of it (4 threads,
+  before commit 1bcfa2a) read -57.1 ps with ideal clocks, worst from `pix_in_valid` to
+  the input set register, which commit 1bcfa2a restructured; run top-t's placement of
+  the RTL before the repairs read -51.4 ps.
 - Frame time where outputs lie past the right or bottom edge, and for large upscaled
   crops. The plan ("Frame time") shows that the frame-time bound and the 17-cycle
   latency bound cannot both be met there by any design that takes one input beat and
   gives one output beat a cycle in raster order, and lists where this design misses.
-  Of the five settings of the own check `frame_time_edge`, four meet the bound
-  (76 x 7 at 3.0: 141 cycles against 182; 157 x 4 at 4.0: 139 against 144; 121 x 6
-  at 2.0: 160 against 192; 189 x 4 at 3.0: 160 against 160) and 143 x 9 at
-  H_STEP = V_STEP = 4.0 takes 324 cycles against 306. The check stands in
-  signoff/pending. On a probe sweep of 2,795 settings (scripts not in the repository),
-  146 settings are over the bound, against 244 on the RTL before the new schedule.
+  The five settings of the own check `frame_time_edge` take 403, 190, 176, 197 and
+  196 cycles a frame against 306, 182, 144, 192 and 160 (143 x 9 at 4.0, 76 x 7 at
+  3.0, 157 x 4 at 4.0, 121 x 6 at 2.0, 189 x 4 at 3.0); the check stands in
+  signoff/pending. A schedule with no gap between rows, which let a row's outputs past
+  the edge go while the next row's sheets enter, brought four of the five within the
+  bound (324, 141, 139, 160 and 160 cycles) and the settings over the bound in a probe
+  sweep of 2,795 (scripts not in the repository) from 244 to 146. Its top placed at
+  -237.6 ps on the horizontal control's position loop, so it was withdrawn (commits
+  37c969e to e97b62f, withdrawn since; design review,
+  "Horizontal schedule without padding sheets").
 - Latency above 17 cycles for sheets whose outputs wait behind outputs past the right
   edge (for example 18 at 72 x 6 to 288 x 6 at H_STEP 0.25, H_INIT 3.0). The last
   sheet of such a row completes every output past the edge, so its latency grows with
   their number in any design (plan, "Frame time").
-- The design review of the new schedule (design review, "Horizontal schedule without
-  padding sheets") left findings open, listed there.
 - The first frame after a change of the vertical phase or a coefficient write loads the
   vertical sets in its row gap, about five cycles; a one-row frame of that kind can be
   over the frame-time bound. Not measured.
@@ -95,7 +98,7 @@ own checks 12 min.
 |---|---|---|---|
 | function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench runs at the top, 15 of 15 at the lane; gate-level runs (24 of 24 at the top) on run top-s's netlist of earlier RTL | `signoff run --only lock,design,bench,coverage` at this commit; `signoff run` of top-s |
 | latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge (Status) | bench at this commit |
-| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time` and by four of the five `frame_time_edge` settings; missed by 143 x 9 at 4.0 (324 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh` at this commit |
+| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh` at this commit |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run --only mutants` at this commit |
 | coverage | 90% of lines and branches | passed at both levels | `signoff run --only lock,design,bench,coverage` at this commit |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
@@ -129,8 +132,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's unit tests, the four-state reset check, the window check,
-`signoff run --only
+It runs the model's unit tests, the four-state reset check, `signoff run --only
 lock,design,bench,coverage` at both levels, the mutation check at both levels, the lane
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
