@@ -63,8 +63,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=unit,height1,one_row",
-      "+test=up4",
-      "+test=down4",
+      "+test=up4,chain_ends",
+      "+test=down4,chain_ends_stall",
       "+test=down1p3,tail_stall_sizes",
       "+test=frac",
       "+test=unequal",

@@ -106,6 +106,39 @@ ONE_ROW_SETTINGS = [model.centred(40, 1, 40, 1), model.centred(160, 1, 40, 1),
                     model.centred(24, 1, 96, 1)]
 
 
+def edge_setting(width, height, h_step):
+    """OUT_WIDTH = IN_WIDTH at a downscale step, so the last outputs lie past the right edge."""
+    return setting((width, height), (width, height), h_step, h_step // 2, 0x10000, 0x8000)
+
+
+# Rows that chain without a pause and end on a partial output beat, rows whose outputs
+# run past the right edge, and rows of one or two input sheets
+CHAIN_END_SETTINGS = [
+    model.centred(17, 6, 68, 6),
+    model.centred(23, 4, 92, 4),
+    model.centred(13, 5, 39, 5),
+    model.centred(21, 4, 63, 4),
+    model.centred(11, 5, 22, 5),
+    model.centred(29, 4, 58, 4),
+    model.centred(36, 4, 45, 4),
+    model.centred(52, 4, 65, 4),
+    edge_setting(143, 4, 0x40000),
+    edge_setting(76, 5, 0x30000),
+    edge_setting(121, 4, 0x20000),
+    edge_setting(100, 4, 0x40000),
+    FRAME_TIME_EDGE_SETTINGS[0],
+    model.centred(5, 4, 20, 4),
+    model.centred(7, 4, 21, 4),
+    model.centred(3, 4, 12, 4),
+    model.centred(15, 4, 30, 4),
+    model.centred(1, 3, 4, 3),
+    edge_setting(8, 4, 0x40000),
+    edge_setting(13, 4, 0x20000),
+    edge_setting(16, 4, 0x30000),
+]
+CHAIN_END_REPEATS = 3
+
+
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
     Case("up4", "default", centred_frames((20, 5, 80, 20))),
@@ -158,6 +191,8 @@ CASES = [
          [Frame(config) for config in STREAM_LATENCY_SETTINGS for _ in range(3)]),
     Case("one_row", "default",
          [Frame(config) for config in ONE_ROW_SETTINGS for _ in range(6)]),
+    Case("chain_ends", "default",
+         [Frame(config) for config in CHAIN_END_SETTINGS for _ in range(CHAIN_END_REPEATS)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

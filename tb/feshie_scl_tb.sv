@@ -88,6 +88,8 @@ module feshie_scl_tb;
   localparam int StreamRepeats   = 3;
   localparam int OneRowRepeats   = 6;
   localparam int OneRowAlone     = 3;
+  // Frames a setting in chain_ends
+  localparam int ChainEndRepeats = 3;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -355,8 +357,15 @@ module feshie_scl_tb;
   // ------------------------------------------------------------------
   // Case loading
 
+  // The stall variant plays the case of its plain test
+  function automatic string case_folder(string name);
+    if (name == "chain_ends_stall")
+      return "chain_ends";
+    return name;
+  endfunction
+
   task automatic load_case();
-    string dir = {case_root, "/", test_name};
+    string dir = {case_root, "/", case_folder(test_name)};
     int    index, in_total, out_total, pair_total;
 
     foreach (meta_mem[i]) meta_mem[i] = {1'b1, 32'd0};
@@ -1396,6 +1405,12 @@ module feshie_scl_tb;
       check_frame_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
+    if (test_name == "chain_ends") begin
+      show_line_turns();
+      check_frame_latency(LatencyBound, worst_latency, 1'b1);
+      $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
+               total_pairs);
+    end
     if (test_name == "gap") begin
       $display("%0d idle gaps checked", gaps_checked);
       if (gaps_checked == 0)
@@ -1444,16 +1459,28 @@ module feshie_scl_tb;
     end
   endtask
 
-  // Worst latency of each frame, with the sheet and the output beat that gave it
-  task automatic check_frame_latency(input int limit, output int worst);
+  // Last output of a row lies past the input's right edge
+  function automatic bit outputs_past_edge(int f);
+    longint last = longint'(frame_reg[f][3][18:0]) +
+                   longint'(out_width[f] - 1) * longint'(frame_reg[f][2][18:0]);
+    return (last >>> 16) > longint'(in_width[f] - 1);
+  endfunction
+
+  // Worst latency of each frame, with the sheet and the output beat that gave it. With
+  // `edge_exempt`, the last sheet of a line in a frame whose outputs run past the right
+  // edge is shown but not held to the bound. That sheet completes every output past the
+  // edge, and the bound does not cover such settings.
+  task automatic check_frame_latency(input int limit, output int worst, input bit edge_exempt = 1'b0);
     int first_pair = 0;
     int input_index, output_index, latency, frame_worst, worst_in, worst_out, sheet, beat;
+    int edge_worst;
 
     worst = -1;
     if (total_pairs == 0)
       report("lat.hex holds no latency pair");
     for (int f = 0; f < frames; f++) begin
       frame_worst = -1;
+      edge_worst = -1;
       for (int k = first_pair; k < first_pair + n_lat[f]; k++) begin
         input_index = int'(lat_mem[k][63:32]);
         output_index = int'(lat_mem[k][31:0]);
@@ -1462,6 +1489,11 @@ module feshie_scl_tb;
           continue;
         end
         latency = out_cycle[output_index] - in_cycle[input_index];
+        sheet = input_index - in_start[f] - sof_offset[f];
+        if (edge_exempt && outputs_past_edge(f) && sheet % in_bpl[f] == in_bpl[f] - 1) begin
+          edge_worst = max2(edge_worst, latency);
+          continue;
+        end
         if (latency > frame_worst) begin
           frame_worst = latency;
           worst_in = input_index;
@@ -1469,6 +1501,9 @@ module feshie_scl_tb;
         end
       end
       first_pair += n_lat[f];
+      if (edge_worst >= 0)
+        $display("frame %0d %0dx%0d -> %0dx%0d: last sheets of the lines, outputs past the edge, %0d cycles",
+                 f, in_width[f], in_height[f], out_width[f], out_height[f], edge_worst);
       if (frame_worst < 0)
         continue;
       worst = max2(worst, frame_worst);
@@ -1482,6 +1517,26 @@ module feshie_scl_tb;
                          f, in_width[f], in_height[f], out_width[f], out_height[f],
                          sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f],
                          frame_worst, limit));
+    end
+  endtask
+
+  // Cycles from the last beat of an output line to the first beat of the next
+  task automatic show_line_turns();
+    int first, turn, shortest, longest;
+    for (int f = 0; f < frames; f++) begin
+      shortest = 1 << 30;
+      longest = -1;
+      for (int line = 1; line < out_height[f]; line++) begin
+        first = out_start[f] + line * out_bpl[f];
+        if (out_cycle[first] < 0 || out_cycle[first - 1] < 0)
+          continue;
+        turn = out_cycle[first] - out_cycle[first - 1];
+        shortest = (turn < shortest) ? turn : shortest;
+        longest = max2(longest, turn);
+      end
+      if (longest >= 0)
+        $display("frame %0d %0dx%0d -> %0dx%0d: output lines follow %0d to %0d cycles after the line before",
+                 f, in_width[f], in_height[f], out_width[f], out_height[f], shortest, longest);
     end
   endtask
 
@@ -2192,6 +2247,12 @@ module feshie_scl_tb;
         run_groups(TailRepeats, 0);
       end
       "stream_latency": run_groups(StreamRepeats, 0);
+      "chain_ends": run_groups(ChainEndRepeats, 0);
+      "chain_ends_stall": begin
+        sink_mode = SinkLineTail;
+        sink_ready_pct = 60;
+        run_groups(ChainEndRepeats, 0);
+      end
       "one_row": run_groups(OneRowRepeats, OneRowAlone);
       default: begin
         fatal($sformatf("unknown test %s", test_name));
