@@ -65,7 +65,7 @@
       "+test=unit,height1,one_row",
       "+test=up4,chain_ends",
       "+test=down4,chain_ends_stall",
-      "+test=down1p3,tail_stall_sizes",
+      "+test=down1p3,tail_stall_sizes,chain_latency",
       "+test=frac",
       "+test=unequal",
       "+test=gap,frame_time,stream_latency",

@@ -138,6 +138,18 @@ CHAIN_END_SETTINGS = [
 ]
 CHAIN_END_REPEATS = 3
 
+# Streams that take coefficient commands while rows chain, at 1:1, upscale and the
+# settings that preload
+CHAIN_LATENCY_SETTINGS = [
+    one_to_one(64, 16),
+    model.centred(17, 16, 68, 16),
+    model.centred(40, 12, 100, 12),
+    model.centred(128, 8, 64, 8),
+    edge_setting(121, 8, 0x20000),
+    *FRAME_TIME_EDGE_SETTINGS,
+]
+CHAIN_LATENCY_REPEATS = 4
+
 
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
@@ -193,6 +205,8 @@ CASES = [
          [Frame(config) for config in ONE_ROW_SETTINGS for _ in range(6)]),
     Case("chain_ends", "default",
          [Frame(config) for config in CHAIN_END_SETTINGS for _ in range(CHAIN_END_REPEATS)]),
+    Case("chain_latency", "default",
+         [Frame(config) for config in CHAIN_LATENCY_SETTINGS for _ in range(CHAIN_LATENCY_REPEATS)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

@@ -88,8 +88,10 @@ module feshie_scl_tb;
   localparam int StreamRepeats   = 3;
   localparam int OneRowRepeats   = 6;
   localparam int OneRowAlone     = 3;
-  // Frames a setting in chain_ends
-  localparam int ChainEndRepeats = 3;
+  // Frames a setting in chain_ends and chain_latency
+  localparam int ChainEndRepeats     = 3;
+  localparam int ChainLatencyRepeats = 4;
+  localparam int MaxCommands         = 1024;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -253,6 +255,11 @@ module feshie_scl_tb;
   bit          commit_pending_expected = 1'b0;
   int          commits_made = 0;
   int          frame_active_checks = 0;
+
+  // Coefficient commands in a running stream
+  int          stream_commands = 0;
+  int          command_cycle [MaxCommands];
+  bit          command_write [MaxCommands];
 
   // ------------------------------------------------------------------
   // Reporting
@@ -1405,8 +1412,9 @@ module feshie_scl_tb;
       check_frame_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
-    if (test_name == "chain_ends") begin
+    if (test_name == "chain_ends")
       show_line_turns();
+    if (test_name == "chain_ends" || test_name == "chain_latency") begin
       check_frame_latency(LatencyBound, worst_latency, 1'b1);
       $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
                total_pairs);
@@ -1458,6 +1466,25 @@ module feshie_scl_tb;
       end
     end
   endtask
+
+  // Nearest coefficient command to an input beat, in cycles from its transfer
+  function automatic string command_note(int transfer_cycle);
+    int    nearest = 1 << 30;
+    int    distance;
+    string kind, side;
+    for (int c = 0; c < stream_commands && c < MaxCommands; c++) begin
+      distance = command_cycle[c] - transfer_cycle;
+      if ((distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) begin
+        nearest = distance;
+        kind = command_write[c] ? "write" : "read";
+      end
+    end
+    if (stream_commands == 0)
+      return "";
+    side = (nearest < 0) ? "before" : "after";
+    return $sformatf(", nearest coefficient command (%s) acknowledged %0d cycles %s the input beat",
+                     kind, (nearest < 0) ? -nearest : nearest, side);
+  endfunction
 
   // Last output of a row lies past the input's right edge
   function automatic bit outputs_past_edge(int f);
@@ -1513,10 +1540,10 @@ module feshie_scl_tb;
                f, in_width[f], in_height[f], out_width[f], out_height[f], frame_worst,
                sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f]);
       if (frame_worst > limit)
-        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: input line %0d sheet %0d to output line %0d beat %0d took %0d cycles, bound %0d",
+        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: input line %0d sheet %0d to output line %0d beat %0d took %0d cycles, bound %0d%s",
                          f, in_width[f], in_height[f], out_width[f], out_height[f],
                          sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f],
-                         frame_worst, limit));
+                         frame_worst, limit, command_note(in_cycle[worst_in])));
     end
   endtask
 
@@ -2103,6 +2130,94 @@ module feshie_scl_tb;
     wait_streams_done();
   endtask
 
+  // A coefficient read, or a write of the value the part already holds, so that the
+  // output stays that of the model whichever line first uses it
+  task automatic stream_coef_command();
+    logic [31:0] status, data;
+    int          phase = $urandom_range(63);
+    int          part = $urandom_range(7);
+    bit          write = stream_commands % 2 == 1;
+
+    coef_select(phase, part);
+    if (write)
+      cfg_write(RegCoefWdata, bank_part(phase, part));
+    cfg_cycles($urandom_range(1));
+    cfg_write(RegCoefCmd, write ? 32'd1 : 32'd2);
+    if (stream_commands < MaxCommands) begin
+      command_cycle[stream_commands] = cycle;
+      command_write[stream_commands] = write;
+    end
+    stream_commands++;
+    wait_coef_idle(status);
+    if (status[StCoefDropped] || status[StCoefAborted])
+      report($sformatf("STATUS 0x%03h after a coefficient command in the stream", status));
+    if (!write) begin
+      cfg_read(RegCoefRdata, data);
+      if (data != bank_part(phase, part))
+        report($sformatf("coefficient phase %0d part %0d read in the stream gave 0x%08h, expected 0x%08h",
+                         phase, part, data, bank_part(phase, part)));
+    end
+  endtask
+
+  // Where the commands fell: cycles from the start of the input line last taken
+  task automatic command_spread();
+    int  f, start, offset, lowest = 1 << 30, highest = -1, distinct = 0;
+    bit  seen [64];
+
+    foreach (seen[k])
+      seen[k] = 1'b0;
+    for (int c = 0; c < stream_commands && c < MaxCommands; c++) begin
+      offset = -1;
+      for (int p = 0; p < plays; p++) begin
+        f = play_frame[p];
+        for (int line = 0; line < in_height[f]; line++) begin
+          start = in_cycle[in_start[f] + sof_offset[f] + line * in_bpl[f]];
+          if (start >= 0 && start <= command_cycle[c] && (offset < 0 || command_cycle[c] - start < offset))
+            offset = command_cycle[c] - start;
+        end
+      end
+      if (offset < 0)
+        continue;
+      lowest = (offset < lowest) ? offset : lowest;
+      highest = max2(highest, offset);
+      if (offset < 64 && !seen[offset]) begin
+        seen[offset] = 1'b1;
+        distinct++;
+      end
+    end
+    $display("%0d coefficient commands in the stream, acknowledged %0d to %0d cycles after an input line start, %0d distinct offsets",
+             stream_commands, lowest, highest, distinct);
+    if (stream_commands < plays)
+      report($sformatf("only %0d coefficient commands over %0d frames", stream_commands, plays));
+  endtask
+
+  // Groups of frames on one set go back to back, and coefficient commands run while
+  // each group streams, so that they reach the isp side at every point of a row.
+  task automatic run_chain_latency();
+    int last;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += ChainLatencyRepeats) begin
+      last = (first + ChainLatencyRepeats < plays) ? first + ChainLatencyRepeats : plays;
+      if (first > 0)
+        wait_previous_load(first);
+      commit_play(first, 1'b0);
+      for (int p = first + 1; p < last; p++) begin
+        play_release_time[p] = $realtime;
+        play_released[p] = 1'b1;
+      end
+      while (!play_sof_seen[first])
+        @(posedge cfg_clk);
+      while (in_play < last) begin
+        stream_coef_command();
+        cfg_cycles($urandom_range(1));
+      end
+    end
+    wait_streams_done();
+    command_spread();
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2141,6 +2256,7 @@ module feshie_scl_tb;
     cfg_idle_pct = 25;
     commits_made = 0;
     frame_active_checks = 0;
+    stream_commands = 0;
     test_first_error = errors;
     test_first_mismatch = mismatches;
   endtask
@@ -2252,6 +2368,10 @@ module feshie_scl_tb;
         sink_mode = SinkLineTail;
         sink_ready_pct = 60;
         run_groups(ChainEndRepeats, 0);
+      end
+      "chain_latency": begin
+        cfg_idle_pct = 0;
+        run_chain_latency();
       end
       "one_row": run_groups(OneRowRepeats, OneRowAlone);
       default: begin
