@@ -66,8 +66,8 @@
       "+test=up4,chain_ends",
       "+test=down4,chain_ends_stall",
       "+test=down1p3,tail_stall_sizes,chain_latency",
-      "+test=frac",
-      "+test=unequal",
+      "+test=frac,frame_change_stall",
+      "+test=unequal,frame_change",
       "+test=gap,frame_time,stream_latency",
       "+test=resets,reset_commit",
       "+test=commit,commit_near_sof",

@@ -150,6 +150,27 @@ CHAIN_LATENCY_SETTINGS = [
 ]
 CHAIN_LATENCY_REPEATS = 4
 
+# Frames long enough for the next commit to land before their input ends. Neighbours
+# differ in size or step, and some keep the horizontal set and the vertical phase of the
+# frame before, so that the last row hands over to the next frame's first row.
+FRAME_CHANGE_SETTINGS = [
+    model.centred(17, 40, 68, 40),
+    setting((17, 40), (68, 20), 0x4000, 0x2000, 0x20000, 0x8000),
+    setting((17, 28), (68, 28), 0x4000, 0x2000, 0x10000, 0x8000),
+    edge_setting(143, 12, 0x40000),
+    edge_setting(143, 16, 0x40000),
+    edge_setting(121, 16, 0x20000),
+    edge_setting(76, 20, 0x30000),
+    one_to_one(64, 40),
+    model.centred(96, 24, 120, 30),
+    model.centred(200, 12, 100, 12),
+    model.centred(40, 30, 100, 30),
+    edge_setting(157, 12, 0x40000),
+    setting((143, 17), (143, 17), 0x40000, 0x20000, 0x40000, 0x20000),
+    model.centred(17, 40, 68, 40),
+    setting((64, 40), (64, 40), 0x10000, 0x10000, 0x10000, 0x8000),
+]
+
 
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
@@ -207,6 +228,7 @@ CASES = [
          [Frame(config) for config in CHAIN_END_SETTINGS for _ in range(CHAIN_END_REPEATS)]),
     Case("chain_latency", "default",
          [Frame(config) for config in CHAIN_LATENCY_SETTINGS for _ in range(CHAIN_LATENCY_REPEATS)]),
+    Case("frame_change", "default", [Frame(config) for config in FRAME_CHANGE_SETTINGS]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

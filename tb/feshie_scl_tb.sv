@@ -364,10 +364,12 @@ module feshie_scl_tb;
   // ------------------------------------------------------------------
   // Case loading
 
-  // The stall variant plays the case of its plain test
+  // The stall variants play the case of their plain test
   function automatic string case_folder(string name);
     if (name == "chain_ends_stall")
       return "chain_ends";
+    if (name == "frame_change_stall")
+      return "frame_change";
     return name;
   endfunction
 
@@ -1414,7 +1416,7 @@ module feshie_scl_tb;
     end
     if (test_name == "chain_ends")
       show_line_turns();
-    if (test_name == "chain_ends" || test_name == "chain_latency") begin
+    if (test_name == "chain_ends" || test_name == "chain_latency" || test_name == "frame_change") begin
       check_frame_latency(LatencyBound, worst_latency, 1'b1);
       $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
                total_pairs);
@@ -2218,6 +2220,34 @@ module feshie_scl_tb;
     command_spread();
   endtask
 
+  // Every frame commits its own set. The next frame's registers are written while the
+  // commit waits for its sof beat, so the commit after it is made in time for the
+  // frames to follow without a gap.
+  task automatic run_frame_change();
+    natural_plays();
+    start_streaming();
+    write_frame_regs(play_frame[0], 1'b1);
+    for (int p = 0; p < plays; p++) begin
+      if (p > 0)
+        wait_previous_load(p);
+      cfg_write(RegCommit, 32'd1);
+      note_commit(p);
+      play_released[p] = 1'b1;
+      if (p + 1 < plays)
+        write_frame_regs(play_frame[p + 1], 1'b0);
+    end
+    wait_streams_done();
+
+    // A held sof beat means a gap, and the frame change went untested
+    for (int p = 1; p < plays; p++) begin
+      $display("frame %0d: sof beat %0d cycles after the one before, first output beat %0d cycles after the last of frame %0d",
+               p, play_sof_cycle[p] - play_sof_cycle[p - 1], out_cycle[out_start[p]] - out_cycle[out_start[p] - 1],
+               p - 1);
+      if (play_held[p] > 0)
+        report($sformatf("frame %0d: the bench held its sof beat %0d cycles for the commit", p, play_held[p]));
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2372,6 +2402,12 @@ module feshie_scl_tb;
       "chain_latency": begin
         cfg_idle_pct = 0;
         run_chain_latency();
+      end
+      "frame_change": run_frame_change();
+      "frame_change_stall": begin
+        sink_mode = SinkLineTail;
+        sink_ready_pct = 60;
+        run_frame_change();
       end
       "one_row": run_groups(OneRowRepeats, OneRowAlone);
       default: begin
