@@ -72,7 +72,7 @@
       "+test=resets,reset_commit",
       "+test=commit,commit_near_sof",
       "+test=wide,tall",
-      "+test=flags,tail_stall",
+      "+test=flags,tail_stall,aimed_commands",
       "+test=workload"
     ]
   },

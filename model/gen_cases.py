@@ -150,6 +150,10 @@ CHAIN_LATENCY_SETTINGS = [
 ]
 CHAIN_LATENCY_REPEATS = 4
 
+# Coefficient commands aimed at the row change, where rows preload and where they chain
+AIMED_COMMAND_SETTINGS = [*FRAME_TIME_EDGE_SETTINGS, one_to_one(64, 8), model.centred(17, 8, 68, 8)]
+AIMED_COMMAND_REPEATS = 8
+
 # Frames long enough for the next commit to land before their input ends. Neighbours
 # differ in size or step, and some keep the horizontal set and the vertical phase of the
 # frame before, so that the last row hands over to the next frame's first row.
@@ -229,6 +233,8 @@ CASES = [
     Case("chain_latency", "default",
          [Frame(config) for config in CHAIN_LATENCY_SETTINGS for _ in range(CHAIN_LATENCY_REPEATS)]),
     Case("frame_change", "default", [Frame(config) for config in FRAME_CHANGE_SETTINGS]),
+    Case("aimed_commands", "default",
+         [Frame(config) for config in AIMED_COMMAND_SETTINGS for _ in range(AIMED_COMMAND_REPEATS)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

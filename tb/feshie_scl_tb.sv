@@ -88,10 +88,15 @@ module feshie_scl_tb;
   localparam int StreamRepeats   = 3;
   localparam int OneRowRepeats   = 6;
   localparam int OneRowAlone     = 3;
-  // Frames a setting in chain_ends and chain_latency
+  // Frames a setting in chain_ends, chain_latency and aimed_commands
   localparam int ChainEndRepeats     = 3;
   localparam int ChainLatencyRepeats = 4;
+  localparam int AimedRepeats        = 8;
   localparam int MaxCommands         = 1024;
+  // Cycles from the call of a COEF_CMD write to its acknowledge, on average (24 to 34
+  // measured), and the spread of the aim around the first sheet of the bound row
+  localparam int CommandLead   = 29;
+  localparam int AimSpread     = 8;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -260,6 +265,10 @@ module feshie_scl_tb;
   int          stream_commands = 0;
   int          command_cycle [MaxCommands];
   bit          command_write [MaxCommands];
+  int          aimed_commands = 0;
+  int          aimed_play [MaxCommands];
+  int          aimed_line [MaxCommands];
+  int          aimed_index [MaxCommands];
 
   // ------------------------------------------------------------------
   // Reporting
@@ -1416,7 +1425,8 @@ module feshie_scl_tb;
     end
     if (test_name == "chain_ends")
       show_line_turns();
-    if (test_name == "chain_ends" || test_name == "chain_latency" || test_name == "frame_change") begin
+    if (test_name == "chain_ends" || test_name == "chain_latency" || test_name == "frame_change" ||
+        test_name == "aimed_commands") begin
       check_frame_latency(LatencyBound, worst_latency, 1'b1);
       $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
                total_pairs);
@@ -2134,16 +2144,26 @@ module feshie_scl_tb;
 
   // A coefficient read, or a write of the value the part already holds, so that the
   // output stays that of the model whichever line first uses it
-  task automatic stream_coef_command();
-    logic [31:0] status, data;
-    int          phase = $urandom_range(63);
-    int          part = $urandom_range(7);
-    bit          write = stream_commands % 2 == 1;
-
+  task automatic prepare_coef_command(output int phase, output int part, output bit write);
+    phase = $urandom_range(63);
+    part = $urandom_range(7);
+    write = stream_commands % 2 == 1;
     coef_select(phase, part);
     if (write)
       cfg_write(RegCoefWdata, bank_part(phase, part));
+  endtask
+
+  task automatic stream_coef_command();
+    int phase, part;
+    bit write;
+    prepare_coef_command(phase, part, write);
     cfg_cycles($urandom_range(1));
+    issue_coef_command(phase, part, write);
+  endtask
+
+  task automatic issue_coef_command(input int phase, input int part, input bit write);
+    logic [31:0] status, data;
+
     cfg_write(RegCoefCmd, write ? 32'd1 : 32'd2);
     if (stream_commands < MaxCommands) begin
       command_cycle[stream_commands] = cycle;
@@ -2220,6 +2240,105 @@ module feshie_scl_tb;
     command_spread();
   endtask
 
+  // Transfer cycle of the first beat of an input line of a play, or -1
+  function automatic int line_start_cycle(int p, int line);
+    int f = play_frame[p];
+    return in_cycle[in_start[f] + sof_offset[f] + line * in_bpl[f]];
+  endfunction
+
+  // Commands aimed at the first sheet of each bound input row of play p, whose transfer
+  // is predicted from the play before on the same set. The aim moves over -AimSpread to
+  // +AimSpread cycles from one command to the next. A row too close for the command to
+  // be made in time is skipped.
+  task automatic aim_commands(input int p);
+    int     f = play_frame[p];
+    int     previous = -1, row, reference, aim, phase, part;
+    bit     write, prepared = 1'b0;
+    longint position;
+
+    for (int i = 0; i < out_height[f]; i++) begin
+      position = longint'(frame_reg[f][5][18:0]) + longint'(i) * longint'(frame_reg[f][4][18:0]);
+      row = int'(position >>> 16) + 2;
+      if (row > in_height[f] - 1)
+        row = in_height[f] - 1;
+      if (row == previous)
+        continue;
+      previous = row;
+      if (!prepared) begin
+        prepare_coef_command(phase, part, write);
+        prepared = 1'b1;
+      end
+      while (!play_sof_seen[p])
+        @(posedge isp_clk);
+      reference = line_start_cycle(p - 1, row);
+      if (reference < 0)
+        continue;
+      aim = play_sof_cycle[p] + reference - play_sof_cycle[p - 1] +
+            aimed_commands % (2 * AimSpread + 1) - AimSpread - CommandLead;
+      if (cycle > aim)
+        continue;
+      while (cycle < aim)
+        @(posedge isp_clk);
+      if (aimed_commands < MaxCommands) begin
+        aimed_play[aimed_commands] = p;
+        aimed_line[aimed_commands] = row;
+        aimed_index[aimed_commands] = stream_commands;
+      end
+      aimed_commands++;
+      issue_coef_command(phase, part, write);
+      prepared = 1'b0;
+    end
+  endtask
+
+  // Where the aimed commands landed, from the transfer of their row's first sheet
+  task automatic aimed_spread();
+    int  offset, lowest = 1 << 30, highest = -(1 << 30), near = 0, distinct = 0;
+    bit  seen [64];
+
+    foreach (seen[k])
+      seen[k] = 1'b0;
+    for (int c = 0; c < aimed_commands && c < MaxCommands; c++) begin
+      if (line_start_cycle(aimed_play[c], aimed_line[c]) < 0)
+        continue;
+      offset = command_cycle[aimed_index[c]] - line_start_cycle(aimed_play[c], aimed_line[c]);
+      lowest = (offset < lowest) ? offset : lowest;
+      highest = (offset > highest) ? offset : highest;
+      if (offset >= -AimSpread && offset <= AimSpread)
+        near++;
+      if (offset >= -32 && offset < 32 && !seen[offset + 32]) begin
+        seen[offset + 32] = 1'b1;
+        distinct++;
+      end
+    end
+    $display("%0d aimed coefficient commands, acknowledged %0d to %0d cycles from the first sheet of their row, %0d distinct offsets, %0d within %0d cycles",
+             aimed_commands, lowest, highest, distinct, near, AimSpread);
+    if (near < plays / AimedRepeats)
+      report($sformatf("only %0d aimed commands within %0d cycles of their row's first sheet", near, AimSpread));
+  endtask
+
+  // The first frame of a group waits for its commit, and the second gives the timing
+  // that the commands in the rest are aimed by.
+  task automatic run_aimed_commands();
+    int last;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += AimedRepeats) begin
+      last = (first + AimedRepeats < plays) ? first + AimedRepeats : plays;
+      if (first > 0)
+        wait_previous_load(first);
+      commit_play(first, 1'b0);
+      for (int p = first + 1; p < last; p++) begin
+        play_release_time[p] = $realtime;
+        play_released[p] = 1'b1;
+      end
+      for (int p = first + 2; p < last; p++)
+        aim_commands(p);
+    end
+    wait_streams_done();
+    aimed_spread();
+  endtask
+
   // Every frame commits its own set. The next frame's registers are written while the
   // commit waits for its sof beat, so the commit after it is made in time for the
   // frames to follow without a gap.
@@ -2287,6 +2406,7 @@ module feshie_scl_tb;
     commits_made = 0;
     frame_active_checks = 0;
     stream_commands = 0;
+    aimed_commands = 0;
     test_first_error = errors;
     test_first_mismatch = mismatches;
   endtask
@@ -2402,6 +2522,10 @@ module feshie_scl_tb;
       "chain_latency": begin
         cfg_idle_pct = 0;
         run_chain_latency();
+      end
+      "aimed_commands": begin
+        cfg_idle_pct = 0;
+        run_aimed_commands();
       end
       "frame_change": run_frame_change();
       "frame_change_stall": begin
