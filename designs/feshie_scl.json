@@ -70,7 +70,7 @@
       "+test=unequal,frame_change",
       "+test=gap,frame_time,stream_latency",
       "+test=resets,reset_commit",
-      "+test=commit,commit_near_sof",
+      "+test=commit,commit_near_sof,chain_sweep",
       "+test=wide,tall",
       "+test=flags,tail_stall,aimed_commands",
       "+test=workload"

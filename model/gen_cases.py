@@ -138,6 +138,16 @@ CHAIN_END_SETTINGS = [
 ]
 CHAIN_END_REPEATS = 3
 
+# Every count of pixels in the last output beat at four upscale steps, from two initial
+# positions, on rows that chain
+CHAIN_SWEEP_SETTINGS = [
+    setting((in_width, 4), (in_width * 0x10000 // step - trim, 4), step, init, 0x10000, 0x8000)
+    for step, in_width in [(0x4000, 19), (0x5555, 21), (0x8000, 29), (0xCCCD, 41)]
+    for init in (step // 2, 0)
+    for trim in range(8)
+]
+CHAIN_SWEEP_REPEATS = 2
+
 # Streams that take coefficient commands while rows chain, at 1:1, upscale and the
 # settings that preload
 CHAIN_LATENCY_SETTINGS = [
@@ -233,6 +243,8 @@ CASES = [
     Case("chain_latency", "default",
          [Frame(config) for config in CHAIN_LATENCY_SETTINGS for _ in range(CHAIN_LATENCY_REPEATS)]),
     Case("frame_change", "default", [Frame(config) for config in FRAME_CHANGE_SETTINGS]),
+    Case("chain_sweep", "default",
+         [Frame(config) for config in CHAIN_SWEEP_SETTINGS for _ in range(CHAIN_SWEEP_REPEATS)]),
     Case("aimed_commands", "default",
          [Frame(config) for config in AIMED_COMMAND_SETTINGS for _ in range(AIMED_COMMAND_REPEATS)]),
 ]

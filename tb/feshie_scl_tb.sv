@@ -88,8 +88,9 @@ module feshie_scl_tb;
   localparam int StreamRepeats   = 3;
   localparam int OneRowRepeats   = 6;
   localparam int OneRowAlone     = 3;
-  // Frames a setting in chain_ends, chain_latency and aimed_commands
+  // Frames a setting in chain_ends, chain_sweep, chain_latency and aimed_commands
   localparam int ChainEndRepeats     = 3;
+  localparam int ChainSweepRepeats   = 2;
   localparam int ChainLatencyRepeats = 4;
   localparam int AimedRepeats        = 8;
   localparam int MaxCommands         = 1024;
@@ -1425,8 +1426,8 @@ module feshie_scl_tb;
     end
     if (test_name == "chain_ends")
       show_line_turns();
-    if (test_name == "chain_ends" || test_name == "chain_latency" || test_name == "frame_change" ||
-        test_name == "aimed_commands") begin
+    if (test_name == "chain_ends" || test_name == "chain_sweep" || test_name == "chain_latency" ||
+        test_name == "frame_change" || test_name == "aimed_commands") begin
       check_frame_latency(LatencyBound, worst_latency, 1'b1);
       $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
                total_pairs);
@@ -2514,6 +2515,7 @@ module feshie_scl_tb;
       end
       "stream_latency": run_groups(StreamRepeats, 0);
       "chain_ends": run_groups(ChainEndRepeats, 0);
+      "chain_sweep": run_groups(ChainSweepRepeats, 0);
       "chain_ends_stall": begin
         sink_mode = SinkLineTail;
         sink_ready_pct = 60;
