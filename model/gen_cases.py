@@ -106,6 +106,86 @@ ONE_ROW_SETTINGS = [model.centred(40, 1, 40, 1), model.centred(160, 1, 40, 1),
                     model.centred(24, 1, 96, 1)]
 
 
+def edge_setting(width, height, h_step):
+    """OUT_WIDTH = IN_WIDTH at a downscale step, so the last outputs lie past the right edge."""
+    return setting((width, height), (width, height), h_step, h_step // 2, 0x10000, 0x8000)
+
+
+# Rows that chain without a pause and end on a partial output beat, rows whose outputs
+# run past the right edge, and rows of one or two input sheets
+CHAIN_END_SETTINGS = [
+    model.centred(17, 6, 68, 6),
+    model.centred(23, 4, 92, 4),
+    model.centred(13, 5, 39, 5),
+    model.centred(21, 4, 63, 4),
+    model.centred(11, 5, 22, 5),
+    model.centred(29, 4, 58, 4),
+    model.centred(36, 4, 45, 4),
+    model.centred(52, 4, 65, 4),
+    edge_setting(143, 4, 0x40000),
+    edge_setting(76, 5, 0x30000),
+    edge_setting(121, 4, 0x20000),
+    edge_setting(100, 4, 0x40000),
+    FRAME_TIME_EDGE_SETTINGS[0],
+    model.centred(5, 4, 20, 4),
+    model.centred(7, 4, 21, 4),
+    model.centred(3, 4, 12, 4),
+    model.centred(15, 4, 30, 4),
+    model.centred(1, 3, 4, 3),
+    edge_setting(8, 4, 0x40000),
+    edge_setting(13, 4, 0x20000),
+    edge_setting(16, 4, 0x30000),
+]
+CHAIN_END_REPEATS = 3
+
+# Every count of pixels in the last output beat at four upscale steps, from two initial
+# positions, on rows that chain
+CHAIN_SWEEP_SETTINGS = [
+    setting((in_width, 4), (in_width * 0x10000 // step - trim, 4), step, init, 0x10000, 0x8000)
+    for step, in_width in [(0x4000, 19), (0x5555, 21), (0x8000, 29), (0xCCCD, 41)]
+    for init in (step // 2, 0)
+    for trim in range(8)
+]
+CHAIN_SWEEP_REPEATS = 2
+
+# Streams that take coefficient commands while rows chain, at 1:1, upscale and the
+# settings that preload
+CHAIN_LATENCY_SETTINGS = [
+    one_to_one(64, 16),
+    model.centred(17, 16, 68, 16),
+    model.centred(40, 12, 100, 12),
+    model.centred(128, 8, 64, 8),
+    edge_setting(121, 8, 0x20000),
+    *FRAME_TIME_EDGE_SETTINGS,
+]
+CHAIN_LATENCY_REPEATS = 4
+
+# Coefficient commands aimed at the row change, where rows preload and where they chain
+AIMED_COMMAND_SETTINGS = [*FRAME_TIME_EDGE_SETTINGS, one_to_one(64, 8), model.centred(17, 8, 68, 8)]
+AIMED_COMMAND_REPEATS = 8
+
+# Frames long enough for the next commit to land before their input ends. Neighbours
+# differ in size or step, and some keep the horizontal set and the vertical phase of the
+# frame before, so that the last row hands over to the next frame's first row.
+FRAME_CHANGE_SETTINGS = [
+    model.centred(17, 40, 68, 40),
+    setting((17, 40), (68, 20), 0x4000, 0x2000, 0x20000, 0x8000),
+    setting((17, 28), (68, 28), 0x4000, 0x2000, 0x10000, 0x8000),
+    edge_setting(143, 12, 0x40000),
+    edge_setting(143, 16, 0x40000),
+    edge_setting(121, 16, 0x20000),
+    edge_setting(76, 20, 0x30000),
+    one_to_one(64, 40),
+    model.centred(96, 24, 120, 30),
+    model.centred(200, 12, 100, 12),
+    model.centred(40, 30, 100, 30),
+    edge_setting(157, 12, 0x40000),
+    setting((143, 17), (143, 17), 0x40000, 0x20000, 0x40000, 0x20000),
+    model.centred(17, 40, 68, 40),
+    setting((64, 40), (64, 40), 0x10000, 0x10000, 0x10000, 0x8000),
+]
+
+
 CASES = [
     Case("unit", "linear", [Frame(one_to_one(60, 5)), Frame(one_to_one(64, 4))]),
     Case("up4", "default", centred_frames((20, 5, 80, 20))),
@@ -158,6 +238,15 @@ CASES = [
          [Frame(config) for config in STREAM_LATENCY_SETTINGS for _ in range(3)]),
     Case("one_row", "default",
          [Frame(config) for config in ONE_ROW_SETTINGS for _ in range(6)]),
+    Case("chain_ends", "default",
+         [Frame(config) for config in CHAIN_END_SETTINGS for _ in range(CHAIN_END_REPEATS)]),
+    Case("chain_latency", "default",
+         [Frame(config) for config in CHAIN_LATENCY_SETTINGS for _ in range(CHAIN_LATENCY_REPEATS)]),
+    Case("frame_change", "default", [Frame(config) for config in FRAME_CHANGE_SETTINGS]),
+    Case("chain_sweep", "default",
+         [Frame(config) for config in CHAIN_SWEEP_SETTINGS for _ in range(CHAIN_SWEEP_REPEATS)]),
+    Case("aimed_commands", "default",
+         [Frame(config) for config in AIMED_COMMAND_SETTINGS for _ in range(AIMED_COMMAND_REPEATS)]),
 ]
 
 # Frames that share a picture must differ from the start, and so must the set loaded

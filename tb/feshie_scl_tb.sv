@@ -88,6 +88,16 @@ module feshie_scl_tb;
   localparam int StreamRepeats   = 3;
   localparam int OneRowRepeats   = 6;
   localparam int OneRowAlone     = 3;
+  // Frames a setting in chain_ends, chain_sweep, chain_latency and aimed_commands
+  localparam int ChainEndRepeats     = 3;
+  localparam int ChainSweepRepeats   = 2;
+  localparam int ChainLatencyRepeats = 4;
+  localparam int AimedRepeats        = 8;
+  localparam int MaxCommands         = 1024;
+  // Cycles from the call of a COEF_CMD write to its acknowledge, on average (24 to 34
+  // measured), and the spread of the aim around the first sheet of the bound row
+  localparam int CommandLead   = 29;
+  localparam int AimSpread     = 8;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -252,6 +262,15 @@ module feshie_scl_tb;
   int          commits_made = 0;
   int          frame_active_checks = 0;
 
+  // Coefficient commands in a running stream
+  int          stream_commands = 0;
+  int          command_cycle [MaxCommands];
+  bit          command_write [MaxCommands];
+  int          aimed_commands = 0;
+  int          aimed_play [MaxCommands];
+  int          aimed_line [MaxCommands];
+  int          aimed_index [MaxCommands];
+
   // ------------------------------------------------------------------
   // Reporting
 
@@ -355,8 +374,17 @@ module feshie_scl_tb;
   // ------------------------------------------------------------------
   // Case loading
 
+  // The stall variants play the case of their plain test
+  function automatic string case_folder(string name);
+    if (name == "chain_ends_stall")
+      return "chain_ends";
+    if (name == "frame_change_stall")
+      return "frame_change";
+    return name;
+  endfunction
+
   task automatic load_case();
-    string dir = {case_root, "/", test_name};
+    string dir = {case_root, "/", case_folder(test_name)};
     int    index, in_total, out_total, pair_total;
 
     foreach (meta_mem[i]) meta_mem[i] = {1'b1, 32'd0};
@@ -1396,6 +1424,14 @@ module feshie_scl_tb;
       check_frame_latency(LatencyBound, worst_latency);
       $display("worst latency %0d cycles over %0d pairs", worst_latency, total_pairs);
     end
+    if (test_name == "chain_ends")
+      show_line_turns();
+    if (test_name == "chain_ends" || test_name == "chain_sweep" || test_name == "chain_latency" ||
+        test_name == "frame_change" || test_name == "aimed_commands") begin
+      check_frame_latency(LatencyBound, worst_latency, 1'b1);
+      $display("worst latency %0d cycles over %0d pairs, last sheets past the edge aside", worst_latency,
+               total_pairs);
+    end
     if (test_name == "gap") begin
       $display("%0d idle gaps checked", gaps_checked);
       if (gaps_checked == 0)
@@ -1444,16 +1480,47 @@ module feshie_scl_tb;
     end
   endtask
 
-  // Worst latency of each frame, with the sheet and the output beat that gave it
-  task automatic check_frame_latency(input int limit, output int worst);
+  // Nearest coefficient command to an input beat, in cycles from its transfer
+  function automatic string command_note(int transfer_cycle);
+    int    nearest = 1 << 30;
+    int    distance;
+    string kind, side;
+    for (int c = 0; c < stream_commands && c < MaxCommands; c++) begin
+      distance = command_cycle[c] - transfer_cycle;
+      if ((distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) begin
+        nearest = distance;
+        kind = command_write[c] ? "write" : "read";
+      end
+    end
+    if (stream_commands == 0)
+      return "";
+    side = (nearest < 0) ? "before" : "after";
+    return $sformatf(", nearest coefficient command (%s) acknowledged %0d cycles %s the input beat",
+                     kind, (nearest < 0) ? -nearest : nearest, side);
+  endfunction
+
+  // Last output of a row lies past the input's right edge
+  function automatic bit outputs_past_edge(int f);
+    longint last = longint'(frame_reg[f][3][18:0]) +
+                   longint'(out_width[f] - 1) * longint'(frame_reg[f][2][18:0]);
+    return (last >>> 16) > longint'(in_width[f] - 1);
+  endfunction
+
+  // Worst latency of each frame, with the sheet and the output beat that gave it. With
+  // `edge_exempt`, the last sheet of a line in a frame whose outputs run past the right
+  // edge is shown but not held to the bound. That sheet completes every output past the
+  // edge, and the bound does not cover such settings.
+  task automatic check_frame_latency(input int limit, output int worst, input bit edge_exempt = 1'b0);
     int first_pair = 0;
     int input_index, output_index, latency, frame_worst, worst_in, worst_out, sheet, beat;
+    int edge_worst;
 
     worst = -1;
     if (total_pairs == 0)
       report("lat.hex holds no latency pair");
     for (int f = 0; f < frames; f++) begin
       frame_worst = -1;
+      edge_worst = -1;
       for (int k = first_pair; k < first_pair + n_lat[f]; k++) begin
         input_index = int'(lat_mem[k][63:32]);
         output_index = int'(lat_mem[k][31:0]);
@@ -1462,6 +1529,11 @@ module feshie_scl_tb;
           continue;
         end
         latency = out_cycle[output_index] - in_cycle[input_index];
+        sheet = input_index - in_start[f] - sof_offset[f];
+        if (edge_exempt && outputs_past_edge(f) && sheet % in_bpl[f] == in_bpl[f] - 1) begin
+          edge_worst = max2(edge_worst, latency);
+          continue;
+        end
         if (latency > frame_worst) begin
           frame_worst = latency;
           worst_in = input_index;
@@ -1469,6 +1541,9 @@ module feshie_scl_tb;
         end
       end
       first_pair += n_lat[f];
+      if (edge_worst >= 0)
+        $display("frame %0d %0dx%0d -> %0dx%0d: last sheets of the lines, outputs past the edge, %0d cycles",
+                 f, in_width[f], in_height[f], out_width[f], out_height[f], edge_worst);
       if (frame_worst < 0)
         continue;
       worst = max2(worst, frame_worst);
@@ -1478,10 +1553,30 @@ module feshie_scl_tb;
                f, in_width[f], in_height[f], out_width[f], out_height[f], frame_worst,
                sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f]);
       if (frame_worst > limit)
-        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: input line %0d sheet %0d to output line %0d beat %0d took %0d cycles, bound %0d",
+        report($sformatf("frame %0d %0dx%0d -> %0dx%0d: input line %0d sheet %0d to output line %0d beat %0d took %0d cycles, bound %0d%s",
                          f, in_width[f], in_height[f], out_width[f], out_height[f],
                          sheet / in_bpl[f], sheet % in_bpl[f], beat / out_bpl[f], beat % out_bpl[f],
-                         frame_worst, limit));
+                         frame_worst, limit, command_note(in_cycle[worst_in])));
+    end
+  endtask
+
+  // Cycles from the last beat of an output line to the first beat of the next
+  task automatic show_line_turns();
+    int first, turn, shortest, longest;
+    for (int f = 0; f < frames; f++) begin
+      shortest = 1 << 30;
+      longest = -1;
+      for (int line = 1; line < out_height[f]; line++) begin
+        first = out_start[f] + line * out_bpl[f];
+        if (out_cycle[first] < 0 || out_cycle[first - 1] < 0)
+          continue;
+        turn = out_cycle[first] - out_cycle[first - 1];
+        shortest = (turn < shortest) ? turn : shortest;
+        longest = max2(longest, turn);
+      end
+      if (longest >= 0)
+        $display("frame %0d %0dx%0d -> %0dx%0d: output lines follow %0d to %0d cycles after the line before",
+                 f, in_width[f], in_height[f], out_width[f], out_height[f], shortest, longest);
     end
   endtask
 
@@ -2048,6 +2143,231 @@ module feshie_scl_tb;
     wait_streams_done();
   endtask
 
+  // A coefficient read, or a write of the value the part already holds, so that the
+  // output stays that of the model whichever line first uses it
+  task automatic prepare_coef_command(output int phase, output int part, output bit write);
+    phase = $urandom_range(63);
+    part = $urandom_range(7);
+    write = stream_commands % 2 == 1;
+    coef_select(phase, part);
+    if (write)
+      cfg_write(RegCoefWdata, bank_part(phase, part));
+  endtask
+
+  task automatic stream_coef_command();
+    int phase, part;
+    bit write;
+    prepare_coef_command(phase, part, write);
+    cfg_cycles($urandom_range(1));
+    issue_coef_command(phase, part, write);
+  endtask
+
+  task automatic issue_coef_command(input int phase, input int part, input bit write);
+    logic [31:0] status, data;
+
+    cfg_write(RegCoefCmd, write ? 32'd1 : 32'd2);
+    if (stream_commands < MaxCommands) begin
+      command_cycle[stream_commands] = cycle;
+      command_write[stream_commands] = write;
+    end
+    stream_commands++;
+    wait_coef_idle(status);
+    if (status[StCoefDropped] || status[StCoefAborted])
+      report($sformatf("STATUS 0x%03h after a coefficient command in the stream", status));
+    if (!write) begin
+      cfg_read(RegCoefRdata, data);
+      if (data != bank_part(phase, part))
+        report($sformatf("coefficient phase %0d part %0d read in the stream gave 0x%08h, expected 0x%08h",
+                         phase, part, data, bank_part(phase, part)));
+    end
+  endtask
+
+  // Where the commands fell: cycles from the start of the input line last taken
+  task automatic command_spread();
+    int  f, start, offset, lowest = 1 << 30, highest = -1, distinct = 0;
+    bit  seen [64];
+
+    foreach (seen[k])
+      seen[k] = 1'b0;
+    for (int c = 0; c < stream_commands && c < MaxCommands; c++) begin
+      offset = -1;
+      for (int p = 0; p < plays; p++) begin
+        f = play_frame[p];
+        for (int line = 0; line < in_height[f]; line++) begin
+          start = in_cycle[in_start[f] + sof_offset[f] + line * in_bpl[f]];
+          if (start >= 0 && start <= command_cycle[c] && (offset < 0 || command_cycle[c] - start < offset))
+            offset = command_cycle[c] - start;
+        end
+      end
+      if (offset < 0)
+        continue;
+      lowest = (offset < lowest) ? offset : lowest;
+      highest = max2(highest, offset);
+      if (offset < 64 && !seen[offset]) begin
+        seen[offset] = 1'b1;
+        distinct++;
+      end
+    end
+    $display("%0d coefficient commands in the stream, acknowledged %0d to %0d cycles after an input line start, %0d distinct offsets",
+             stream_commands, lowest, highest, distinct);
+    if (stream_commands < plays)
+      report($sformatf("only %0d coefficient commands over %0d frames", stream_commands, plays));
+  endtask
+
+  // Groups of frames on one set go back to back, and coefficient commands run while
+  // each group streams, so that they reach the isp side at every point of a row.
+  task automatic run_chain_latency();
+    int last;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += ChainLatencyRepeats) begin
+      last = (first + ChainLatencyRepeats < plays) ? first + ChainLatencyRepeats : plays;
+      if (first > 0)
+        wait_previous_load(first);
+      commit_play(first, 1'b0);
+      for (int p = first + 1; p < last; p++) begin
+        play_release_time[p] = $realtime;
+        play_released[p] = 1'b1;
+      end
+      while (!play_sof_seen[first])
+        @(posedge cfg_clk);
+      while (in_play < last) begin
+        stream_coef_command();
+        cfg_cycles($urandom_range(1));
+      end
+    end
+    wait_streams_done();
+    command_spread();
+  endtask
+
+  // Transfer cycle of the first beat of an input line of a play, or -1
+  function automatic int line_start_cycle(int p, int line);
+    int f = play_frame[p];
+    return in_cycle[in_start[f] + sof_offset[f] + line * in_bpl[f]];
+  endfunction
+
+  // Commands aimed at the first sheet of each bound input row of play p, whose transfer
+  // is predicted from the play before on the same set. The aim moves over -AimSpread to
+  // +AimSpread cycles from one command to the next. A row too close for the command to
+  // be made in time is skipped.
+  task automatic aim_commands(input int p);
+    int     f = play_frame[p];
+    int     previous = -1, row, reference, aim, phase, part;
+    bit     write, prepared = 1'b0;
+    longint position;
+
+    for (int i = 0; i < out_height[f]; i++) begin
+      position = longint'(frame_reg[f][5][18:0]) + longint'(i) * longint'(frame_reg[f][4][18:0]);
+      row = int'(position >>> 16) + 2;
+      if (row > in_height[f] - 1)
+        row = in_height[f] - 1;
+      if (row == previous)
+        continue;
+      previous = row;
+      if (!prepared) begin
+        prepare_coef_command(phase, part, write);
+        prepared = 1'b1;
+      end
+      while (!play_sof_seen[p])
+        @(posedge isp_clk);
+      reference = line_start_cycle(p - 1, row);
+      if (reference < 0)
+        continue;
+      aim = play_sof_cycle[p] + reference - play_sof_cycle[p - 1] +
+            aimed_commands % (2 * AimSpread + 1) - AimSpread - CommandLead;
+      if (cycle > aim)
+        continue;
+      while (cycle < aim)
+        @(posedge isp_clk);
+      if (aimed_commands < MaxCommands) begin
+        aimed_play[aimed_commands] = p;
+        aimed_line[aimed_commands] = row;
+        aimed_index[aimed_commands] = stream_commands;
+      end
+      aimed_commands++;
+      issue_coef_command(phase, part, write);
+      prepared = 1'b0;
+    end
+  endtask
+
+  // Where the aimed commands landed, from the transfer of their row's first sheet
+  task automatic aimed_spread();
+    int  offset, lowest = 1 << 30, highest = -(1 << 30), near = 0, distinct = 0;
+    bit  seen [64];
+
+    foreach (seen[k])
+      seen[k] = 1'b0;
+    for (int c = 0; c < aimed_commands && c < MaxCommands; c++) begin
+      if (line_start_cycle(aimed_play[c], aimed_line[c]) < 0)
+        continue;
+      offset = command_cycle[aimed_index[c]] - line_start_cycle(aimed_play[c], aimed_line[c]);
+      lowest = (offset < lowest) ? offset : lowest;
+      highest = (offset > highest) ? offset : highest;
+      if (offset >= -AimSpread && offset <= AimSpread)
+        near++;
+      if (offset >= -32 && offset < 32 && !seen[offset + 32]) begin
+        seen[offset + 32] = 1'b1;
+        distinct++;
+      end
+    end
+    $display("%0d aimed coefficient commands, acknowledged %0d to %0d cycles from the first sheet of their row, %0d distinct offsets, %0d within %0d cycles",
+             aimed_commands, lowest, highest, distinct, near, AimSpread);
+    if (near < plays / AimedRepeats)
+      report($sformatf("only %0d aimed commands within %0d cycles of their row's first sheet", near, AimSpread));
+  endtask
+
+  // The first frame of a group waits for its commit, and the second gives the timing
+  // that the commands in the rest are aimed by.
+  task automatic run_aimed_commands();
+    int last;
+
+    natural_plays();
+    start_streaming();
+    for (int first = 0; first < plays; first += AimedRepeats) begin
+      last = (first + AimedRepeats < plays) ? first + AimedRepeats : plays;
+      if (first > 0)
+        wait_previous_load(first);
+      commit_play(first, 1'b0);
+      for (int p = first + 1; p < last; p++) begin
+        play_release_time[p] = $realtime;
+        play_released[p] = 1'b1;
+      end
+      for (int p = first + 2; p < last; p++)
+        aim_commands(p);
+    end
+    wait_streams_done();
+    aimed_spread();
+  endtask
+
+  // Every frame commits its own set. The next frame's registers are written while the
+  // commit waits for its sof beat, so the commit after it is made in time for the
+  // frames to follow without a gap.
+  task automatic run_frame_change();
+    natural_plays();
+    start_streaming();
+    write_frame_regs(play_frame[0], 1'b1);
+    for (int p = 0; p < plays; p++) begin
+      if (p > 0)
+        wait_previous_load(p);
+      cfg_write(RegCommit, 32'd1);
+      note_commit(p);
+      play_released[p] = 1'b1;
+      if (p + 1 < plays)
+        write_frame_regs(play_frame[p + 1], 1'b0);
+    end
+    wait_streams_done();
+
+    // A held sof beat means a gap, and the frame change went untested
+    for (int p = 1; p < plays; p++) begin
+      $display("frame %0d: sof beat %0d cycles after the one before, first output beat %0d cycles after the last of frame %0d",
+               p, play_sof_cycle[p] - play_sof_cycle[p - 1], out_cycle[out_start[p]] - out_cycle[out_start[p] - 1],
+               p - 1);
+      if (play_held[p] > 0)
+        report($sformatf("frame %0d: the bench held its sof beat %0d cycles for the commit", p, play_held[p]));
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2086,6 +2406,8 @@ module feshie_scl_tb;
     cfg_idle_pct = 25;
     commits_made = 0;
     frame_active_checks = 0;
+    stream_commands = 0;
+    aimed_commands = 0;
     test_first_error = errors;
     test_first_mismatch = mismatches;
   endtask
@@ -2192,6 +2514,27 @@ module feshie_scl_tb;
         run_groups(TailRepeats, 0);
       end
       "stream_latency": run_groups(StreamRepeats, 0);
+      "chain_ends": run_groups(ChainEndRepeats, 0);
+      "chain_sweep": run_groups(ChainSweepRepeats, 0);
+      "chain_ends_stall": begin
+        sink_mode = SinkLineTail;
+        sink_ready_pct = 60;
+        run_groups(ChainEndRepeats, 0);
+      end
+      "chain_latency": begin
+        cfg_idle_pct = 0;
+        run_chain_latency();
+      end
+      "aimed_commands": begin
+        cfg_idle_pct = 0;
+        run_aimed_commands();
+      end
+      "frame_change": run_frame_change();
+      "frame_change_stall": begin
+        sink_mode = SinkLineTail;
+        sink_ready_pct = 60;
+        run_frame_change();
+      end
       "one_row": run_groups(OneRowRepeats, OneRowAlone);
       default: begin
         fatal($sformatf("unknown test %s", test_name));
