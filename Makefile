@@ -372,7 +372,8 @@ OWN_CHECKS = \
 	scan_lane="bash tests/scan/run.sh lane $(LANE_RESULTS)/6_final.v" \
 	scan_top="bash tests/scan/run.sh top $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v" \
 	xprop="bash tests/xprop/run.sh" \
-	frame_time_edge="bash scripts/checks/frame_time_edge.sh"
+	frame_time_edge="bash scripts/checks/bench_check.sh frame_time_edge frame_time_edge" \
+	command_latency="bash scripts/checks/bench_check.sh command_latency chain_latency,aimed_commands"
 
 .PHONY: signoff signoff-lane signoff-top checks checks-bad-inputs
 # A run that stops before its verdict writes no report, so the last one is removed first.

@@ -65,14 +65,14 @@
       "+test=unit,height1,one_row",
       "+test=up4,chain_ends",
       "+test=down4,chain_ends_stall",
-      "+test=down1p3,tail_stall_sizes,chain_latency",
+      "+test=down1p3,tail_stall_sizes",
       "+test=frac,frame_change_stall",
       "+test=unequal,frame_change",
       "+test=gap,frame_time,stream_latency",
       "+test=resets,reset_commit",
       "+test=commit,commit_near_sof,chain_sweep",
       "+test=wide,tall",
-      "+test=flags,tail_stall,aimed_commands",
+      "+test=flags,tail_stall",
       "+test=workload"
     ]
   },

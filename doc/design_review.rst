@@ -200,18 +200,19 @@ loop, and it was withdrawn. The findings stand for the next attempt.
        needs a flush cycle, in which the next, chained row already issues eight
        outputs.
      - high
-     - One empty issue cycle after such a row end. The built schedule passed the
-       bench with tests of every count of pixels in a row's last beat at four upscale
-       steps.
-     - ``chain_sweep`` (not in this RTL's bench)
+     - One empty issue cycle after such a row end. The built schedule showed no lost
+       pixel in tests of every count of pixels in a row's last beat at four upscale
+       steps; it left one to three cycles between output lines there.
+     - ``chain_ends``, ``chain_sweep`` (pass on the built schedule and on this RTL)
    * - D4
      - A coefficient command that reaches the isp side after the next bound row's
        sheets are admitted takes a row end's six quiet cycles with those sheets
        waiting: latency 22.
      - medium
      - A row change pauses for a command only when no sheet of the next row is
-       admitted yet.
-     - ``aimed_commands`` (not in this RTL's bench)
+       admitted yet. Not made. The tests found sheets at 19 to 23 cycles on the built
+       schedule and 18 to 22 on this RTL, whose row-end pause has the same effect.
+     - ``chain_latency``, ``aimed_commands`` (own check ``command_latency``, fails)
    * - D5
      - The preload did not say when the sheets enter; taken early, sheet 0 waits up to
        27 cycles.

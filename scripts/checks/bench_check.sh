@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
-# Frame time with outputs far past the right edge: bench test frame_time_edge in Verilator
+# Bench tests kept out of the sign-off bench, in Verilator: bench_check.sh CHECK TEST[,TEST...]
 set -u -o pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-out=$root/build/checks/frame_time_edge
-test_name=${FRAME_TIME_TEST:-frame_time_edge}
+check=${1:-}
+tests=${2:-}
 
 fail() {
-  echo "frame_time_edge: $*"
-  echo "frame_time_edge: FAIL"
+  echo "${check:-bench_check}: $*"
+  echo "${check:-bench_check}: FAIL"
   exit 1
 }
+
+[ -n "$check" ] && [ -n "$tests" ] || fail "usage: bench_check.sh CHECK TEST[,TEST...]"
+out=$root/build/checks/$check
 
 for tool in verilator make python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
@@ -34,7 +37,9 @@ sources+=("$root/tb/feshie_scl_tb.sv")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
-[ -f "$root/tests/cases/$test_name/meta.hex" ] || fail "missing case tests/cases/$test_name"
+for test_name in ${tests//,/ }; do
+  [ -f "$root/tests/cases/$test_name/meta.hex" ] || fail "missing case tests/cases/$test_name"
+done
 
 # build
 rm -rf "$out"
@@ -48,10 +53,10 @@ make -C "$out/obj" -f Vfeshie_scl_tb.mk -j 4 >> "$out/build.log" 2>&1 \
   || fail "the C++ build failed, see $out/build.log"
 
 # run
-(cd "$root" && timeout 300 "$out/obj/bench" +test="$test_name" +cases=tests/cases +period_ns=0.909) \
+(cd "$root" && timeout 300 "$out/obj/bench" +test="$tests" +cases=tests/cases +period_ns=0.909) \
   > "$out/run.log" 2>&1
 status=$?
-grep -E '^frame [0-9]+ .*: period' "$out/run.log"
+grep -E '^frame [0-9]+ .*: period|^ERROR' "$out/run.log"
 grep -q '^BENCH PASS' "$out/run.log" || fail "no BENCH PASS in $out/run.log (exit $status)"
 [ $status -eq 0 ] || fail "the bench exited with $status"
-echo "frame_time_edge: PASS"
+echo "$check: PASS"

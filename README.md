@@ -40,6 +40,10 @@ Closed on the RTL of this commit:
   before its repair: output stalls in front of a line's last beats (`tail_stall`,
   `tail_stall_sizes`), latency at the start of each frame of a stream
   (`stream_latency`), latency of one-row frames (`one_row`).
+- Bench tests of row ends and frame changes: rows whose last beat is partial, past the
+  right edge, or of one or two sheets, with and without output stalls (`chain_ends`,
+  `chain_ends_stall`, `chain_sweep`), and frames of different sizes and steps back to
+  back, each with its own commit (`frame_change`, `frame_change_stall`).
 
 Open:
 
@@ -61,6 +65,11 @@ Open:
   -237.6 ps on the horizontal control's position loop, so it was withdrawn (commits
   37c969e to e97b62f, withdrawn since; design review,
   "Horizontal schedule without padding sheets").
+- Latency with coefficient commands in a running stream: the own check
+  `command_latency` (bench tests `chain_latency` and `aimed_commands`) finds sheets at
+  18 to 22 cycles against 17, because a command made at a line boundary takes the
+  horizontal side's quiet cycles while the next row's sheets wait. The plan's latency
+  bound does not except commands. Not repaired; it stands in signoff/pending.
 - Latency above 17 cycles for sheets whose outputs wait behind outputs past the right
   edge (for example 18 at 72 x 6 to 288 x 6 at H_STEP 0.25, H_INIT 3.0). The last
   sheet of such a row completes every output past the edge, so its latency grows with
@@ -80,7 +89,8 @@ Open:
   "Top rebuilt for one-row frames by make signoff").
 - Repeated code that `duplicates` lists: the ECO scripts' load preamble
   (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl), and the
-  setup of write_mode_sdc.tcl and write_top_abstract.tcl.
+  setup of write_mode_sdc.tcl and write_top_abstract.tcl, and three short runs of 7 to
+  14 lines in the testbench, the case generator and the bench check script.
 - The lane's timing ECO (`make lane-eco`) ended with a congested incremental global
   route in run lane-eco-c; the lane has not needed it.
 - The anti-ringing limiter (the final RTL drop) is not started. Its lane pins
@@ -97,8 +107,8 @@ own checks 12 min.
 | target | requirement | measured | source |
 |---|---|---|---|
 | function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench runs at the top, 15 of 15 at the lane; gate-level runs (24 of 24 at the top) on run top-s's netlist of earlier RTL | `signoff run --only lock,design,bench,coverage` at this commit; `signoff run` of top-s |
-| latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge (Status) | bench at this commit |
-| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/frame_time_edge.sh` at this commit |
+| latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge and with coefficient commands in a stream (`command_latency`, 22) (Status) | bench and `scripts/checks/bench_check.sh` at this commit |
+| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/bench_check.sh` at this commit |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run --only mutants` at this commit |
 | coverage | 90% of lines and branches | passed at both levels | `signoff run --only lock,design,bench,coverage` at this commit |
 | setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
@@ -152,7 +162,7 @@ detailed route after the first in an OpenROAD session of its own
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
 | `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco5` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and the hold delay moved from the `pix_in_sof` pin to the register that needs it, from the second round's database, with a second swap; `make signoff` takes the top through all of them (`make top-eco4`, run at commit 1418dff, made setup worse and is not in the chain) |
 | `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
-| `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge |
+| `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge, latency with coefficient commands in a stream |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
 | `make cases` | regenerates the bench cases from the model |
 | `make pictures` | the layout pictures in doc/images |
