@@ -384,6 +384,26 @@ table.
      - not run
      - not run
      - not run
+   * - lane-full-l
+     - scl_lane
+     - signed off (SIGNOFF PASS)
+     - +9.7
+     - 0
+     - +7.5
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 21,452
+     - 3,017
+   * - top-v
+     - feshie_scl
+     - placement, flow running at this record
+     - -94.3
+     - -14,827
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -408,7 +428,8 @@ wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves mov
 (top-q) and "Top with the RAW stages' stale placement buffers taken out" (top-r) and "Top
 rebuilt with the repaired RTL" (top-s) and "Top rebuilt for one-row frames by make
 signoff, stopped in the second ECO round" (top-t, with lane-full-j), "Schedule without padding sheets, laid out and withdrawn"
-(lane-full-k, top-u) and "RTL changes after the freeze".
+(lane-full-k, top-u), "make signoff on the repaired RTL, started" (lane-full-l, top-v)
+and "RTL changes after the freeze".
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-f, and top-r after its threshold

@@ -22,7 +22,9 @@ the interface (ports, registers, resets), the design review and the integration 
 ## Status
 
 The design at this commit is not signed off. The lane is: its RTL has not changed since
-run lane-full-j, which said `SIGNOFF PASS scl_lane: 28 passed`. The top's RTL carries
+run lane-full-j, and run lane-full-l, built by `make signoff` at commit 4cd3296 in an
+empty build folder, said `SIGNOFF PASS scl_lane: 28 passed` (setup +9.7 ps at SS, hold
++7.5 ps at FF). The top's RTL carries
 three repairs since its last layout, and the top has not been laid out on it. Its last
 sign-off, run top-s (`SIGNOFF PASS feshie_scl`), is of the RTL of commit bf397c4, and
 the top's layout figures in the targets below are from that run. The slacks at SS and
@@ -47,10 +49,12 @@ Closed on the RTL of this commit:
 
 Open:
 
-- Layout and sign-off of the top on this RTL. A trial placement of it (4 threads,
-  before commit 1bcfa2a) read -57.1 ps with ideal clocks, worst from `pix_in_valid` to
-  the input set register, which commit 1bcfa2a restructured; run top-t's placement of
-  the RTL before the repairs read -51.4 ps.
+- Layout and sign-off of the top on this RTL. `make -j2 signoff` was started on it in
+  an empty build folder (runs lane-full-l and top-v, run record "make signoff on the
+  repaired RTL, started"); it had not finished at this commit. Its lane repeated run
+  lane-full-j closely (+9.71 ps against +9.75 ps on the flow's extraction). Its top
+  placed at -94.3 ps with ideal clocks (TNS -14.8 ns), worst from the horizontal
+  control's position to the slot command, against -51.4 ps in run top-t.
 - Frame time where outputs lie past the right or bottom edge, and for large upscaled
   crops. The plan ("Frame time") shows that the frame-time bound and the 17-cycle
   latency bound cannot both be met there by any design that takes one input beat and
@@ -147,7 +151,8 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it passed in 14 minutes on this 15-core machine at commit 23c7126.
+HOME it passed in 20 minutes on this 15-core machine at commit 9d87e97, beside a flow
+run.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It fails unless
