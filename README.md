@@ -130,8 +130,8 @@ own checks 12 min.
 | cells, top | about 14,000 (bar 28,000) | 28,158 synthesised (25,841 logic cells, each lane one cell, no clock gates from synthesis), 42,408 routed | top-s after its fifth ECO step |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
-The layout rows (setup to outline) are of runs lane-full-g to lane-full-l and top-s,
-on RTL before this commit. Figures marked est. are estimates, because they rest on the
+The layout rows (setup to outline) are of runs lane-full-g to lane-full-l, whose lane
+RTL is this commit's, and of run top-s, on the top's RTL before this commit. Figures marked est. are estimates, because they rest on the
 fakeram macros' typical view (0.7 V, 25 C), which stands in at every corner derated by
 10%.
 
