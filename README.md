@@ -24,8 +24,7 @@ the interface (ports, registers, resets), the design review and the integration 
 The design at this commit is not signed off. The lane is: its RTL has not changed since
 run lane-full-j, and run lane-full-l, built by `make signoff` at commit 4cd3296 in an
 empty build folder, said `SIGNOFF PASS scl_lane: 28 passed` (setup +9.7 ps at SS, hold
-+7.5 ps at FF). The top's RTL carries
-three repairs since its last layout, and the top has not been laid out on it. Its last
++7.5 ps at FF). The top's RTL carries three repairs since its last layout, and the top has not been laid out on it. Its last
 sign-off, run top-s (`SIGNOFF PASS feshie_scl`), is of the RTL of commit bf397c4, and
 the top's layout figures in the targets below are from that run. The slacks at SS and
 FF and the power are estimates at both levels, because the fakeram macros have a
@@ -34,7 +33,7 @@ typical view only (0.7 V, 25 C), which stands in at every corner derated by 10%.
 Closed on the RTL of this commit:
 
 - The specification, the reference model and the self-checking testbench: the sign-off
-  bench (`signoff run --only lock,design,bench,coverage`) passes 16 of 16 runs at the
+  bench (`signoff run --only lock,design,bench,coverage`) passes 16 of 16 items at the
   top and 15 of 15 at the lane, with coverage, the latency figure 13 cycles and the row
   overhead 8 cycles; the mutation check passes at both levels; the four-state reset
   check (`tests/xprop`) passes.
@@ -110,7 +109,7 @@ own checks 12 min.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench runs at the top, 15 of 15 at the lane; gate-level runs (24 of 24 at the top) on run top-s's netlist of earlier RTL | `signoff run --only lock,design,bench,coverage` at this commit; `signoff run` of top-s |
+| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs (24 of 24 at the top) on run top-s's netlist of earlier RTL | `signoff run --only lock,design,bench,coverage` at this commit; `signoff run` of top-s |
 | latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge and with coefficient commands in a stream (`command_latency`, 22) (Status) | bench and `scripts/checks/bench_check.sh` at this commit |
 | frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/bench_check.sh` at this commit |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run --only mutants` at this commit |
