@@ -5,7 +5,7 @@ import argparse
 import shutil
 import sys
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -76,6 +76,10 @@ FRAME_TIME_SETTINGS = [
     setting((110, 4), (110, 2), 0x40000, 0x20000, 0x20000, 0x10000),
     # One-row frames have a single row's allowance for the frame start as well
     model.centred(228, 1, 399, 1),
+    # A one-row output does not use V_STEP, so these put out what the centred frame
+    # does and have the same bound. With a step that has a fraction, the position
+    # V_INIT + V_STEP after the row lies on another vertical phase than the row.
+    *[replace(model.centred(228, 1, 399, 1), v_step=v_step) for v_step in (0x18000, 0xC000)],
 ]
 
 # Outputs far past the right edge, which miss the frame time (plan, "Frame time")
