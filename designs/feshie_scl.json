@@ -69,10 +69,10 @@
       "+test=frac,frame_change_stall",
       "+test=unequal,frame_change",
       "+test=gap,frame_time,stream_latency",
-      "+test=resets,reset_commit",
+      "+test=resets,reset_commit,reset_set",
       "+test=commit,commit_near_sof,chain_sweep",
       "+test=wide,tall",
-      "+test=flags,bank_change,tail_stall",
+      "+test=flags,sof_in_frame,bank_change,tail_stall",
       "+test=workload"
     ]
   },

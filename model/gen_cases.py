@@ -23,6 +23,8 @@ class Frame:
     config: model.FrameConfig
     dropped_before: int = 0
     flag_errors: bool = False
+    # Index of a beat inside the frame that carries a sof, with no other flag wrong
+    stray_sof: int = None
     # Picture of another frame of the case (by index), or a function of width and height
     picture: object = None
 
@@ -265,6 +267,16 @@ CASES = [
          [Frame(config) for config in CHAIN_SWEEP_SETTINGS for _ in range(CHAIN_SWEEP_REPEATS)]),
     Case("aimed_commands", "default",
          [Frame(config) for config in AIMED_COMMAND_SETTINGS for _ in range(AIMED_COMMAND_REPEATS)]),
+    # One frame on its own set, then, after an isp reset and with no commit, frames on
+    # the reset values (8x1 to 8x1, 1:1)
+    Case("reset_set", "default", [Frame(model.centred(32, 4, 48, 6)),
+                                  *[Frame(one_to_one(8, 1)) for _ in range(3)]]),
+    # A sof on the first beat of line 3 of frame 0, sent while the commit of frame 1's
+    # set, of another size and vertical step, waits
+    Case("sof_in_frame", "default", [
+        Frame(model.centred(40, 6, 60, 9), stray_sof=3 * 5),
+        Frame(model.centred(24, 4, 48, 8)),
+    ]),
     Case("bank_change", "default",
          [Frame(one_to_one(40, 4)), Frame(one_to_one(40, 4)), Frame(one_to_one(40, 4)),
           Frame(model.centred(24, 4, 48, 8))],
@@ -380,6 +392,9 @@ def build_case(case):
         beats = model.frame_beats(padded, config.in_width)
         if frame.flag_errors:
             beats = break_flags(beats, config.in_beats_per_line)
+        if frame.stray_sof is not None:
+            assert 0 < frame.stray_sof < len(beats) and not beats[frame.stray_sof].sof
+            beats[frame.stray_sof] = beats[frame.stray_sof]._replace(sof=1)
         frame_in += beats
         frame_out = model.frame_beats(output, config.out_width)
 

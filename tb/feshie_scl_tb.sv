@@ -223,6 +223,8 @@ module feshie_scl_tb;
   bit           probe_pending = 1'b0;
   logic [127:0] probe_data;
   int           probe_cycle = -1;
+  // The source stops in front of this beat of this play until the play is set to -1
+  int           stop_in_play = -1, stop_in_beat = -1;
 
   // Pixel sink
   typedef enum int {SinkAlways, SinkRandom, SinkLineEnd, SinkLineTail} sink_mode_t;
@@ -742,6 +744,11 @@ module feshie_scl_tb;
     if (in_beat == sof_offset[f] &&
         !(play_released[in_play] && $realtime >= play_release_time[in_play])) begin
       play_held[in_play]++;
+      source_holding = 1'b1;
+      idle_source();
+      return;
+    end
+    if (in_play == stop_in_play && in_beat == stop_in_beat) begin
       source_holding = 1'b1;
       idle_source();
       return;
@@ -1936,6 +1943,97 @@ module feshie_scl_tb;
     wait_streams_done();
   endtask
 
+  // An isp reset returns the loaded set to the reset values (interface, "Resets"). Frame
+  // 0 runs on its own committed set and goes out whole, the block is reset between
+  // frames, and the frames after it run with no commit, so they must take the reset
+  // values (8x1 to 8x1, 1:1) and not the set committed last.
+  task automatic run_reset_set();
+    logic [31:0] status;
+
+    natural_plays();
+    for (int f = 1; f < frames; f++)
+      for (int r = 0; r < 6; r++)
+        if (frame_reg[f][r] != reset_reg(r)) begin
+          fatal($sformatf("reset_set frame %0d does not have the reset values", f));
+          return;
+        end
+    if (frames < 3 || frame_reg[0][0] == reset_reg(0)) begin
+      fatal("reset_set needs a first frame of another size and at least two after it");
+      return;
+    end
+
+    start_streaming();
+    commit_play(0, 1'b1);
+    wait_previous_load(1);
+    wait_play_out(0);
+    repeat (20) @(posedge isp_clk);
+    #(period_ns * 0.3);
+    isp_rst_n = 1'b0;
+    repeat (8) @(posedge isp_clk);
+    #(period_ns * 0.6);
+    isp_rst_n = 1'b1;
+    cfg_cycles(8);
+    read_status(status);
+    if (status[StCommitPending] || status[StIspReset] || status[StFrameActive])
+      report($sformatf("STATUS 0x%03h after the isp reset, expected none of COMMIT_PENDING, ISP_RESET and FRAME_ACTIVE",
+                       status));
+    for (int r = 0; r < 6; r++)
+      loaded_set[r] = reset_reg(r);
+    for (int p = 1; p < plays; p++)
+      commit_play(p, 1'b0);
+    if (commits_made != 1)
+      report($sformatf("%0d commits in reset_set, expected only frame 0's", commits_made));
+    wait_streams_done();
+  endtask
+
+  // A sof beat inside a frame loads nothing, also while a commit waits (interface,
+  // "Commit"). The source stops in front of frame 0's stray sof beat until 20 cfg_clk
+  // cycles after the commit of frame 1's set, of another size and vertical step, was
+  // acknowledged, then sends the rest of frame 0, which must come out on its own set.
+  // COMMIT_PENDING and FLAG_ERROR must be set after the stray beat, and frame 1 must
+  // come out on its own set, which it loads at its own sof.
+  task automatic run_sof_in_frame();
+    logic [31:0] status;
+    int          f, stray = -1;
+
+    natural_plays();
+    if (plays != 2) begin
+      fatal($sformatf("sof_in_frame needs two frames, the case has %0d", plays));
+      return;
+    end
+    f = play_frame[0];
+    for (int b = sof_offset[f] + 1; b < sof_offset[f] + in_height[f] * in_bpl[f]; b++)
+      if (in_mem[in_start[f] + b][129]) begin
+        stray = b;
+        break;
+      end
+    if (stray < 0) begin
+      fatal("frame 0 of sof_in_frame has no sof beat inside it");
+      return;
+    end
+    stop_in_play = 0;
+    stop_in_beat = stray;
+
+    start_streaming();
+    commit_play(0, 1'b1);
+    wait_previous_load(1);
+    commit_play(1, 1'b1, 1'b0);
+    while ($realtime < play_release_time[1] || !(in_play == 0 && in_beat == stray))
+      @(posedge cfg_clk);
+    read_status(status);
+    if (!status[StCommitPending] || !status[StFrameActive])
+      report($sformatf("STATUS 0x%03h in front of the stray sof beat, expected COMMIT_PENDING and FRAME_ACTIVE",
+                       status));
+    stop_in_play = -1;
+    while (in_play == 0 && in_beat <= stray)
+      @(posedge cfg_clk);
+    cfg_cycles(6);
+    expect_status(StCommitPending, 1'b1, "after a sof beat inside frame 0");
+    expect_status(StFlagError, 1'b1, "after a sof beat inside frame 0");
+    play_released[1] = 1'b1;
+    wait_streams_done();
+  endtask
+
   task automatic wait_play_out(input int p);
     while (in_play <= p || out_play <= p)
       @(posedge cfg_clk);
@@ -2489,6 +2587,8 @@ module feshie_scl_tb;
     resume_armed = 1'b0;
     probe_pending = 1'b0;
     probe_cycle = -1;
+    stop_in_play = -1;
+    stop_in_beat = -1;
     sink_mode = SinkAlways;
     sink_ready_pct = 100;
     line_end_index = -1;
@@ -2519,7 +2619,7 @@ module feshie_scl_tb;
     load_case();
     if (finished)
       return;
-    if (test_name != "flags" && case_has_flag_errors) begin
+    if (test_name != "flags" && test_name != "sof_in_frame" && case_has_flag_errors) begin
       fatal("in.hex has flags that disagree with the configured sizes");
       return;
     end
@@ -2599,6 +2699,8 @@ module feshie_scl_tb;
         run_flags();
       end
       "resets": run_resets();
+      "sof_in_frame": run_sof_in_frame();
+      "reset_set": run_reset_set();
       "commit_near_sof": run_commit_near_sof();
       "reset_commit": run_reset_commit();
       "frame_time", "frame_time_edge": run_frame_time();

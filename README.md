@@ -49,6 +49,12 @@ Closed on the RTL of this commit:
   back, each with its own commit (`frame_change`, `frame_change_stall`), and a
   coefficient bank rewritten between frames (`bank_change`, which the mutant that hides
   coefficient writes from the row sequencer fails).
+- Bench tests of the set a frame runs on: a sof beat inside a frame loads nothing while
+  the commit of another set waits (`sof_in_frame`), and frames after an isp reset with
+  no commit run on the reset values (`reset_set`). Streams of one-row frames whose
+  V_STEP has a fraction, which a one-row output does not use, are held to the frame
+  time in `frame_time` (228 x 1 to 399 x 1 at V_STEP 1.5 and 0.75: 66 cycles a frame
+  against 66, as at V_STEP 1.0).
 - Timing of the horizontal control's window rule: its placement went from -94.3 ps
   (run top-v) to -48.0 ps with the rule's compares against per-frame limits
   (commit cff39c8), and the input ports' paths to the spine centre, -98.6 ps after the
@@ -122,7 +128,7 @@ min with `-j 6`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 at the top on run top-w's netlist | `signoff run` of lane-full-l and top-w in `make signoff` at f3397d7 |
+| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 at the top on run top-w's netlist, with the bench of commit f3397d7 (before `sof_in_frame` and `reset_set`) | bench: `make bench` at this commit; gate level: `signoff run` of lane-full-l and top-w in `make signoff` at f3397d7 |
 | latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge and with coefficient commands in a stream (`command_latency`, 22) (Status) | bench and `scripts/checks/bench_check.sh` at this commit |
 | frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/bench_check.sh` at this commit |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run --only mutants` at this commit |
