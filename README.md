@@ -170,8 +170,8 @@ lock,design,bench,coverage` at both levels, the mutation check at both levels, t
 through placement with its scan chains (ending with the flow's own check of
 constraints, macros and supplies), the floorplan check, and `signoff run --early` on
 the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it passed in 17 minutes on this 15-core machine at commit 63c3749, beside the
-own checks of `make signoff`.
+HOME it passed in 18 minutes on this 15-core machine at commit 988ec7a, with nothing
+else running.
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It fails unless
