@@ -73,6 +73,16 @@ NEAR_SOF_OLD = model.centred(19, 3, 12, 3)
 NEAR_SOF_FIRST = setting((19, 3), (12, 3), 0x18000, 0x10000, 0xC000, 0x4000)
 NEAR_SOF_SECOND = setting((19, 3), (12, 3), 0x14000, 0x18000, 0x8000, 0x10000)
 
+# Outputs far past the right edge, of which the first misses the frame time (plan,
+# "Frame time")
+FRAME_TIME_EDGE_SETTINGS = [
+    setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((76, 7), (76, 7), 0x30000, 0x18000, 0x30000, 0x18000),
+    setting((157, 4), (157, 4), 0x40000, 0x20000, 0x40000, 0x20000),
+    setting((121, 6), (121, 6), 0x20000, 0x10000, 0x20000, 0x10000),
+    setting((189, 4), (189, 4), 0x30000, 0x18000, 0x30000, 0x18000),
+]
+
 FRAME_TIME_SETTINGS = [
     setting((301, 1), (147, 1), 0x20C30, 0x10618, 0x10000, 0x8000),
     setting((110, 4), (110, 2), 0x40000, 0x20000, 0x20000, 0x10000),
@@ -82,15 +92,10 @@ FRAME_TIME_SETTINGS = [
     # does and have the same bound. With a step that has a fraction, the position
     # V_INIT + V_STEP after the row lies on another vertical phase than the row.
     *[replace(model.centred(228, 1, 399, 1), v_step=v_step) for v_step in (0x18000, 0xC000)],
-]
-
-# Outputs far past the right edge, which miss the frame time (plan, "Frame time")
-FRAME_TIME_EDGE_SETTINGS = [
-    setting((143, 9), (143, 9), 0x40000, 0x20000, 0x40000, 0x20000),
-    setting((76, 7), (76, 7), 0x30000, 0x18000, 0x30000, 0x18000),
-    setting((157, 4), (157, 4), 0x40000, 0x20000, 0x40000, 0x20000),
-    setting((121, 6), (121, 6), 0x20000, 0x10000, 0x20000, 0x10000),
-    setting((189, 4), (189, 4), 0x30000, 0x18000, 0x30000, 0x18000),
+    # Rows chained past the right edge with preloaded sheets, the line buffer shared
+    # with the older frame's replay rows, and frames handed over in the last row, one
+    # of them with a spilled last beat
+    *FRAME_TIME_EDGE_SETTINGS[1:],
 ]
 
 # Output stalls before the last beats of every line, on frames of several sizes

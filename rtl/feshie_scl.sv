@@ -221,6 +221,7 @@ module feshie_scl (
   logic         issue_idle;
   logic         issue_beat;
   logic         h_idle;
+  logic         h_early;
   logic         h_closing;
   logic         vcoef_req;
   logic [5:0]   vcoef_phase;
@@ -232,6 +233,8 @@ module feshie_scl (
   logic [13:0]  out_height;
   logic [18:0]  out_h_step;
   logic [18:0]  out_h_init;
+  logic [15:0]  out_v_step_low;
+  logic [15:0]  out_v_init_low;
   logic         out_load;
   logic         wr_valid;
   logic         wr_first;
@@ -270,6 +273,7 @@ module feshie_scl (
     .issue_idle       (issue_idle),
     .issue_beat       (issue_beat),
     .h_idle           (h_idle),
+    .h_early          (h_early),
     .h_closing        (h_closing),
     .vcoef_req        (vcoef_req),
     .vcoef_phase      (vcoef_phase),
@@ -281,6 +285,8 @@ module feshie_scl (
     .out_height       (out_height),
     .out_h_step       (out_h_step),
     .out_h_init       (out_h_init),
+    .out_v_step_low   (out_v_step_low),
+    .out_v_init_low   (out_v_init_low),
     .out_load         (out_load),
     .wr_valid         (wr_valid),
     .wr_first         (wr_first),
@@ -296,7 +302,6 @@ module feshie_scl (
   logic [127:0] vout;
   logic         real_available;
   logic [3:0]   present;
-  logic         present_padding;
   logic         pop;
   logic [127:0] sheet_data;
 
@@ -310,7 +315,6 @@ module feshie_scl (
     .vout            (vout),
     .real_available  (real_available),
     .present         (present),
-    .present_padding (present_padding),
     .pop             (pop),
     .sheet_data      (sheet_data)
   );
@@ -347,12 +351,14 @@ module feshie_scl (
     .out_height      (out_height),
     .h_step          (out_h_step),
     .h_init          (out_h_init),
+    .v_step          (out_v_step_low),
+    .v_init          (out_v_init_low),
     .out_load        (out_load),
     .h_idle          (h_idle),
+    .h_early         (h_early),
     .h_closing       (h_closing),
     .real_available  (real_available),
     .present         (present),
-    .present_padding (present_padding),
     .pop             (pop),
     .beat_in_row     (beat_in_row),
     .issue_idle      (issue_idle),

@@ -15,14 +15,16 @@ module scl_hctrl (
   input  logic [13:0]  out_height,
   input  logic [18:0]  h_step,
   input  logic [18:0]  h_init,
+  input  logic [15:0]  v_step,
+  input  logic [15:0]  v_init,
   input  logic         out_load,
   output logic         h_idle,
+  output logic         h_early,
   output logic         h_closing,
 
   // sheet bus
   input  logic         real_available,
   output logic [3:0]   present,
-  output logic         present_padding,
   output logic         pop,
 
   // input scheduler
@@ -161,8 +163,14 @@ module scl_hctrl (
   logic [7:0]  below;
   logic [10:0] sheets;
   logic [2:0]  pause;
-  logic [1:0]  padded;
-  logic        flooded;
+  logic        filled;
+  logic        closing;
+  logic        beyond;
+  logic [1:0]  preloaded;
+  logic        keep_left;
+  logic        long_tail;
+  logic        last_row;
+  logic        reload;
   logic [1:0]  block;
   logic        flush;
   logic [2:0]  flush_offset;
@@ -171,27 +179,25 @@ module scl_hctrl (
   // The stall can close the state gate in the cycle of out_load, because a frame's last
   // row goes idle with beats still in stages 5 to 9. The load is kept in its own
   // register until the state registers take it, and the row sequencer sees this side as
-  // busy meanwhile.
+  // busy meanwhile. A load that comes during the older frame's last row (frame_next) is
+  // kept the same way until that row hands over to the new frame or goes idle.
   logic load_held;
+  logic frame_next;
+  logic frame_taken;
   logic starting;
 
-  assign starting = out_load || load_held;
+  assign starting = out_load || load_held || frame_next;
 
   always_ff @(posedge clk)
-    if (rst)
-      load_held <= 1'b0;
-    else
-      load_held <= state == H_IDLE && starting;
+    if (rst) begin
+      load_held  <= 1'b0;
+      frame_next <= 1'b0;
+    end else begin
+      load_held  <= state == H_IDLE && starting;
+      frame_next <= (frame_next || (out_load && state != H_IDLE)) && !frame_taken;
+    end
 
-  assign h_idle = state == H_IDLE && !load_held;
-
-  // near the end of a frame's last row
-  assign h_closing = h_idle || (out_row + 14'd1 == out_height && (state == H_END || rest <= 14'd32));
-
-  // After three padding sheets the window is all padding, whose columns repeat every
-  // two, so the columns left in the row are issued eight a cycle at window positions
-  // of the same parity, without moving the window.
-  assign flooded = padded == 2'd3;
+  assign h_idle = state == H_IDLE && !load_held && !frame_next;
 
   // stage 5 to 9 slot control, tracked alongside the lanes
   logic [3:0] count_pipe  [5:9];
@@ -206,6 +212,7 @@ module scl_hctrl (
   logic [175:0]     multiples;
   logic [191:0]     thresholds;
   logic [183:0]     sums;
+  logic [7:0]       wrapped;
   logic [22:0]      sum [8];
   logic             real_left;
   logic             available;
@@ -236,6 +243,7 @@ module scl_hctrl (
   logic [1:0]       sof;
   logic             drain;
   logic             row_done;
+  logic [1:0][7:0]  past;
 
   for (genvar i = 0; i < 8; i++) begin : g_sum
     assign sum[i] = sums[23*i +: 23];
@@ -251,8 +259,78 @@ module scl_hctrl (
     assign thresholds[24*i +: 24] = threshold[i];
   end
 
-  assign real_left = sheets != in_beats;
-  assign available = real_left ? real_available : 1'b1;
+  assign real_left = !filled;
+  assign available = real_available && !keep_left;
+
+  // command grant
+  // Inside a frame, a coefficient command takes the pause of a row end that the input
+  // scheduler has granted to it, because the scheduler admits the next row's sheets
+  // ahead of time and counts only the pauses it knows of. The scheduler grants the next
+  // row end that it reaches with the command pending, and names it by a count of row
+  // ends that both sides keep (row_ends).
+  logic [3:0] row_ends;
+  logic       row_ended;
+  logic       cmd_grant;
+  logic [3:0] cmd_grant_end;
+  logic       cmd_here;
+  logic       pause_granted;
+  logic       pause_fired;
+  logic       write_reload;
+
+  assign cmd_here = cmd_grant && cmd_grant_end == row_ends;
+
+  // row chaining
+  // A row whose last sheet is in goes straight on to the next row of its frame. The
+  // row-end pause is kept for a granted command and for a row whose vertical phase
+  // differs from the row before, whose sets the lanes must load. A coefficient write
+  // in a granted pause makes the next row end pause too, for the sets that the lanes
+  // must load again from the written bank. The input scheduler
+  // decides the same from its own copy of the vertical position. A spilled beat still
+  // takes one cycle. Whether the row is the frame's last and whether the next one
+  // reloads are registers of the row state, set when the row starts.
+  logic [15:0] vertical;
+  logic [15:0] vertical_next;
+  logic        waiting;
+  logic [1:0]  chain;
+
+  assign vertical_next = vertical + v_step;
+  assign waiting       = reload || cmd_here || write_reload;
+
+  // preload
+  // With H_STEP of 1 or more, once every column left in the row lies past the right edge,
+  // the next row's first two sheets enter the window in the row's last two cycles. The
+  // lanes form the row's last columns from the edge they held when the first of these
+  // sheets came in (h_lpos 31), and the next row starts with the sheets already in.
+  // Only a row that spends at least eight cycles after its last sheet preloads (long_tail),
+  // because the vertical side takes about five cycles from one row to the next, and its
+  // sheets would not be there in time. Taking them earlier gains nothing.
+  logic step_whole;
+  logic preload;
+  logic preload_more;
+
+  assign step_whole   = multiple[1][21:16] != 6'd0;
+  assign preload_more = preloaded != 2'd2 && 11'(preloaded) != in_beats &&
+                        rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8);
+  assign preload      = beyond && long_tail && step_whole && preload_more && !waiting && !last_row;
+
+  // A row with preloaded sheets always chains. After two, the window holds sheets -1 to 1,
+  // and its first decision must not advance, or the first columns would lose their left
+  // padding. After one it holds sheets -2 to 0, as after a row's first advance.
+  assign chain[0] = filled && !last_row && (!waiting || preloaded != 2'd0);
+  assign chain[1] = (closing || filled) && !last_row && (!waiting || filled || preloaded != 2'd0);
+
+  // near the end of a frame's last row
+  assign h_closing = h_idle || (last_row && (state == H_END || rest <= 14'd32));
+
+  // Cycles until the next row decides, for the input scheduler at a frame start.
+  logic [2:0] h_wait;
+
+  // Outside a row the next decision waits for the pause, the command block and a
+  // command of this cycle.
+  logic [2:0] hold;
+
+  assign hold   = command ? 3'd3 : (3'(block) > pause) ? 3'(block) : pause;
+  assign h_wait = (state == H_ROW) ? ((rest > 14'd48) ? 3'd7 : 3'((rest + 14'd7) >> 3)) : hold;
 
   // The last row of a frame leaves its pause in H_IDLE once it has taken all its sheets
   // and the input scheduler is idle, so that the next frame's set and the scheduler can
@@ -260,7 +338,25 @@ module scl_hctrl (
   logic schedule_idle;
   logic frame_tail;
 
-  assign frame_tail = !flush && !real_left && schedule_idle && out_row + 14'd1 == out_height;
+  assign frame_tail = !flush && !real_left && schedule_idle && last_row;
+
+  // The frame's last row goes idle with its last column, so that the next frame's set can
+  // load at once, unless its last beat spills, the input scheduler is still busy, or a
+  // coefficient command or the next frame's vertical sets wait, which keep the pause.
+  logic       frame_waiting;
+  logic [1:0] ending;
+
+  assign frame_waiting = vcoef_req || (cmd_pending && !frame_next);
+  assign ending[0]     = last_row && filled && schedule_idle && !frame_waiting && !spill[0];
+  assign ending[1]     = last_row && (closing || filled) && schedule_idle && !frame_waiting &&
+                         !spill[1];
+
+  // When the next frame's horizontal set equals this one, the row sequencer may load it
+  // in the last cycles of the frame's last row (h_early), since nothing that this row
+  // still reads changes. The input scheduler then starts on the new frame, and the row
+  // hands over to the new frame's first row without a cycle between them (tail_frame).
+  assign h_early = state == H_ROW && last_row && filled && beyond && schedule_idle &&
+                   !frame_waiting && !frame_next && rest <= 14'd48;
 
   scl_hrule #(
     .CARRIED_BELOW (1'b1)
@@ -275,8 +371,11 @@ module scl_hctrl (
     .rest            (rest),
     .deciding        (deciding),
     .available       (available),
-    .flooded         (flooded),
+    .filled          (filled),
+    .closing         (closing),
+    .preload         (preload),
     .sums            (sums),
+    .sums_wrapped    (wrapped),
     .advance         (unused_advance),
     .first_fits      (first_fits),
     .advance_fitting (advance_fitting),
@@ -305,12 +404,22 @@ module scl_hctrl (
 
   // commands at a row boundary, with no slot in stages 5 to 7
   // The stall only holds a command back. The window rule sees the command as if it
-  // fired, which is harmless because nothing loads during the stall.
+  // fired, which is harmless because nothing loads during the stall. A coefficient
+  // command runs between frames, or in the pause of a frame's last row, or in a granted
+  // pause that no vertical load has taken.
+  logic cmd_slot;
+
   assign quiet       = count_pipe[5] == 4'd0 && count_pipe[6] == 4'd0 && count_pipe[7] == 4'd0 &&
                        block == 2'd0;
   assign at_boundary = state != H_ROW || (first_beat && offset == 3'd0 && sheets == 11'd0);
-  assign want_vcoef  = at_boundary && quiet && vcoef_req;
-  assign want_cmd    = at_boundary && quiet && !vcoef_req && cmd_pending;
+  assign cmd_slot    = state == H_IDLE ||
+                       (state == H_END && !pause_fired && !frame_next && (last_row || pause_granted));
+  // Inside a frame the vertical sets load in a row-end pause. A row that starts with a
+  // load still owed and no sheet to work on takes it in its first cycle, since its
+  // sheets may wait for these very sets.
+  assign want_vcoef  = quiet && vcoef_req &&
+                       (state != H_ROW || (first_beat && offset == 3'd0 && sheets == 11'd0 && !available));
+  assign want_cmd    = cmd_slot && quiet && !vcoef_req && cmd_pending;
   assign command     = want_vcoef || want_cmd;
   assign fire_vcoef  = want_vcoef && !stall;
   assign fire_cmd    = want_cmd && !stall;
@@ -341,8 +450,8 @@ module scl_hctrl (
   assign row_done = !real_left || (drain && sheets + 11'd1 == in_beats);
 
   // advance
-  // The advance arrives last and selects for about a hundred register bits. It is
-  // formed once for each group of them, so that placement buffers six nets of 10 to
+  // The advance arrives last and selects for about two hundred register bits. It is
+  // formed once for each group of them, so that placement buffers seven nets of 10 to
   // 40 loads instead of one long tree. Each copy is its own kept pick, which synthesis
   // cannot merge with the others.
   localparam int ADVANCE_POSITION = 0;
@@ -350,11 +459,13 @@ module scl_hctrl (
   localparam int ADVANCE_SLOT     = 2;
   localparam int ADVANCE_PIPE     = 3;
   localparam int ADVANCE_WHOLE    = 4;
+  localparam int ADVANCE_FRAME    = 5;
+  localparam int ADVANCE_ROW      = 6;
 
-  logic [4:0] advance;
+  logic [6:0] advance;
   logic       scheduled_pop;
 
-  for (genvar c = 0; c < 5; c++) begin : g_advance
+  for (genvar c = 0; c < 7; c++) begin : g_advance
     scl_late_pick u_pick (
       .pick      (first_fits),
       .when_high (advance_fitting),
@@ -368,9 +479,8 @@ module scl_hctrl (
   logic pop_fitting;
   logic pop_blocked;
 
-  assign present_padding = !real_left;
-  assign pop_fitting     = ((advance_fitting && real_left) || drain) && !stall;
-  assign pop_blocked     = ((advance_blocked && real_left) || drain) && !stall;
+  assign pop_fitting = (advance_fitting || drain) && !stall;
+  assign pop_blocked = (advance_blocked || drain) && !stall;
 
   for (genvar c = 0; c < 4; c++) begin : g_present
     scl_late_pick u_pick (
@@ -408,53 +518,103 @@ module scl_hctrl (
   );
 
   always_ff @(posedge state_clk)
-    if (rst) begin
-      out_row <= 14'd0;
-      block   <= 2'd0;
-    end else begin
-      if (command)
-        block <= 2'd2;
-      else if (block != 2'd0)
-        block <= block - 2'd1;
+    if (rst)
+      block <= 2'd0;
+    else if (command)
+      block <= 2'd2;
+    else if (block != 2'd0)
+      block <= block - 2'd1;
 
-      if (state == H_IDLE && starting)
-        out_row <= 14'd0;
-      else if (state == H_END && pause == 3'd0 && row_done && out_row + 14'd1 != out_height)
-        out_row <= out_row + 14'd1;
+  always_ff @(posedge state_clk)
+    if (rst) begin
+      row_ends      <= 4'd0;
+      pause_granted <= 1'b0;
+      pause_fired   <= 1'b0;
+      write_reload  <= 1'b0;
+    end else if (row_ended) begin
+      row_ends      <= row_ends + 4'd1;
+      pause_granted <= cmd_here;
+      pause_fired   <= 1'b0;
+      write_reload  <= 1'b0;
+    end else if (command) begin
+      pause_fired  <= 1'b1;
+      write_reload <= write_reload || (want_cmd && state == H_END && !last_row && cmd_op == 2'd1);
     end
 
   // The registers that follow the window rule are formed for both outcomes, and the
   // advance picks one right in front of them.
-  localparam int ROW_BITS = 2 + 14 + 3 + 1 + 11 + 3 + 2 + 1 + 3;
+  localparam int ROW_BITS   = 2 + 14 + 3 + 1 + 11 + 3 + 1 + 3;
+  localparam int TRACK_BITS = 14 + 16 + 2 + 2 + 2 + 3;
 
-  logic [1:0][30:0]         position_outcome;
-  logic [1:0][ROW_BITS-1:0] row_outcome;
-  logic [30:0]              position_picked;
-  logic [ROW_BITS-1:0]      row_picked;
+  logic [1:0][30:0]           position_outcome;
+  logic [1:0][ROW_BITS-1:0]   row_outcome;
+  logic [1:0][TRACK_BITS-1:0] track_outcome;
+  logic [30:0]                position_picked;
+  logic [ROW_BITS-1:0]        row_picked;
+  logic [TRACK_BITS-1:0]      track_picked;
+
+  // row ends known from the row state
+  // A row whose last sheet is in (filled), or comes with this advance (closing), takes
+  // every column left, so it ends in this cycle exactly when at most eight are left, and
+  // its last beat spills when the offset and the rest pass eight. Chaining and frame
+  // changes rest on these, so they only pick between prepared values in front of the
+  // position and never wait for the fit tests.
+  logic [1:0] tail_end;
+  logic       tail_spill;
+  logic [1:0] tail_chain;
+  logic [1:0] tail_frame;
+
+  assign tail_end[0] = deciding && filled && rest <= 14'd8;
+  assign tail_end[1] = deciding && (closing || filled) && rest <= 14'd8;
+  assign tail_spill  = 5'(offset) + 5'(rest[3:0]) > 5'd8;
+
+  for (genvar a = 0; a < 2; a++) begin : g_tail
+    assign tail_chain[a] = tail_end[a] && chain[a];
+    assign tail_frame[a] = tail_end[a] && !chain[a] && frame_next && last_row && !tail_spill;
+  end
 
   for (genvar a = 0; a < 2; a++) begin : g_outcome
     logic [1:0]  state_after;
+    logic [13:0] out_row_after;
+    logic [15:0] vertical_after;
+    logic [15:0] vertical_ahead;
+    logic        last_row_after;
+    logic        reload_after;
     logic [13:0] rest_after;
     logic [2:0]  offset_after;
     logic        first_beat_after;
     logic [22:0] position_after;
     logic [7:0]  below_after;
     logic [10:0] sheets_after;
+    logic [1:0]  preloaded_after;
+    logic        keep_left_after;
+    logic        long_tail_after;
     logic [2:0]  pause_after;
-    logic [1:0]  padded_after;
+    logic        filled_after;
+    logic        closing_after;
+    logic        beyond_after;
     logic        flush_after;
     logic [2:0]  flush_offset_after;
+    logic [1:0]  preloaded_more;
+
+    assign preloaded_more = (a == 1 && filled) ? preloaded + 2'd1 : preloaded;
 
     always_comb begin
       state_after        = state;
+      out_row_after      = out_row;
+      vertical_after     = vertical;
+      last_row_after     = last_row;
       rest_after         = rest;
       offset_after       = offset;
       first_beat_after   = first_beat;
       position_after     = position;
       below_after        = below;
       sheets_after       = sheets;
+      preloaded_after    = preloaded;
+      keep_left_after    = keep_left && !deciding;
+      long_tail_after    = long_tail || (filled && rest >= 14'd64);
       pause_after        = pause;
-      padded_after       = padded;
+      beyond_after       = beyond;
       flush_after        = flush;
       flush_offset_after = flush_offset;
 
@@ -464,32 +624,76 @@ module scl_hctrl (
             pause_after = pause - 3'd1;
           if (starting) begin
             state_after      = H_ROW;
+            out_row_after    = 14'd0;
+            vertical_after   = v_init;
+            last_row_after   = out_height == 14'd1;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = start_below;
             sheets_after     = 11'd0;
-            padded_after     = 2'd0;
+            preloaded_after  = 2'd0;
+            long_tail_after  = 1'b0;
+            beyond_after     = 1'b0;
           end
         end
         H_ROW: begin
+          flush_after = 1'b0;
           if (pause != 3'd0)
             pause_after = pause - 3'd1;
-          position_after   = position_next[a];
-          below_after      = below_next[a];
-          rest_after       = rest_next[a];
-          offset_after     = offset_next[a];
-          first_beat_after = first_beat && !(|(pick[a] & fill_full));
-          if (a == 1 && real_left)
-            sheets_after = sheets + 11'd1;
-          if (a == 1 && !real_left && !flooded)
-            padded_after = padded + 2'd1;
-          if (row_end[a]) begin
-            state_after        = H_END;
-            pause_after        = 3'(ROW_PAUSE);
-            flush_after        = spill[a];
+          if (tail_chain[a]) begin
+            flush_after        = tail_spill;
             flush_offset_after = offset_next[a];
+            out_row_after      = out_row + 14'd1;
+            vertical_after     = vertical_next;
+            last_row_after     = out_row + 14'd2 == out_height;
+            rest_after         = out_width;
+            offset_after       = 3'd0;
+            first_beat_after   = 1'b1;
+            position_after     = ROW_ORIGIN + 23'(h_init) - (23'(preloaded_more) << 19);
+            below_after        = restart_below;
+            sheets_after       = 11'(preloaded_more);
+            keep_left_after    = preloaded_more == 2'd2;
+            long_tail_after    = 1'b0;
+            preloaded_after    = 2'd0;
+            beyond_after       = 1'b0;
+            pause_after        = 3'(tail_spill);
+          end else if (tail_frame[a]) begin
+            out_row_after    = 14'd0;
+            vertical_after   = v_init;
+            last_row_after   = out_height == 14'd1;
+            rest_after       = out_width;
+            offset_after     = 3'd0;
+            first_beat_after = 1'b1;
+            position_after   = ROW_ORIGIN + 23'(h_init);
+            below_after      = start_below;
+            sheets_after     = 11'd0;
+            preloaded_after  = 2'd0;
+            long_tail_after  = 1'b0;
+            beyond_after     = 1'b0;
+            pause_after      = 3'd0;
+          end else begin
+            position_after   = position_next[a];
+            below_after      = below_next[a];
+            rest_after       = rest_next[a];
+            offset_after     = offset_next[a];
+            first_beat_after = first_beat && !(|(pick[a] & fill_full));
+            preloaded_after  = preloaded_more;
+            if (a == 1 && !filled)
+              sheets_after = sheets + 11'd1;
+            beyond_after = beyond || ((a == 1 ? closing : filled) && &past[a][1:0]);
+            if (row_end[a]) begin
+              flush_after        = spill[a];
+              flush_offset_after = offset_next[a];
+              if (ending[a]) begin
+                state_after = H_IDLE;
+                pause_after = 3'd0;
+              end else begin
+                state_after = H_END;
+                pause_after = (last_row ? frame_waiting : waiting) ? 3'(ROW_PAUSE) : 3'd0;
+              end
+            end
           end
         end
         H_END: begin
@@ -501,25 +705,36 @@ module scl_hctrl (
           else if (pause != 3'd0)
             pause_after = pause - 3'd1;
           else if (row_done) begin
+            out_row_after    = last_row ? out_row : out_row + 14'd1;
+            vertical_after   = vertical_next;
+            last_row_after   = last_row || out_row + 14'd2 == out_height;
             rest_after       = out_width;
             offset_after     = 3'd0;
             first_beat_after = 1'b1;
             position_after   = ROW_ORIGIN + 23'(h_init);
             below_after      = restart_below;
             sheets_after     = 11'd0;
-            padded_after     = 2'd0;
-            state_after      = (out_row + 14'd1 == out_height) ? H_IDLE : H_ROW;
+            beyond_after     = 1'b0;
+            long_tail_after  = 1'b0;
+            state_after      = last_row ? H_IDLE : H_ROW;
           end
         end
         default:
           state_after = H_IDLE;
       endcase
+
+      filled_after   = sheets_after == in_beats;
+      closing_after  = sheets_after + 11'd1 == in_beats;
+      vertical_ahead = vertical_after + v_step;
+      reload_after   = vertical_ahead[15:10] != vertical_after[15:10];
     end
 
     assign position_outcome[a] = {position_after, below_after};
     assign row_outcome[a]      = {state_after, rest_after, offset_after, first_beat_after,
-                                  sheets_after, pause_after, padded_after, flush_after,
-                                  flush_offset_after};
+                                  sheets_after, pause_after, flush_after, flush_offset_after};
+    assign track_outcome[a]    = {out_row_after, vertical_after, last_row_after, reload_after,
+                                  preloaded_after, keep_left_after, long_tail_after,
+                                  filled_after, closing_after, beyond_after};
   end
 
   scl_late_pick #(.WIDTH(31)) u_position_pick (
@@ -540,6 +755,24 @@ module scl_hctrl (
     .value     (whole_picked)
   );
 
+  logic frame_chained;
+
+  scl_late_pick u_frame_pick (
+    .pick      (advance[ADVANCE_FRAME]),
+    .when_high (tail_frame[1]),
+    .when_low  (tail_frame[0]),
+    .value     (frame_chained)
+  );
+
+  assign frame_taken = !stall && (state == H_IDLE || (state == H_ROW && frame_chained));
+
+  scl_late_pick u_end_pick (
+    .pick      (advance[ADVANCE_FRAME]),
+    .when_high (row_end[1]),
+    .when_low  (row_end[0]),
+    .value     (row_ended)
+  );
+
   scl_late_pick #(.WIDTH(ROW_BITS)) u_row_pick (
     .pick      (advance[ADVANCE_STATE]),
     .when_high (row_outcome[1]),
@@ -547,10 +780,21 @@ module scl_hctrl (
     .value     (row_picked)
   );
 
+  scl_late_pick #(.WIDTH(TRACK_BITS)) u_track_pick (
+    .pick      (advance[ADVANCE_ROW]),
+    .when_high (track_outcome[1]),
+    .when_low  (track_outcome[0]),
+    .value     (track_picked)
+  );
+
   // The reset follows the pick, so that it also holds while the advance is unknown.
   always_ff @(posedge state_clk)
     if (rst) begin
       state          <= H_IDLE;
+      out_row        <= 14'd0;
+      vertical       <= 16'd0;
+      last_row       <= 1'b0;
+      reload         <= 1'b0;
       rest           <= 14'd0;
       offset         <= 3'd0;
       first_beat     <= 1'b1;
@@ -558,24 +802,41 @@ module scl_hctrl (
       position_whole <= ROW_ORIGIN[22:16];
       below          <= 8'd0;
       sheets         <= 11'd0;
+      preloaded      <= 2'd0;
+      keep_left      <= 1'b0;
+      long_tail      <= 1'b0;
       pause          <= 3'd0;
-      padded         <= 2'd0;
+      filled         <= 1'b0;
+      closing        <= 1'b0;
+      beyond         <= 1'b0;
       flush          <= 1'b0;
       flush_offset   <= 3'd0;
     end else begin
       {position, below} <= position_picked;
       position_whole    <= whole_picked;
-      {state, rest, offset, first_beat, sheets, pause, padded, flush, flush_offset} <= row_picked;
+      {state, rest, offset, first_beat, sheets, pause, flush, flush_offset} <= row_picked;
+      {out_row, vertical, last_row, reload, preloaded, keep_left, long_tail, filled, closing,
+       beyond} <= track_picked;
     end
 
   // stage 5 slot commands
+  // A column whose taps all lie past window index 23 reads the right-edge padding at
+  // index 24 and its own parity. Once the window stays, the position runs on and its
+  // integer part can wrap. A slot whose sum wrapped is past, and once the first two
+  // pending columns are past, every later one of the row is too (beyond), which covers
+  // the position's own wrap.
   // The advance moves every position down by one sheet, which changes neither parity
   // nor phase nor the low three bits of a window index, and takes one from the top two
-  // bits. The slots register the indices as if the window stayed, with the advance in
-  // a register of its own, and the lanes' inputs take the one off behind the registers,
-  // where the paths to the lanes have time to spare.
+  // bits. The slots register the indices as if the window stayed, and the past flags and
+  // edges for both outcomes, with the advance in a register of its own. The lanes'
+  // inputs pick behind the registers, where the paths to the lanes have time to spare.
   logic       slot_clk;
   logic       slot_advanced;
+  logic [4:0] edge_stay;
+  logic [4:0] edge_advanced;
+  logic       edge_parity;
+  logic [7:0] past_stay;
+  logic [7:0] past_advanced;
   logic [4:0] slot_lpos [8];
   logic [4:0] slot_cpos [8];
 
@@ -586,29 +847,47 @@ module scl_hctrl (
     .gated_clk   (slot_clk)
   );
 
-  always_ff @(posedge slot_clk)
+  // Once a preloaded sheet is in, or enters with this advance, the lanes' newest sheet is
+  // the next row's, and past columns read the held edge.
+  always_ff @(posedge slot_clk) begin
     slot_advanced <= advance[ADVANCE_SLOT];
+    edge_stay     <= (preloaded != 2'd0) ? 5'd31 : 5'd24;
+    edge_advanced <= filled ? 5'd31 : 5'd24;
+    edge_parity   <= offset[0];
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_slot
     logic [6:0] centre;
     logic       select;
-    logic [4:0] luma_now;
-    logic [4:0] chroma_now;
+    logic [6:0] luma_index;
+    logic [6:0] chroma_index;
+    logic       slot_past;
+    logic [4:0] chroma_edge;
 
-    assign centre     = sum[i][22:16] + 7'(sum[i][15]);
-    assign select     = centre[0] ^ offset[0] ^ 1'(i);
-    assign luma_now   = 5'(sum[i][22:16] - 7'(LUMA_LEFT));
-    assign chroma_now = 5'(centre - 7'(select) - 7'(CHROMA_LEFT));
+    assign centre       = sum[i][22:16] + 7'(sum[i][15]);
+    assign select       = centre[0] ^ offset[0] ^ 1'(i);
+    assign luma_index   = sum[i][22:16] - 7'(LUMA_LEFT);
+    assign chroma_index = centre - 7'(select) - 7'(CHROMA_LEFT);
+
+    assign past[0][i] = beyond || wrapped[i] || chroma_index > 7'd23;
+    assign past[1][i] = beyond || wrapped[i] || chroma_index > 7'd31;
 
     always_ff @(posedge slot_clk) begin
-      slot_lpos[i]      <= flooded ? {2'd0, luma_now[2:0]} : luma_now;
+      slot_lpos[i]      <= luma_index[4:0];
+      slot_cpos[i]      <= chroma_index[4:0];
+      past_stay[i]      <= past[0][i];
+      past_advanced[i]  <= past[1][i];
       h_phase[6*i +: 6] <= sum[i][15:10];
-      slot_cpos[i]      <= flooded ? {2'd0, chroma_now[2:0]} : chroma_now;
       h_csel[i]         <= select;
     end
 
-    assign h_lpos[5*i +: 5] = {slot_lpos[i][4:3] - 2'(slot_advanced), slot_lpos[i][2:0]};
-    assign h_cpos[5*i +: 5] = {slot_cpos[i][4:3] - 2'(slot_advanced), slot_cpos[i][2:0]};
+    assign slot_past   = slot_advanced ? past_advanced[i] : past_stay[i];
+    assign chroma_edge = {4'b1100, edge_parity ^ 1'(i)};
+
+    assign h_lpos[5*i +: 5] = slot_past ? (slot_advanced ? edge_advanced : edge_stay) :
+                              {slot_lpos[i][4:3] - 2'(slot_advanced), slot_lpos[i][2:0]};
+    assign h_cpos[5*i +: 5] = slot_past ? chroma_edge :
+                              {slot_cpos[i][4:3] - 2'(slot_advanced), slot_cpos[i][2:0]};
   end
 
   // slot control pipeline
@@ -630,10 +909,10 @@ module scl_hctrl (
     .gated_clk   (pipe_clk)
   );
 
-  assign flushing = state == H_END && flush;
+  assign flushing = flush;
 
   for (genvar a = 0; a < 2; a++) begin : g_stage
-    assign stage_outcome[a] = {1'(a), a == 1 && sheets == 11'd0,
+    assign stage_outcome[a] = {1'(a), a == 1 && (filled ? preloaded == 2'd0 : sheets == 11'd0),
                                flushing ? 4'd0 : count[a],
                                flushing || emit[a],
                                flushing || (row_end[a] && !spill[a]),
@@ -729,7 +1008,15 @@ module scl_hctrl (
     .clk            (clk),
     .rst            (rst),
     .out_load       (out_load),
-    .h_pause        (pause),
+    .cmd_pending    (cmd_pending),
+    .cmd_write      (cmd_op == 2'd1),
+    .row_ended      (row_ended && !stall),
+    .row_end_here   (cmd_here),
+    .cmd_grant      (cmd_grant),
+    .cmd_grant_end  (cmd_grant_end),
+    .v_step         (v_step),
+    .v_init         (v_init),
+    .h_pause        (h_wait),
     .multiples      (multiples),
     .thresholds     (thresholds),
     .limits         (limits),

@@ -5,8 +5,11 @@
 // in the loop: the position is compared against per-frame thresholds instead, and the
 // sums only feed the next position and the slot commands. Every result is given for
 // both outcomes of the advance (index 1 when the window advances), so that a user can
-// leave the advance as the last select before its registers. Once the window holds
-// nothing but padding sheets (flooded), every column fits and the window stays.
+// leave the advance as the last select before its registers. Once the row's last real
+// sheet is in the window (filled), every column fits, the ones past the sheet on the
+// window's right-edge padding, and the window stays. The same holds after an advance
+// that brings the last sheet (closing). A filled window still advances for the next
+// row's first sheets when the user asks for it (preload).
 module scl_hrule #(
   parameter bit CARRIED_BELOW = 1'b0
 ) (
@@ -20,9 +23,12 @@ module scl_hrule #(
   input  logic [13:0]  rest,
   input  logic         deciding,
   input  logic         available,
-  input  logic         flooded,
+  input  logic         filled,
+  input  logic         closing,
+  input  logic         preload,
 
   output logic [183:0]     sums,
+  output logic [7:0]       sums_wrapped,
   output logic             advance,
   output logic             first_fits,
   output logic             advance_fitting,
@@ -38,12 +44,15 @@ module scl_hrule #(
   localparam logic [6:0] SHEET = 7'd8;
 
   logic [22:0] sum [9];
+  logic [8:1]  carry;
 
   assign sum[0] = position;
 
   for (genvar i = 1; i < 9; i++) begin : g_sum
-    assign sum[i] = position + 23'(multiples[22*(i-1) +: 22]);
+    assign {carry[i], sum[i]} = {1'b0, position} + 24'(multiples[22*(i-1) +: 22]);
   end
+
+  assign sums_wrapped = {carry[7:1], 1'b0};
 
   for (genvar i = 0; i < 8; i++) begin : g_flat
     assign sums[23*i +: 23] = sum[i];
@@ -75,8 +84,11 @@ module scl_hrule #(
   // d = 8 after an advance. The fraction compare is shared by the four integer
   // compares of a slot, and the integer compare is made against the per-frame limit
   // bound + d + k (d + k = 0, 1, 8 or 9), so that no subtraction lies in the loop.
-  // position_whole is the position's integer part from a register of its own.
+  // position_whole is the position's integer part from a register of its own. The
+  // closing advance lifts the limit of the advanced compares rather than forcing their
+  // result, which keeps it off the path from the position to the advance.
   logic signed [9:0] whole;
+  logic [7:0]        fit_stay;
   logic [7:0]        fit_now;
   logic [7:0]        fit_advanced;
   logic [7:0]        in_row;
@@ -93,11 +105,17 @@ module scl_hrule #(
     for (genvar v = 0; v < 4; v++) begin : g_variant
       logic signed [9:0] limit;
 
-      assign limit  = $signed(limits[10*(4*i + v) +: 10]);
+      if (v < 2) begin : g_stay
+        assign limit = $signed(limits[10*(4*i + v) +: 10]);
+      end else begin : g_advanced
+        assign limit = (closing || filled) ? 10'sd511 : $signed(limits[10*(4*i + v) +: 10]);
+      end
+
       assign fit[v] = below[i] ? whole <= limit : whole < limit;
     end
 
-    assign fit_now[i]      = flooded || (kind ? fit[1] : fit[0]);
+    assign fit_stay[i]     = kind ? fit[1] : fit[0];
+    assign fit_now[i]      = filled || fit_stay[i];
     assign fit_advanced[i] = kind ? fit[3] : fit[2];
     assign in_row[i]       = rest > 14'(i);
   end
@@ -107,8 +125,8 @@ module scl_hrule #(
   // advance, split on the first fit test
   assign last_index      = (rest >= 14'd8) ? 3'd7 : 3'(rest - 14'd1);
   assign first_fits      = fit_now[0];
-  assign advance_blocked = deciding && available && !flooded;
-  assign advance_fitting = advance_blocked && !fit_now[last_index] && fit_advanced[0];
+  assign advance_blocked = deciding && available && (!filled || preload);
+  assign advance_fitting = advance_blocked && (filled || !fit_stay[last_index]) && fit_advanced[0];
   assign advance         = first_fits ? advance_fitting : advance_blocked;
 
   // taken columns as a thermometer code, then one-hot by count, for both outcomes

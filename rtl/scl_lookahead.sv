@@ -12,6 +12,14 @@ module scl_lookahead #(
   input  logic         rst,
 
   input  logic         out_load,
+  input  logic         cmd_pending,
+  input  logic         cmd_write,
+  input  logic         row_ended,
+  input  logic         row_end_here,
+  output logic         cmd_grant,
+  output logic [3:0]   cmd_grant_end,
+  input  logic [15:0]  v_step,
+  input  logic [15:0]  v_init,
   input  logic [2:0]   h_pause,
   input  logic [175:0] multiples,
   input  logic [191:0] thresholds,
@@ -34,6 +42,7 @@ module scl_lookahead #(
   localparam int          PIPELINE   = 4;
   localparam int          WORK_DEPTH = 4;
   localparam logic [22:0] ROW_ORIGIN = 23'(24) << 16;
+  localparam int          CHROMA_LEFT = 2 * (scl_pkg::H_TAPS / 2);
 
   localparam logic [1:0] C_IDLE = 2'd0;
   localparam logic [1:0] C_ROW  = 2'd1;
@@ -46,8 +55,8 @@ module scl_lookahead #(
   logic [13:0]      row;
   logic [10:0]      sheets;
   logic [2:0]       pause;
-  logic [1:0]       padded;
-  logic             flooded;
+  logic             filled;
+  logic             closing;
   logic [10:0]      work;
   logic             counting;
   logic             stepping;
@@ -59,13 +68,13 @@ module scl_lookahead #(
   logic [1:0][22:0] outcome_position;
   logic [1:0][7:0]  unused_below;
   logic [1:0][13:0] outcome_rest;
-  logic [1:0][3:0]  unused_count;
+  logic [1:0][3:0]  outcome_count;
   logic [1:0][8:0]  unused_pick;
-  logic [183:0]     unused_sums;
+  logic [183:0]     sums;
+  logic [7:0]       wrapped;
   logic             unused_first_fits;
   logic             unused_advance_fitting;
   logic             unused_advance_blocked;
-  logic             real_advance;
   logic             drain;
   logic             frame_end;
   logic             record;
@@ -79,8 +88,38 @@ module scl_lookahead #(
 
   assign work_full = work_count == 3'(WORK_DEPTH);
   assign idle      = state == C_IDLE;
-  assign flooded   = padded == 2'd3;
+  assign filled    = sheets == in_beats;
+  assign closing   = sheets + 11'd1 == in_beats;
   assign stepping  = state != C_IDLE && !work_full;
+
+  // Rows chain and preload as in the horizontal control: a row whose last sheet is in
+  // goes on to the next, one cycle later if its last beat spills, and a vertical load or
+  // a waiting command gets the pause. Once the first two pending columns lie past the
+  // right edge, so does the rest of the row (beyond), and the next row's first sheets
+  // may enter.
+  logic [15:0] vertical;
+  logic [15:0] vertical_next;
+  logic [15:0] vertical_ahead;
+  logic [15:0] vertical_first;
+  logic        reload;
+  logic        write_reload;
+  logic [3:0]  row_ends;
+  logic        cmd_open;
+  logic        ending_here;
+  logic        waiting;
+  logic [2:0]  offset;
+  logic        spill;
+  logic        last_row;
+  logic        beyond;
+  logic        beyond_next;
+  logic [1:0]  past_stay;
+  logic [1:0]  past_advanced;
+  logic [1:0]  preloaded;
+  logic [1:0]  preloaded_next;
+  logic        keep_left;
+  logic        long_tail;
+  logic        preload;
+  logic        chain;
 
   scl_hrule u_rule (
     .position        (position),
@@ -91,15 +130,18 @@ module scl_lookahead #(
     .limits          (limits),
     .below_carried   (8'd0),
     .rest            (rest),
-    .deciding        (stepping && state == C_ROW),
-    .available       (1'b1),
-    .flooded         (flooded),
-    .sums            (unused_sums),
+    .deciding        (stepping && state == C_ROW && pause == 3'd0),
+    .available       (!keep_left),
+    .filled          (filled),
+    .closing         (closing),
+    .preload         (preload),
+    .sums            (sums),
+    .sums_wrapped    (wrapped),
     .advance         (advance),
     .first_fits      (unused_first_fits),
     .advance_fitting (unused_advance_fitting),
     .advance_blocked (unused_advance_blocked),
-    .count           (unused_count),
+    .count           (outcome_count),
     .pick            (unused_pick),
     .row_end         (outcome_end),
     .position_next   (outcome_position),
@@ -111,69 +153,154 @@ module scl_lookahead #(
   assign position_next = outcome_position[advance];
   assign rest_next     = outcome_rest[advance];
 
-  // Sheets that the row never reaches are drained one a cycle from the row end on.
-  // The horizontal control takes them during its row-end pause, and the model must
-  // count them there too, or they come late and the next row waits for them.
-  assign real_advance = advance && sheets != in_beats;
-  assign drain        = stepping && state == C_END && sheets != in_beats;
-  assign frame_end    = stepping && state == C_END && pause == 3'd0 && sheets == in_beats &&
-                        row + 14'd1 == out_height;
-  assign record       = counting && (real_advance || drain || frame_end);
+  assign vertical_next  = vertical + v_step;
+  assign vertical_ahead = vertical_next + v_step;
+  assign vertical_first = v_init + v_step;
+  assign waiting        = reload || cmd_open || write_reload;
+
+  assign offset   = 3'(out_width - rest);
+  assign spill    = 4'(offset) + outcome_count[advance] > 4'd8;
+  assign last_row = row + 14'd1 == out_height;
+
+  for (genvar i = 0; i < 2; i++) begin : g_past
+    logic [22:0] sum;
+    logic [6:0]  centre;
+    logic [6:0]  chroma_index;
+
+    assign sum              = sums[23*i +: 23];
+    assign centre           = sum[22:16] + 7'(sum[15]);
+    assign chroma_index     = centre - 7'(centre[0] ^ offset[0] ^ 1'(i)) - 7'(CHROMA_LEFT);
+    assign past_stay[i]     = beyond || wrapped[i] || chroma_index > 7'd23;
+    assign past_advanced[i] = beyond || wrapped[i] || chroma_index > 7'd31;
+  end
+
+  assign beyond_next    = beyond || (advance ? closing && &past_advanced : filled && &past_stay);
+  assign preload        = beyond && long_tail && multiples[21:16] != 6'd0 && preloaded != 2'd2 &&
+                          11'(preloaded) != in_beats &&
+                          rest <= (preloaded == 2'd0 ? 14'd16 : 14'd8) && !waiting && !last_row;
+  assign preloaded_next = preloaded + 2'(advance && filled);
+  assign chain          = (advance ? closing || filled : filled) && !last_row &&
+                          (!waiting || preloaded_next != 2'd0);
+
+  // command grant
+  // A row end inside a frame that pauses for a waiting command, and not for a vertical
+  // load, is granted to the command. The horizontal control runs the command only in
+  // that pause, so every pause it takes is counted here. A granted write also pauses
+  // the next row end, for the vertical sets loaded again. Row ends are counted on both
+  // sides, and this side is never sixteen of them ahead.
+  assign cmd_open    = cmd_pending && !cmd_grant;
+  assign ending_here = stepping && state == C_ROW && row_end;
 
   always_ff @(posedge clk)
     if (rst) begin
-      state    <= C_IDLE;
-      position <= ROW_ORIGIN;
-      rest     <= 14'd0;
-      row      <= 14'd0;
-      sheets   <= 11'd0;
-      pause    <= 3'd0;
-      padded   <= 2'd0;
-      work     <= 11'd0;
-      counting <= 1'b0;
+      row_ends      <= 4'd0;
+      cmd_grant     <= 1'b0;
+      cmd_grant_end <= 4'd0;
+      write_reload  <= 1'b0;
+    end else begin
+      if (ending_here) begin
+        row_ends     <= row_ends + 4'd1;
+        write_reload <= 1'b0;
+      end
+      if (ending_here && !chain && !last_row && cmd_open && !reload && !write_reload) begin
+        cmd_grant     <= 1'b1;
+        cmd_grant_end <= row_ends;
+        write_reload  <= cmd_write;
+      end else if (row_ended && row_end_here)
+        cmd_grant <= 1'b0;
+    end
+
+  // Sheets that the row never reaches are drained one a cycle from the row end on.
+  // The horizontal control takes them during its row-end pause, and the model must
+  // count them there too, or they come late and the next row waits for them.
+  assign drain     = stepping && state == C_END && !filled;
+  assign frame_end = stepping && state == C_END && pause == 3'd0 && filled && last_row;
+  assign record    = counting && (advance || drain || frame_end);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state     <= C_IDLE;
+      position  <= ROW_ORIGIN;
+      rest      <= 14'd0;
+      row       <= 14'd0;
+      vertical  <= 16'd0;
+      reload    <= 1'b0;
+      sheets    <= 11'd0;
+      preloaded <= 2'd0;
+      keep_left <= 1'b0;
+      long_tail <= 1'b0;
+      beyond    <= 1'b0;
+      pause     <= 3'd0;
+      work      <= 11'd0;
+      counting  <= 1'b0;
     end else if (state == C_IDLE) begin
       if (out_load) begin
-        state    <= C_ROW;
-        position <= ROW_ORIGIN + 23'(h_init);
-        rest     <= out_width;
-        row      <= 14'd0;
-        sheets   <= 11'd0;
-        padded   <= 2'd0;
-        work     <= 11'd0;
-        counting <= 1'b0;
+        state     <= C_ROW;
+        position  <= ROW_ORIGIN + 23'(h_init);
+        rest      <= out_width;
+        row       <= 14'd0;
+        vertical  <= v_init;
+        reload    <= vertical_first[15:10] != v_init[15:10];
+        sheets    <= 11'd0;
+        preloaded <= 2'd0;
+        long_tail <= 1'b0;
+        beyond    <= 1'b0;
+        work      <= 11'd0;
+        counting  <= 1'b0;
       end
     end else if (stepping) begin
-      if (real_advance || drain) begin
+      if (advance || drain) begin
         work     <= 11'd1;
         counting <= 1'b1;
-        sheets   <= sheets + 11'd1;
+        if (!filled)
+          sheets <= sheets + 11'd1;
       end else if (work != 11'h7ff)
         work <= work + 11'd1;
 
       case (state)
         C_ROW: begin
-          position <= position_next;
-          rest     <= rest_next;
-          if (advance && sheets == in_beats && !flooded)
-            padded <= padded + 2'd1;
-          if (row_end) begin
+          position  <= position_next;
+          rest      <= rest_next;
+          beyond    <= beyond_next;
+          preloaded <= preloaded_next;
+          long_tail <= long_tail || (filled && rest >= 14'd64);
+          if (pause != 3'd0)
+            pause <= pause - 3'd1;
+          else
+            keep_left <= 1'b0;
+          if (row_end && chain) begin
+            position  <= ROW_ORIGIN + 23'(h_init) - (23'(preloaded_next) << 19);
+            rest      <= out_width;
+            sheets    <= 11'(preloaded_next);
+            keep_left <= preloaded_next == 2'd2;
+            long_tail <= 1'b0;
+            preloaded <= 2'd0;
+            beyond    <= 1'b0;
+            row       <= row + 14'd1;
+            vertical  <= vertical_next;
+            reload    <= vertical_ahead[15:10] != vertical_next[15:10];
+            pause     <= 3'(spill);
+          end else if (row_end) begin
             state <= C_END;
-            pause <= 3'(ROW_PAUSE);
+            pause <= (last_row ? cmd_pending : waiting) ? 3'(ROW_PAUSE) : 3'd0;
           end
         end
         C_END:
           if (pause != 3'd0)
             pause <= pause - 3'd1;
-          else if (sheets == in_beats) begin
-            position <= ROW_ORIGIN + 23'(h_init);
-            rest     <= out_width;
-            sheets   <= 11'd0;
-            padded   <= 2'd0;
+          else if (filled) begin
+            position  <= ROW_ORIGIN + 23'(h_init);
+            rest      <= out_width;
+            sheets    <= 11'd0;
+            beyond    <= 1'b0;
+            long_tail <= 1'b0;
             if (frame_end)
               state <= C_IDLE;
             else begin
-              state <= C_ROW;
-              row   <= row + 14'd1;
+              state    <= C_ROW;
+              row      <= row + 14'd1;
+              vertical <= vertical_next;
+              reload   <= vertical_ahead[15:10] != vertical_next[15:10];
             end
           end
         default:

@@ -38,6 +38,7 @@ module scl_row_seq (
   output logic         issue_idle,
   output logic         issue_beat,
   input  logic         h_idle,
+  input  logic         h_early,
   input  logic         h_closing,
 
   // vertical coefficients
@@ -53,6 +54,8 @@ module scl_row_seq (
   output logic [13:0]  out_height,
   output logic [18:0]  out_h_step,
   output logic [18:0]  out_h_init,
+  output logic [15:0]  out_v_step_low,
+  output logic [15:0]  out_v_init_low,
   output logic         out_load,
 
   // lanes, vertical side
@@ -159,6 +162,8 @@ module scl_row_seq (
   logic        vcoef_ready;
   logic        vcoef_settle;
   logic        vcoef_kept;
+  logic [5:0]  phase_wanted;
+  logic        phase_kept;
   logic        bound_done;
 
   // input side state
@@ -320,9 +325,30 @@ module scl_row_seq (
   logic h_load;
   logic h_clk;
 
+  // The horizontal side takes the next frame's set early only when it equals the one it
+  // has, and the new frame's first row needs no vertical load or has started. The compare
+  // is registered, so that the early load only picks in front of the set's clock gate.
+  // The input side's set is stable from two cycles after its frame start, and the
+  // tracker takes it no sooner, so in_same is valid at tracker_load and is kept with the
+  // pending set.
+  logic in_same;
+  logic pending_same;
+  logic h_same;
+  logic h_kept;
+
+  always_ff @(posedge clk) begin
+    in_same      <= {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]} ==
+                    {out_beats, out_width, out_height, out_h_step, out_h_init};
+    pending_same <= tracker_load ? in_same : pending_same;
+  end
+
+  assign h_same = tracker_load ? in_same : pending_same;
+  assign h_kept = tracker_load ? vcoef_kept : vcoef_ready || track == T_START || track == T_RUN;
+
   assign tracker_load = ahead && !fresh && !h_pending && (track == T_IDLE || track == T_DONE);
   assign row_done     = track == T_RUN && (bound ? bound_done : replay_step && replay_last);
-  assign h_load       = h_idle && !out_load && (h_pending || tracker_load);
+  assign h_load       = (h_idle || (h_early && h_same && h_kept)) && !out_load &&
+                        (h_pending || tracker_load);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -355,11 +381,15 @@ module scl_row_seq (
 
   always_ff @(posedge h_clk)
     if (tracker_load)
-      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
-        {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75]};
+      {out_beats, out_width, out_height, out_h_step, out_h_init, out_v_step_low,
+       out_v_init_low} <=
+        {in_beats, in_set[41:28], in_set[55:42], in_set[74:56], in_set[93:75], in_set[109:94],
+         in_set[128:113]};
     else
-      {out_beats, out_width, out_height, out_h_step, out_h_init} <=
-        {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75]};
+      {out_beats, out_width, out_height, out_h_step, out_h_init, out_v_step_low,
+       out_v_init_low} <=
+        {track_beats, out_set[41:28], out_set[55:42], out_set[74:56], out_set[93:75],
+         out_set[109:94], out_set[128:113]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -422,6 +452,7 @@ module scl_row_seq (
           if (replay_step)
             replay_steps <= replay_steps + 11'd1;
           if (row_done) begin
+            vcoef_ready   <= vcoef_ready || vcoef_settle || phase_kept;
             out_row       <= out_row + 14'd1;
             position      <= position_next;
             macro_top_tap <= mod5_add(macro_top_tap, position_next[19:16] - position[19:16]);
@@ -434,8 +465,9 @@ module scl_row_seq (
     end
 
   // vertical sets in the lanes' next buffer
-  // A row start copies the next buffer and leaves it as it is, so a frame whose first
-  // row has the phase loaded last needs no load, unless a coefficient write came since.
+  // A row start copies the next buffer and leaves it as it is, so a row or a frame whose
+  // first row has the phase loaded last needs no load, unless a coefficient write came
+  // since.
   logic [5:0] loaded_phase;
   logic       loaded_valid;
 
@@ -451,7 +483,9 @@ module scl_row_seq (
     if (vcoef_fired)
       loaded_phase <= vcoef_phase;
 
-  assign vcoef_kept = loaded_valid && !coef_write && loaded_phase == in_set[128:123];
+  assign vcoef_kept   = loaded_valid && !coef_write && loaded_phase == in_set[128:123];
+  assign phase_wanted = (track == T_START || track == T_RUN) ? position_next[15:10] : position[15:10];
+  assign phase_kept   = loaded_valid && !coef_write && loaded_phase == phase_wanted;
 
   // Vertical sets of the next row to start. The request is a register, and it drops in
   // the cycle after the horizontal control takes it.
@@ -459,12 +493,12 @@ module scl_row_seq (
     if (rst)
       vcoef_req <= 1'b0;
     else
-      vcoef_req <= !vcoef_ready && !vcoef_settle && !vcoef_fired && !start_now &&
+      vcoef_req <= !vcoef_ready && !vcoef_settle && !vcoef_fired && !start_now && !phase_kept &&
                    (track == T_SETUP || track == T_TAPS || track == T_READY ||
                     ((track == T_START || track == T_RUN) && !last_out_row && !row_done));
 
   always_ff @(posedge clk)
-    vcoef_phase <= (track == T_START || track == T_RUN) ? position_next[15:10] : position[15:10];
+    vcoef_phase <= phase_wanted;
 
   // input side
   // A frame start sets up the input side whatever else happens in its cycle. A prepared

@@ -1,7 +1,6 @@
 // Sheet bus at the spine centre: gathers the eight vertical results of a step, replaces
 // the columns past the input width in a row's last sheet by the right-edge values, and
-// queues sheets until the horizontal control takes them. After the last real sheet the
-// newest sheet is followed by padding sheets built from its own edge pixels.
+// queues sheets until the horizontal control takes them.
 module scl_sheet_bus #(
   parameter int DEPTH = 6
 ) (
@@ -19,7 +18,6 @@ module scl_sheet_bus #(
   // horizontal control
   output logic         real_available,
   input  logic [3:0]   present,
-  input  logic         present_padding,
   input  logic         pop,
 
   output logic [127:0] sheet_data
@@ -159,12 +157,10 @@ module scl_sheet_bus #(
   // stage 5 sheet register
   // A late pick and not a clock gate: present is decided late in the cycle, and a gate's
   // clock pin would lead the register by its own subtree.
-  logic [127:0] padding;
   logic [127:0] presented;
   logic [127:0] sheet_next;
 
-  assign padding   = {4{sheet_data[127:120], sheet_data[119:112], sheet_data[111:104], sheet_data[119:112]}};
-  assign presented = present_padding ? padding : (count == '0) ? incoming : entry[read_pointer];
+  assign presented = (count == '0) ? incoming : entry[read_pointer];
 
   for (genvar c = 0; c < 4; c++) begin : g_sheet_pick
     scl_late_pick #(.WIDTH(32)) u_pick (

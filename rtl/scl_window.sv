@@ -2,6 +2,9 @@
 // A sheet shifts in as the newest of the three. The first sheet of a row also fills the
 // two older sheets with left-edge padding, Y of column 0 everywhere and C of column 0 or
 // 1 by parity. Luma taps are consecutive from h_lpos, chroma taps two apart from h_cpos.
+// Window columns 24 to 35 read as right-edge padding of the newest sheet: Y of column 23
+// and C of column 22 or 23 by parity. Position 31 of h_lpos reads every tap from the
+// edge held when the current row's first sheet came in, the older row's last columns.
 module scl_window #(
   parameter int TAPS = 5
 ) (
@@ -18,6 +21,8 @@ module scl_window #(
   output logic [TAPS*8-1:0] chroma_taps
 );
 
+  localparam logic [4:0] HELD = 5'd31;
+
   // sheets, oldest first
   logic [127:0] sheet [3];
   logic [127:0] padding;
@@ -30,14 +35,47 @@ module scl_window #(
     sheet[0] <= sheet_first ? padding : sheet[1];
   end
 
+  // held edge
+  logic [7:0] held_luma;
+  logic [7:0] held_chroma_even;
+  logic [7:0] held_chroma_odd;
+
+  always_ff @(posedge sheet_clk)
+    if (sheet_first) begin
+      held_luma        <= sheet[2][119:112];
+      held_chroma_even <= sheet[2][111:104];
+      held_chroma_odd  <= sheet[2][127:120];
+    end
+
   // slot command
-  logic [4:0] luma_position;
-  logic [4:0] chroma_position;
+  // Taps past column 23 are flagged here, one register ahead of the shifter, so that
+  // the padding only adds a select at the end of the tap path.
+  logic [4:0]      luma_position;
+  logic [4:0]      chroma_position;
+  logic            held;
+  logic [TAPS-1:0] luma_past;
+  logic [TAPS-1:0] chroma_past;
 
   always_ff @(posedge slot_clk) begin
     luma_position   <= h_lpos;
     chroma_position <= h_cpos;
+    held            <= h_lpos == HELD;
+    for (int i = 0; i < TAPS; i++) begin
+      luma_past[i]   <= 6'(h_lpos) + 6'(i) > 6'd23;
+      chroma_past[i] <= h_lpos == HELD || 6'(h_cpos) + 6'(2 * i) > 6'd23;
+    end
   end
+
+  // edge values
+  logic [7:0] edge_luma;
+  logic [7:0] edge_chroma;
+  logic [7:0] newest_chroma;
+  logic [7:0] held_chroma;
+
+  assign newest_chroma = chroma_position[0] ? sheet[2][127:120] : sheet[2][111:104];
+  assign held_chroma   = chroma_position[0] ? held_chroma_odd : held_chroma_even;
+  assign edge_luma     = held ? held_luma : sheet[2][119:112];
+  assign edge_chroma   = held ? held_chroma : newest_chroma;
 
   // tap select
   logic [191:0] luma_window;
@@ -55,8 +93,8 @@ module scl_window #(
 
   always_ff @(posedge tap_clk)
     for (int i = 0; i < TAPS; i++) begin
-      luma_taps[8*i +: 8]   <= luma_shifted[8*i +: 8];
-      chroma_taps[8*i +: 8] <= chroma_shifted[16*i +: 8];
+      luma_taps[8*i +: 8]   <= luma_past[i] ? edge_luma : luma_shifted[8*i +: 8];
+      chroma_taps[8*i +: 8] <= chroma_past[i] ? edge_chroma : chroma_shifted[16*i +: 8];
     end
 
 endmodule
