@@ -166,10 +166,11 @@ that a row's outputs past the right edge go while the next row's first two sheet
 enter, and rows and frames follow each other with no gap. The review also worked
 through the claim that the frame-time bound and the latency bound conflict for some
 settings in any design, and found that it holds (1024 x 1024 at H_STEP 4.0, V_STEP
-1.0: rows at least 208 cycles apart against 144). The change was built (commits
-37c969e to e97b62f) and brought four of the five settings of ``frame_time_edge``
-within the bound, but its top placed at -237.6 ps on the horizontal control's position
-loop, and it was withdrawn. The findings stand for the next attempt.
+1.0: rows at least 208 cycles apart against 144). The change was first built in
+commits 37c969e to e97b62f, whose top placed at -237.6 ps on the horizontal control's
+position loop, and withdrawn. It is the schedule of the RTL now, with the chained and
+frame-changing row ends decided from the row state (plan, "RTL freeze"), together with
+the command grant of D4.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +210,11 @@ loop, and it was withdrawn. The findings stand for the next attempt.
        sheets are admitted takes a row end's six quiet cycles with those sheets
        waiting: latency 22.
      - medium
-     - A row change pauses for a command only when no sheet of the next row is
-       admitted yet. Not made. The tests found sheets at 19 to 23 cycles on the built
-       schedule and 18 to 22 on this RTL, whose row-end pause has the same effect.
-     - ``chain_latency``, ``aimed_commands`` (own check ``command_latency``, fails)
+     - The input scheduler grants the command a row end that it pauses at itself, and
+       a granted write pauses the next row end too, for the vertical sets loaded again
+       (plan, "Horizontal scheduling"). Vertical sets load inside a frame only in a
+       row-end pause, or in a row's first cycle when it has no sheet to work on.
+     - ``chain_latency``, ``aimed_commands`` (own check ``command_latency``)
    * - D5
      - The preload did not say when the sheets enter; taken early, sheet 0 waits up to
        27 cycles.

@@ -58,7 +58,9 @@ Pixel input
 A beat is transferred at a rising edge of ``isp_clk`` where ``pix_in_valid`` and
 ``pix_in_ready`` are both high. ``pix_in_ready`` comes from a register and may fall or
 rise in any cycle, whatever ``pix_in_valid`` does. The source must hold the beat and its
-flags until it is transferred.
+flags until it is transferred. It must not wait for ``pix_in_ready`` to raise
+``pix_in_valid``: between frames, while the loaded set or the set on offer has one input
+row, as the reset set has, ``pix_in_ready`` rises only once a beat is presented.
 
 Frames are delimited by the configured input size, not by the flags:
 
@@ -193,14 +195,17 @@ PHASE by COEF_WDATA. A read (COEF_CMD = 2) copies PART of word PHASE into COEF_R
 Both take COEF_SEL and COEF_WDATA as they are when COEF_CMD is written. The COEF_CMD
 write is acknowledged at once and sets COEF_BUSY. The access is made on the isp side
 when the horizontal filters are between lines, or at once, within eight ``cfg_clk``
-cycles, when no frame is in the block, and COEF_BUSY then clears. A COEF_CMD written
+cycles, when no frame is in the block, and COEF_BUSY then clears. Inside a frame the
+access takes the first line boundary that the input side has not yet run past, which
+is usually the next boundary or the one after it. A COEF_CMD written
 while COEF_BUSY is high is ignored and sets COEF_DROPPED. Software polls COEF_BUSY.
 
 During a frame, a write takes effect from a line boundary, and which output line first
 uses it is free. The vertical and the horizontal sets of a write may first be used by
 different output lines. Software that needs a defined result writes coefficients
 between frames. If the output is stopped in mid-line by ``pix_out_ready``, the command
-waits, and the register port still answers every other request.
+waits, except in a frame's last line, where it may be made once that line has left the
+filters. The register port still answers every other request meanwhile.
 
 Resets
 ------

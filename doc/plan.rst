@@ -118,8 +118,7 @@ left of f - 1 - 2 floor(T/2). With five or six taps an output fits when
     8(s-2) <= f - 1 - 2 floor(T/2)   and   g <= 8s + 3
 
 The left bound always holds for the outputs that the rule below issues, so the
-hardware only tests g. Each
-cycle the horizontal control does the following, in order:
+hardware only tests g. Each cycle the horizontal control does the following, in order:
 
 1. The window advances by one sheet if the next sheet is available and either the
    first pending output does not fit, or the eighth pending output (or the row's last,
@@ -132,11 +131,53 @@ cycle the horizontal control does the following, in order:
    only the window and the position wait. The later stages carry on.
 
 The first sheet of a row loads the two older window sheets with left-edge padding.
-After the row's last sheet, the sheet bus supplies padding sheets as needed, and the
-last sheet's columns beyond the width already carry the right-edge values. Once three
-padding sheets have entered, the window holds nothing but padding, whose columns
-repeat every two. From then on the window stays and every pending output fits, so up
-to eight outputs go each cycle, at window positions of the same parity as their own.
+The last sheet's columns beyond the width already carry the right-edge values, and the
+lane reads window indices 24 to 35 as right-edge padding of its newest sheet (see "Lane
+interface"). So once the row's last sheet is in the window, or enters in step 1, every
+pending output fits, the window stays, and up to eight outputs go each cycle. An output
+whose chroma taps all lie past index 23 gets positions 24 and 24 plus its parity, and
+one that straddles the edge keeps its own positions (at most 27 and 23).
+
+Rows follow each other without a gap. When the row's last output is issued and its last
+sheet is in, the next row of the frame starts in the next cycle. The row-end pause of
+five cycles (six cycles with empty slots) is kept only where the next row's vertical
+phase differs from the row's own, because the lanes then load vertical sets, and where
+a coefficient command has been given the row end (below). A row whose last beat spills
+past a beat boundary takes one more cycle to flush it.
+
+With H_STEP of 1 or more, a row that spends at least eight cycles after its last sheet
+preloads, unless its end pauses for a vertical load or a granted command. Once every
+output left in the row lies past the edge, the next row's first two sheets (its only
+one, in a row of one sheet) enter the window in the row's last two cycles, and the
+remaining outputs use
+``h_lpos`` = 31, the edge the lanes held when the first of these sheets entered. The next
+row starts with those sheets in. After two preloaded sheets the window holds sheets -1
+to 1, and the row's first cycle does not advance, so that its first outputs keep their
+left padding. The eight cycles give the vertical side, which takes about five cycles
+from one row to the next, time to deliver the sheets.
+
+A frame's last row goes idle with its last output unless its beat spills, a command
+waits or the next frame's first row needs a vertical load. When the next frame's
+horizontal set equals the current one, its first row needs no load and no command
+waits, the row sequencer hands the new set over while the last row's final outputs go,
+once its last sheet is in, every output left lies past the edge and at most six cycles
+remain. The input scheduler then starts on the new frame at once, and the last row hands
+over to the new frame's first row without a cycle between them. The new frame's first
+sheets wait in the sheet FIFO until that row starts, with an empty window, so no sheet
+of it enters the window early. A command that arrives once the hand-over is made waits
+for a row end granted inside the new frame.
+
+Coefficient commands inside a frame run in a row-end pause. The input scheduler admits
+the next row's sheets ahead of time, so every pause must be one that it has counted. It
+walks the rows ahead of the horizontal control, and it gives a waiting command the
+first row end that it reaches with the command pending, inside the frame and with no
+vertical load, pausing there itself. Both sides count row ends modulo 16 (the scheduler
+is never that far ahead), and the horizontal control pauses for the command at that
+row end and runs it there. A write given a row end also makes the next row end pause on
+both sides, because the lanes then load the vertical sets of the written word again.
+Between frames and in the pause of a frame's last row a command runs as soon as the
+slots are empty: the scheduler starts a frame from the number of cycles that the
+horizontal control still waits, the command's three included.
 
 Lane interface
 --------------
@@ -173,13 +214,20 @@ coef_rdata          out   32     part read by the last read command, valid 3 cyc
 sheet_valid         in    1      sheet_data becomes the newest window sheet
 sheet_first         in    1      first sheet of a row: older window sheets get left padding
 sheet_data          in    128    eight vertically filtered pixels, edge values already applied
-h_lpos              in    5      window index of the leftmost luma tap
+h_lpos              in    5      window index of the leftmost luma tap (0 to 27), or 31
 h_phase             in    6      luma phase, the coefficient word read this cycle
-h_cpos              in    5      window index of the leftmost chroma tap
+h_cpos              in    5      window index of the leftmost chroma tap (0 to 25)
 h_csel              in    1      chroma set select e
 h_stall             in    1      from the spine, not registered: holds stages 6 to 9
 slot_pixel          out   16     horizontal result of the inputs presented 4 unstalled cycles earlier
 ==================  ====  =====  =============================================================
+
+Window indices 24 to 35 read as right-edge padding of the newest sheet: Y of index 23,
+and C of index 22 or 23, whichever has the tap's parity. When a sheet with
+``sheet_first`` enters, the lane keeps Y of index 23 and C of indices 22 and 23 of the
+sheet that was newest until then (the held edge). A slot with ``h_lpos`` = 31 takes
+every luma tap from the held Y and every chroma tap from the held C of the parity of
+``h_cpos``.
 
 Rules the top keeps:
 
@@ -208,7 +256,7 @@ stage       register                                where
 3           vertical multiply                       lane
 4           vertical sum, round, saturate           lane
 5           sheet bus                               top, centre
-6           current sheet and slot command          lane
+6           current sheet, slot command, tap flags  lane
 7           window taps and coefficient word        lane
 8           horizontal multiply                     lane
 9           horizontal sum, round, saturate         lane
@@ -221,6 +269,10 @@ one 64-bit word register per macro, which shifts a pixel down every step, and ea
 tap register is loaded with the next low pixel of the word register that its tap
 names. The tap select is then ahead of the register and not in front of the
 multiplier, which took 100 ps out of the lane's worst path.
+
+Stage 6 also registers, with the slot command, which taps lie past window index 23 and
+whether the slot reads the held edge, so that the right-edge padding is one select at
+the end of the stage 7 tap path.
 
 The lanes' slot outputs go straight into the crossbar, which rotates them by the
 carried count into the packed beat register. n and the end-of-line flag travel down
@@ -435,8 +487,8 @@ cycle 5, a latency of 16.
 
 Last sheet of a line. The last sheet S also completes every output whose last tap
 lies beyond the width. In the same example sheet 7 completes 48 of the outputs 206 to
-255. It enters in the cycle that issues 206 to 213, the padding sheet 8 follows four
-cycles later, and the row's last two outputs are issued in cycle 6. The line's last
+255. It enters in the cycle that issues 206 to 213, every later output fits from then
+on, and the row's last two outputs are issued in cycle 6. The line's last
 beat is transferred at E17, a latency of 17. A row end that fills one beat and spills
 into the next needs a further cycle to flush the partial beat, which also counts.
 
@@ -459,14 +511,23 @@ H_STEP          mid-line  last sheet, centred  last sheet, any init
 4.0 (x1/4)      15        12                   12
 ==============  ========  ===================  ====================
 
-The bound of 17 holds for every sheet. A coarser sweep of H_STEP from 0.25 to 4 (steps
-of 1/128 up to 1 and of 1/16 above, widths 8 to 72, H_INIT in steps of 1/16) finds
-nothing above it either. At 1/4 the mid-line figure comes from the packer, which takes
-two outputs a sheet and waits four sheets to fill a beat. Settings whose last outputs
-lie beyond the right edge make the last sheet complete more of them and are not
-covered by the table. The bench cases give 17 (``gap``, 24 x 4 to 96 x 16) and 13
+The bound of 17 holds for every sheet whose outputs lie within the input width. A
+coarser sweep of H_STEP from 0.25 to 4 (steps of 1/128 up to 1 and of 1/16 above,
+widths 8 to 72, H_INIT in steps of 1/16) finds nothing above it either. At 1/4 the
+mid-line figure comes from the packer, which takes two outputs a sheet and waits four
+sheets to fill a beat. Settings whose last outputs lie beyond the right edge are not
+covered by the table. The last sheet of such a row completes all L outputs that reach
+past the edge, which leave at eight a cycle after it, so its latency is about
+11 + ceil(L/8) - 1 cycles in any design, over 17 once L passes 56 (24 at 143 x 9 at
+H_STEP 4.0, where the last sheet completes 110 outputs). The bench cases give 17 (``gap``, 24 x 4 to 96 x 16) and 13
 (``workload``), with a row overhead of 8 cycles in ``workload`` and at most 13 in the
 back-to-back cases above.
+
+Early sheets. A preloaded sheet enters the window before its row's first cycle, and the
+first sheets of a frame that starts from the older frame's last row are admitted before
+it and wait in the sheet FIFO. Both add that wait to their own latency. They are a row's first sheets, whose outputs wait for the sheets after
+them in any case, so the figure rises by a cycle at most and stays within 17 wherever
+the bound holds without them.
 
 Frame starts. The first sheet of a frame's first output row is issued only once the
 input scheduler has the frame, so that the sheets after it follow at once. In a frame
@@ -500,12 +561,11 @@ The first replay row reads four macros while the next frame writes its row 0 int
 fifth, and the second reads three while rows 0 and 1 take the other two. Each frame
 keeps its own loaded set through the overlap (interface, section "Commit"). The row
 sequencer takes the next frame's set once it has issued the older frame's last row.
-The horizontal side leaves that row's end pause for its idle state as soon as the row
-has taken all its sheets and the input scheduler is idle, and counts the rest of the
-pause there, so it loads its own copy and the scheduler starts the next frame's first
-sheets during the pause. The slots stay empty until the pause has ended, as at any row
-end. The lanes' vertical sets are loaded for each row in the row gap, and a frame whose
-first row has the phase loaded last keeps it, unless a coefficient write came since.
+The horizontal side takes its own copy when that row ends, or during its last cycles
+when the horizontal set is unchanged (see "Horizontal scheduling"), and the input
+scheduler starts the next frame's first sheets then. The lanes' vertical sets are loaded
+in the row gap only for a row whose vertical phase differs from the phase loaded last,
+or after a coefficient write.
 
 An isolated frame has nothing to overlap with and takes two more row times than the
 bound, for its own priming rows.
@@ -513,49 +573,62 @@ bound, for its own priming rows.
 A crop, in which the output line covers only part of the input line, is slower. Sheets
 enter in column order, so the U sheets that the outputs use go in at the output rate of
 1/H_STEP cycles a sheet when upscaling, and the rest of the B sheets of the line follow
-at one a cycle, the last ones during the row-end pause. A cropped row therefore takes
+at one a cycle, the last ones after the row's last output. A cropped row therefore takes
 about B + U(1/H_STEP - 1) cycles plus the row gap. The bound holds while U(1/H_STEP - 1)
 stays within the allowance (for example 400 in and 100 out at 1/H_STEP = 4 takes 15
 cycles over, and 400 in and 200 out takes 25), and larger crops at upscale ratios miss
 it by design. The estimate is good to a cycle or two, so a crop near the bound must be
 measured (128 in and 115 to 120 out at 1/H_STEP = 4 take 17).
 
-Outputs past the right edge are slow for a like reason. A row's outputs past the last
-input column can only follow its S input sheets, which go in at one a cycle, and they
-then go at eight a cycle once the window holds only padding. A row with P such outputs
-therefore takes S + ceil(P/8) cycles plus a row gap of 7 to 9. Between frames, the five
-macros hold the older frame's last row while the next frame's priming rows arrive, so
-its later rows wait for the older frame's last replay row. Measured with three frames
-back to back (inits half a step, both directions alike):
+Outputs past the right edge. The L outputs of a row that its last sheet completes,
+those past the edge among them, go at eight a cycle from the cycle in which that sheet
+enters, and the next row's first two sheets enter during the last two of those cycles.
+A row of S sheets therefore takes about S + ceil(L/8) - 2 cycles at the horizontal side
+when it preloads (at least eight cycles after its last sheet), and S + ceil(L/8) when it
+does not, with one cycle more where its last beat spills and the flush cycle is not
+hidden behind the next row's first cycles. The settings below stream frames back to back
+(inits half a step, both directions alike, IN_SIZE = OUT_SIZE), and every row keeps its
+vertical phase, so no row loads vertical sets. The columns give the measured cycles from
+one output row's first beat to the next.
 
-==============  ======  =====
-setting         period  bound
-==============  ======  =====
-143 x 9 at 4.0  403     306
-76 x 7 at 3.0   190     182
-157 x 4 at 4.0  176     144
-121 x 6 at 2.0  197     192
-189 x 4 at 3.0  196     160
-==============  ======  =====
+==============  ==  =========  ============  ==========  ======  =====
+setting         S   first row  output row 1  replay row  period  bound
+==============  ==  =========  ============  ==========  ======  =====
+143 x 9 at 4.0  18  33         81            30          324     306
+76 x 7 at 3.0   10  19         37            17          141     182
+157 x 4 at 4.0  20  37         replay (34)   34          139     144
+121 x 6 at 2.0  16  26         38            24          160     192
+189 x 4 at 3.0  24  43         replay (39)   39          160     160
+==============  ==  =========  ============  ==========  ======  =====
 
-Part of this is a limit of any design. A row takes in at most one sheet a cycle, its
-outputs leave in raster order at eight a cycle, and none of the L outputs that its last
-sheet completes can go before that sheet. The first sheet of the input row that
-completes output row i can be taken at most 17 cycles before that row's first beat
-(the latency bound), so where every output row is bound to a new input row, a row
-takes at least S + ceil(L/8) - 17 cycles in any design, against S + 16 (1,776 cycles
-against 1,040 at 8192 wide and H_STEP 4.0, and 208 against 144 at 1024 wide). The last
-sheet of such a row also has a latency of at least ceil(L/8) + 1 cycles. Past the
-bottom edge (V_STEP 4.0 and OH = IH) about 3H/4 output rows replay the last input row,
-and the line buffer lets the next frame write only four rows meanwhile (a 1920 x 1080
-frame takes at least 452,623 cycles against 276,480). Upscaled crops take in the used
-sheets at the output pace and the rest at one a cycle (1024 to 512 at 0.25 takes at
-least 158 cycles a row against 144). So for these settings the frame-time bound and
-the latency bound cannot both be met. A schedule that lets a row's outputs past the
-edge go while the next row's first sheets enter, and rows follow without a gap, brings
-four of the five settings above within the bound (design review, "Horizontal schedule
-without padding sheets"), but its horizontal control did not meet 909 ps (-237.6 ps at
-placement), so this RTL keeps the schedule described here.
+The first row is counted from the last row of the frame before, and a frame's period
+is the sum over its rows: 143 x 9 takes 33 + 81 + 7 x 30 = 324 cycles, 76 x 7 takes
+19 + 37 + 5 x 17 = 141, 157 x 4 takes 37 + 3 x 34 = 139, 121 x 6 takes
+26 + 38 + 4 x 24 = 160 and 189 x 4 takes 43 + 3 x 39 = 160.
+
+These settings show the design's limits. A row takes in at most one sheet a cycle, its
+outputs leave in raster order at eight a cycle, and none of the L outputs completed by
+its last sheet can go before that sheet. The window holds three sheets, so at most two
+of the next row's sheets can enter while those outputs go, and a row takes at least
+S + ceil(L/8) - 2 cycles at the horizontal side, whether it is bound to an input row or
+replayed. Where every output row is bound to a new input row, the first sheet of the
+input row that completes output row i can also be taken at most 17 cycles before that
+row's first beat, so a row takes at least S + ceil(L/8) - 17 cycles in any design,
+against S + 16 (1,776 cycles against 1,040 at 8192 wide and H_STEP 4.0).
+
+Past the bottom edge (V_STEP 4.0 and OH = IH) about 3H/4 output rows replay the last
+input row, and the line buffer lets the next frame write only four rows meanwhile, the
+fifth macro holding the row being replayed. At 143 x 9 at 4.0 output rows 0 and 1 are
+bound to input rows 4 and 8, and rows 2 to 8 replay row 8. The next frame's input row 4
+goes in with its output row 0, so the scheduler lets it in only once the horizontal
+side is through the older frame's last replay row. Rows 5 to 7 follow with nothing to
+overlap, and output row 1 comes with row 8. The horizontal side is therefore busy for
+output row 1 and seven replay rows, 8 x 30 = 240 cycles, and waits in between for
+input rows 4 to 7, at least 4 x 18 = 72 cycles less the few by which row 4 leads its
+output row, which leaves no margin against 306 even with no cycle between input rows.
+The RTL leaves one to five cycles between input rows and takes 324. A 1920 x 1080 frame
+at V_STEP 4.0 takes at least 452,623 cycles against 276,480. Upscaled crops take in the used sheets at the output pace and the rest
+at one a cycle (1024 to 512 at 0.25 takes at least 158 cycles a row against 144).
 
 A frame of one row has only one row's allowance for the frame start too. A stream of
 centred one-row frames meets the bound (228 x 1 to 399 x 1 takes 66 cycles against
@@ -583,7 +656,12 @@ against limits formed once a frame (each threshold's integer part plus 0, 1, 8 a
 so no subtraction lies in the loop. The slot registers hold the window indices as if
 the window stayed, and the advance, kept in one more register, takes one sheet off the
 top two bits of each index behind them, on the paths to the lanes, which have over
-400 ps to spare at placement.
+400 ps to spare at placement. The past-edge flags and edge positions of both outcomes
+are registered there too. A row that chains to the next, or hands over to the next
+frame, ends only once its last sheet is in, when every column left fits, so it ends
+exactly when the rest is at most eight. These ends are decided from the row state
+alone and only pick between prepared values in front of the position, never waiting
+for the fit tests.
 
 Frozen outlines, from the routed lane at 51% (section "Partitions and floorplan"):
 

@@ -55,8 +55,11 @@ as a ring (2160b5a), both from run top-j. Every change since names its reason.
    * - cff39c8
      - horizontal control: window rule compares against per-frame limits from a register of its own, slot window indices take the advance behind their registers, the sheet register's select in four copies with the stall ahead of the pick
      - run top-v's placement, ``u_hctrl.position`` to ``h_lpos`` and the sheet register at -94.3 ps (TNS -14.8 ns); -48.0 ps (TNS -0.99 ns) after
+   * - b76cfee
+     - lane window of 37c969e and the schedule of e97b62f again, with chained and frame-changing row ends decided from the row state; coefficient commands only at row ends that the input scheduler grants
+     - own checks ``frame_time_edge`` (76x7, 157x4, 121x6 and 189x4 within the bound, 143x9 at 324 against 306) and ``command_latency`` (passes); trial placement -69.5 ps, TNS -5.1 ns (8 threads), against -237.6 ps for e97b62f
 
-The lane's RTL has not changed since the freeze: commit 37c969e, its one change, was
-withdrawn. Runs lane-full-i
-and top-s were built on the RTL of bf397c4, runs lane-full-j and top-t on that of
-37a3b0b, run top-v on that of 4cd3296 and run top-w on that of cff39c8.
+The lane's RTL has one change since the freeze, the window of 37c969e, withdrawn once and
+in the RTL again from b76cfee. Runs lane-full-i and top-s were built on the RTL of
+bf397c4, runs lane-full-j and top-t on that of 37a3b0b, run top-v on that of 4cd3296,
+run top-w on that of cff39c8, and runs lane-full-m and top-x on that of b76cfee.

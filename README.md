@@ -21,13 +21,15 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The design at this commit is not signed off: both levels pass the sign-off command,
-and three of the project's own checks do not. `make -j2 signoff` at commit f3397d7
-(with `SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv after the RTL change) said
-`SIGNOFF PASS scl_lane: 27 passed` and `SIGNOFF PASS feshie_scl: 29 passed` (record
-written, not compared), on run lane-full-l's lane and run top-w's top, the first
-layout of the top on this RTL (commit cff39c8). The own checks `frame_time_edge`,
-`command_latency` and `flat_timing` fail and stand in signoff/pending (Open below).
+The design at this commit is not signed off. Its RTL changed after the last layout:
+rows and frames follow each other without padding sheets (the lane's window reads
+right-edge padding and a held edge, and the top chains rows and preloads the next
+row's first sheets), and a coefficient command inside a frame runs only at a row end
+that the input scheduler has granted it. The layout of this RTL is being built by
+`make -j2 signoff` as runs lane-full-m and top-x. Until that run lands, the layout rows
+of the table below are those of runs lane-full-l and top-w, on the RTL of commit
+cff39c8, and say nothing about this commit's layout. The own check `frame_time_edge`
+fails on one of its five settings and stands in signoff/pending (Open below).
 The slacks at SS and FF and the power are estimates at both levels, because the
 fakeram macros have a typical view only (0.7 V, 25 C), which stands in at every corner
 derated by 10%.
@@ -39,7 +41,14 @@ Closed on the RTL of this commit:
   top and 15 of 15 at the lane, with coverage, the latency figure 13 cycles and the row
   overhead 8 cycles; the mutation check passes at both levels; the four-state reset
   check (`tests/xprop`) passes.
-- Bench tests of the faults repaired in this RTL, each of which failed on the RTL
+- Frame time past the right edge and latency with coefficient commands in a stream,
+  each tested on the RTL before its repair, where it failed: four of the five
+  `frame_time_edge` settings, now also in the sign-off bench's `frame_time` run, take
+  141, 139, 160 and 160 cycles a frame against 182, 144, 192 and 160 (76 x 7 at 3.0,
+  157 x 4 at 4.0, 121 x 6 at 2.0, 189 x 4 at 3.0), where the RTL before took 190, 176,
+  197 and 196; the own check `command_latency` (bench tests `chain_latency` and
+  `aimed_commands`) passes, where sheets took 18 to 22 cycles before.
+- Bench tests of the faults repaired in earlier RTL, each of which failed on the RTL
   before its repair: output stalls in front of a line's last beats (`tail_stall`,
   `tail_stall_sizes`), latency at the start of each frame of a stream
   (`stream_latency`), latency of one-row frames (`one_row`).
@@ -74,45 +83,28 @@ Open:
   budget counts from. `signoff run`, which times the lane by its Liberty view, reads
   +21.7 ps on the same path. Every other flat figure passes (hold +0.6 ps at FF). No
   ECO has been made for it; it stands in signoff/pending.
-- Frame time where outputs lie past the right or bottom edge, and for large upscaled
-  crops. The plan ("Frame time") shows that the frame-time bound and the 17-cycle
-  latency bound cannot both be met there by any design that takes one input beat and
-  gives one output beat a cycle in raster order, and lists where this design misses.
-  The five settings of the own check `frame_time_edge` take 403, 190, 176, 197 and
-  196 cycles a frame against 306, 182, 144, 192 and 160 (143 x 9 at 4.0, 76 x 7 at
-  3.0, 157 x 4 at 4.0, 121 x 6 at 2.0, 189 x 4 at 3.0); the check stands in
-  signoff/pending. A schedule with no gap between rows, which let a row's outputs past
-  the edge go while the next row's sheets enter, brought four of the five within the
-  bound (324, 141, 139, 160 and 160 cycles) and the settings over the bound in a probe
-  sweep of 2,795 (scripts not in the repository) from 244 to 146. Its top placed at
-  -237.6 ps on the horizontal control's position loop, so it was withdrawn (commits
-  37c969e to e97b62f, withdrawn since; design review,
-  "Horizontal schedule without padding sheets"). It was not tried again on the window
-  rule of commit cff39c8.
-- Latency with coefficient commands in a running stream: the own check
-  `command_latency` (bench tests `chain_latency` and `aimed_commands`) finds sheets at
-  18 to 22 cycles against 17, because a command made at a line boundary takes the
-  horizontal side's quiet cycles while the next row's sheets wait. The plan's latency
-  bound does not except commands. Not repaired; it stands in signoff/pending.
-- Latency above 17 cycles for sheets whose outputs wait behind outputs past the right
-  edge (for example 18 at 72 x 6 to 288 x 6 at H_STEP 0.25, H_INIT 3.0). The last
-  sheet of such a row completes every output past the edge, so its latency grows with
-  their number in any design (plan, "Frame time").
+- Frame time of 143 x 9 at 4.0 (own check `frame_time_edge`): 324 cycles a frame against
+  306. Output rows 0 and 1 are bound to input rows 4 and 8, and seven replay rows of
+  30 cycles follow, so the horizontal side is busy for 240 cycles a frame and waits for
+  input rows 4 to 7 in between. Even with no cycle between input rows that leaves no
+  margin against 306 with the three-sheet window and the five-macro line buffer (plan,
+  "Frame time"). It stands in signoff/pending.
+- Latency above 17 cycles for the last sheet of a row whose outputs reach past the
+  right edge (for example 18 at 72 x 6 to 288 x 6 at H_STEP 0.25, H_INIT 3.0, and 24 by
+  the plan's count at 143 x 9 at H_STEP 4.0). That sheet completes every output past the
+  edge, which leave at eight a cycle, so its latency grows with their number in any
+  design (plan, "Latency count").
 - The first frame after a change of the vertical phase or a coefficient write loads the
   vertical sets in its row gap, about five cycles; a one-row frame of that kind can be
   over the frame-time bound. Not measured.
-- A variant of the `resets` bench run on one-row frames (not in the repository) failed
-  its check that a coefficient write withdrawn by a cfg reset never lands, on the RTL
-  before and after the repairs. The run's stop of the output may not hold the command
-  back for one-row frames, in which case the write was made before the reset as the
-  interface allows; this was not settled.
 - Repeated code that `duplicates` lists: the ECO scripts' load preamble
   (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl), and the
   setup of write_mode_sdc.tcl and write_top_abstract.tcl, and three short runs of 7 to
   14 lines in the testbench, the case generator and the bench check script.
-- The lane's timing ECO (`make lane-eco`) ended with a congested incremental global
-  route in run lane-eco-c; the lane has not needed it, and its slew repair
-  (`ECO_SLEW_MARGIN`) has not been run.
+- The lane's timing ECO (`make lane-eco`, with its slew repair) is in the chain to the
+  lane's views again, because the routed lane of this RTL missed hold by 1.9 ps at FF
+  and the slew limit by 0.2 ps on one pin at sign-off before it. Its result is that of
+  run lane-full-m, not yet landed.
 - The anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
