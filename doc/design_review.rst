@@ -232,3 +232,63 @@ the command grant of D4.
      - low
      - Measured instead on the built schedule (177 to 184 at 4.0).
      - sweep of the built schedule
+
+The plan as changed for the RTL of commit b76cfee (the schedule again, with the command
+grant) was reviewed once more in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D8
+     - 143 x 9 at H_STEP 4.0: the last sheet of input row 4 completes outputs 33 to
+       142, which leave over 14 cycles, a latency of 24. The plan said that the bound
+       holds for every sheet.
+     - high
+     - None in the design: any design that puts out eight pixels a cycle gives it.
+       The plan now bounds the claim to sheets whose outputs lie within the input
+       width and gives the last sheet's figure past the edge ("Latency count").
+     - listed open (README)
+   * - D9
+     - 143 x 9 at 4.0: the plan's limit of 90 + 7 x 30 cycles adds to 300, not 312,
+       below the bound of 306.
+     - medium
+     - The limit is restated from the horizontal side's own time, 8 x 30 cycles of
+       output rows and at least 72 cycles of input rows 4 to 7 between them, which
+       leaves no margin against 306 ("Frame time"). The RTL takes 324.
+     - ``frame_time_edge`` (fails)
+   * - D10
+     - 143 wide at 4.0, 12 rows in and 7 out at V_STEP 1.5: every row end inside the
+       frame loads vertical sets, so no row end can be granted, and the plan did not
+       say what a waiting command does at a frame hand-over.
+     - medium
+     - A waiting command stops the hand-over, and the last row pauses for it. A
+       command that arrives after the hand-over waits for a grant in the new frame.
+       No preload where the row end pauses for a load or a grant.
+     - ``aimed_commands`` (own check ``command_latency``)
+   * - D11
+     - 8 in and 80 out at H_STEP 1.0: a row of one sheet would preload two, the second
+       being the row after next with ``sheet_first``.
+     - low
+     - A row preloads at most as many sheets as the next row has (one here), as the
+       RTL already did.
+     - ``chain_ends``
+   * - D12
+     - The table's row figures do not follow one rule: the flush cycle of a spilled
+       last beat shows in 157 x 4 but not in 76 x 7.
+     - low
+     - The plan gives the row time as an estimate, with the flush cycle where it is
+       not hidden, and the table as measured.
+     - ``frame_time``
+   * - D13
+     - A frame handed over in the last row with two early sheets: if they were in the
+       window, an advance in the first cycle would drop output 0's left padding.
+     - low
+     - The new frame's early sheets wait in the sheet FIFO and the window starts
+       empty. The plan says so.
+     - ``frame_time`` (157x4, 189x4 hand over)
