@@ -175,6 +175,9 @@ vertical load, pausing there itself. Both sides count row ends modulo 16 (the sc
 is never that far ahead), and the horizontal control pauses for the command at that
 row end and runs it there. A write given a row end also makes the next row end pause on
 both sides, because the lanes then load the vertical sets of the written word again.
+The scheduler runs at most ten sheets ahead (four recorded work counts and six sheets
+on their way), so in a frame of eight or more sheets a line whose row ends load no
+vertical sets, a command made during a line runs at one of the next three line ends.
 Between frames and in the pause of a frame's last row a command runs as soon as the
 slots are empty: the scheduler starts a frame from the number of cycles that the
 horizontal control still waits, the command's three included.
