@@ -177,7 +177,8 @@ row end and runs it there. A write given a row end also makes the next row end p
 both sides, because the lanes then load the vertical sets of the written word again.
 The scheduler runs at most ten sheets ahead (four recorded work counts and six sheets
 on their way), so in a frame of eight or more sheets a line whose row ends load no
-vertical sets, a command made during a line runs at one of the next three line ends.
+vertical sets, a command runs at one of the three line ends after it reaches the isp
+side.
 Between frames and in the pause of a frame's last row a command runs as soon as the
 slots are empty: the scheduler starts a frame from the number of cycles that the
 horizontal control still waits, the command's three included.
