@@ -72,7 +72,7 @@
       "+test=resets,reset_commit,reset_set",
       "+test=commit,commit_near_sof,chain_sweep",
       "+test=wide,tall",
-      "+test=flags,sof_in_frame,bank_change,tail_stall",
+      "+test=flags,sof_in_frame,bank_change,command_in_frame,tail_stall",
       "+test=workload"
     ]
   },

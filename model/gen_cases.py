@@ -272,6 +272,9 @@ CASES = [
          [Frame(config) for config in CHAIN_SWEEP_SETTINGS for _ in range(CHAIN_SWEEP_REPEATS)]),
     Case("aimed_commands", "default",
          [Frame(config) for config in AIMED_COMMAND_SETTINGS for _ in range(AIMED_COMMAND_REPEATS)]),
+    # One frame of eight sheets a line whose rows load no vertical sets, which the bench
+    # plays six times back to back. A single frame keeps the cases under SIZE_LIMIT.
+    Case("command_in_frame", "default", [Frame(one_to_one(64, 48))]),
     # One frame on its own set, then, after an isp reset and with no commit, frames on
     # the reset values (8x1 to 8x1, 1:1)
     Case("reset_set", "default", [Frame(model.centred(32, 4, 48, 6)),

@@ -98,6 +98,15 @@ module feshie_scl_tb;
   // measured), and the spread of the aim around the first sheet of the bound row
   localparam int CommandLead   = 29;
   localparam int AimSpread     = 8;
+  // Plays of the command_in_frame frame, and the output lines from which its commands
+  // are written
+  localparam int InFramePlays     = 6;
+  localparam int InFrameFirstLine = 4;
+  localparam int InFrameLastLine  = 20;
+  // A command inside a frame runs at one of the three line ends after it reaches the isp
+  // side. The other 13 lines cover the crossing of up to eight cfg_clk cycles, the
+  // COEF_SEL write and the STATUS polls, at about one output line a cfg_clk cycle.
+  localparam int InFrameLines     = 16;
 
   // DUT ports
   logic         isp_clk       = 1'b0;
@@ -274,6 +283,8 @@ module feshie_scl_tb;
   int          aimed_play [MaxCommands];
   int          aimed_line [MaxCommands];
   int          aimed_index [MaxCommands];
+  // Sink position at the STATUS read that last found COEF_BUSY clear
+  int          idle_play, idle_beat;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -1204,6 +1215,8 @@ module feshie_scl_tb;
       read_status(status);
       reads++;
     end while (status[StCoefBusy] && reads < max_reads);
+    idle_play = out_play;
+    idle_beat = out_beat;
     if (status[StCoefBusy])
       report($sformatf("COEF_BUSY still set after %0d STATUS reads", reads));
   endtask
@@ -2457,6 +2470,56 @@ module feshie_scl_tb;
     aimed_spread();
   endtask
 
+  // The case's one frame plays back to back, with a coefficient read in each play that
+  // is written from a later output line. COEF_BUSY must read clear before the output line InFrameLines further
+  // on starts, which the first beat of that line marks.
+  task automatic run_command_in_frame();
+    int    f = 0;
+    int    line, deadline, phase, part;
+    string where;
+
+    if (out_height[f] <= InFrameLastLine + InFrameLines) begin
+      fatal($sformatf("command_in_frame needs more than %0d output lines, the case has %0d",
+                      InFrameLastLine + InFrameLines, out_height[f]));
+      return;
+    end
+    plays = InFramePlays;
+    for (int p = 0; p < plays; p++)
+      play_frame[p] = f;
+    start_streaming();
+    commit_play(0, 1'b0);
+    for (int p = 1; p < plays; p++) begin
+      play_release_time[p] = $realtime;
+      play_released[p] = 1'b1;
+    end
+
+    for (int p = 0; p < plays; p++) begin
+      line = InFrameFirstLine + (InFrameLastLine - InFrameFirstLine) * p / (plays - 1);
+      deadline = (line + InFrameLines) * out_bpl[f];
+      while (out_play < p || (out_play == p && out_beat <= line * out_bpl[f]))
+        @(posedge isp_clk);
+      if (out_play > p) begin
+        report($sformatf("frame %0d went out before its command was written", p));
+        continue;
+      end
+
+      phase = $urandom_range(63);
+      part = $urandom_range(7);
+      coef_select(phase, part);
+      issue_coef_command(phase, part, 1'b0);
+      if (idle_play == p)
+        where = $sformatf("in line %0d", (idle_beat - 1) / out_bpl[f]);
+      else
+        where = (idle_play < plays) ? $sformatf("in frame %0d", idle_play) : "after the last frame";
+      $display("frame %0d: coefficient read written in output line %0d, COEF_BUSY read clear %s",
+               p, line, where);
+      if (idle_play > p || idle_beat > deadline)
+        report($sformatf("frame %0d: coefficient read written in output line %0d still busy when line %0d started",
+                         p, line, line + InFrameLines));
+    end
+    wait_streams_done();
+  endtask
+
   // Every frame commits its own set. The next frame's registers are written while the
   // commit waits for its sof beat, so the commit after it is made in time for the
   // frames to follow without a gap.
@@ -2729,6 +2792,10 @@ module feshie_scl_tb;
       "aimed_commands": begin
         cfg_idle_pct = 0;
         run_aimed_commands();
+      end
+      "command_in_frame": begin
+        cfg_idle_pct = 0;
+        run_command_in_frame();
       end
       "frame_change": run_frame_change();
       "frame_change_stall": begin
