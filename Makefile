@@ -72,7 +72,8 @@ INPUTS_lane-cts = $(CTS_IN)
 INPUTS_lane-route = $(LAYOUT_IN)
 INPUTS_lane-final = $(LAYOUT_IN)
 INPUTS_lane-eco = flow/scripts/eco_timing.tcl flow/scripts/eco_route_try.tcl flow/scripts/eco_route.tcl flow/scripts/clock_insert.tcl
-INPUTS_lane-abstract = flow/scripts/write_abstract.tcl
+INPUTS_lane-abstract = flow/scripts/write_abstract.tcl scripts/views_update.sh
+INPUTS_lane-eco2 = flow/scripts/eco_clock_leaf.tcl flow/scripts/eco_route_try.tcl flow/scripts/eco_route.tcl
 INPUTS_top-synth = $(TOP_SYNTH_IN)
 INPUTS_top-floorplan = $(TOP_FLOOR_IN)
 INPUTS_top-place = $(TOP_PLACE_IN)
@@ -86,7 +87,7 @@ INPUTS_top-eco5 = flow/scripts/eco_port_delay.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-eco4 = flow/scripts/eco_port_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_insert.tcl flow/scripts/eco_vt_swap.tcl
 INPUTS_top-abstract = flow/scripts/write_top_abstract.tcl flow/scripts/write_mode_sdc.tcl flow/scripts/read_views.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-views-place lane-views-cts lane-abstract lane-check lane-timing lane-cts lane-route lane-final lane-eco lane-eco2 lane-clean
 .PHONY: top-synth top-synth-early top-floorplan top-place top-check top-timing top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-abstract top-clean
 
 # scl_lane
@@ -158,12 +159,34 @@ $(LANE_CTS_VIEWS)/views.done: $(LANE_RESULTS)/cts.done $(STAMPS)/lane-abstract.s
 	$(ABSTRACT) VIEW_STAGE=cts VIEW_DIR=$(LANE_CTS_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_cts_fast
 	touch $@
 
-lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
-$(LANE_ROUTED_VIEWS)/views.done: $(LANE_RESULTS)/eco.done $(STAMPS)/lane-abstract.sha
-	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
-	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
-	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_ROUTED_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical
+# Register clock pins that the tree left on a branch net move onto the nearest leaf
+# (flow/scripts/eco_clock_leaf.tcl), on the timing ECO's database. After the timing ECO
+# of run lane-full-m one such pin read 69.6 ps at TT at sign-off, against 60. Not yet in
+# the chain to the views: it changes the lane's Liberty views by up to 1 ps, and the
+# top of run top-x was built on the views before it.
+lane-eco2: $(LANE_RESULTS)/eco2.done
+$(LANE_RESULTS)/6_final_eco1.odb: $(LANE_RESULTS)/eco.done
+	cd $(LANE_RESULTS) && for suffix in odb sdc spef; do cp 6_final.$$suffix 6_final_eco1.$$suffix; done
+$(LANE_RESULTS)/eco2.done: $(LANE_RESULTS)/6_final_eco1.odb $(STAMPS)/lane-eco2.sha
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_leaf.tcl ECO_START=6_final_eco1 ECO_CLOCK_PIN_SLEW=63 ECO_ROUTE_TRIES=3 RUN_LOG_NAME_STEM=eco_clock_leaf
+	$(call eco_route_again,$(LANE_RESULTS),$(LANE),3,eco_route2)
+	$(LANE) do-6_report do-gds
 	touch $@
+
+# The routed lane's views are written apart and take the place of the kept ones only
+# where their content differs (scripts/views_update.sh), so a lane ECO that leaves the
+# lane's LEF and Liberty as they were does not redo the top.
+LANE_NEW_VIEWS = $(LANE_RESULTS)/views_new
+lane-abstract: $(LANE_ROUTED_VIEWS)/views.done
+$(LANE_NEW_VIEWS)/views.done: $(LANE_RESULTS)/eco.done $(STAMPS)/lane-abstract.sha
+	rm -rf $(LANE_NEW_VIEWS)
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_NEW_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_final_slow
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_NEW_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_final_fast
+	$(ABSTRACT) VIEW_STAGE=final VIEW_DIR=$(LANE_NEW_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_final_typical
+	scripts/views_update.sh $(LANE_NEW_VIEWS) $(LANE_ROUTED_VIEWS)
+	touch $@
+$(LANE_ROUTED_VIEWS)/views.done: $(LANE_NEW_VIEWS)/views.done
+	@:
 
 lane-clean:
 	rm -rf $(BUILD)/scl_lane $(STAMPS)/lane-*
