@@ -414,6 +414,16 @@ table.
      - 0
      - 42,232
      - 5,820.8
+   * - lane-full-m
+     - scl_lane
+     - timing ECO, SIGNOFF FAIL (one register clock pin at 69.6 ps at TT)
+     - +0.5
+     - 0
+     - +11.3
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 25,434
+     - 3,079.3
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -439,8 +449,9 @@ wires" (top-o) and "Top with the RAW stages placed and the tree's far leaves mov
 rebuilt with the repaired RTL" (top-s) and "Top rebuilt for one-row frames by make
 signoff, stopped in the second ECO round" (top-t, with lane-full-j), "Schedule without padding sheets, laid out and withdrawn"
 (lane-full-k, top-u), "make signoff on the repaired RTL, started" (lane-full-l, top-v),
-"Window rule without a subtraction in its loop" (top-w) and "RTL changes after the
-freeze".
+"Window rule without a subtraction in its loop" (top-w), "Lane with the right-edge
+window, and its clock-leaf ECO" (lane-full-m), "Schedule without padding sheets and the
+command grant, laid out" (top-x) and "RTL changes after the freeze".
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
 main figures of the last recorded runs (lane-full-l and top-w, by ``make signoff`` at

@@ -21,15 +21,24 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The design at this commit is not signed off. Its RTL changed after the last layout:
-rows and frames follow each other without padding sheets (the lane's window reads
-right-edge padding and a held edge, and the top chains rows and preloads the next
-row's first sheets), and a coefficient command inside a frame runs only at a row end
-that the input scheduler has granted it. The layout of this RTL is being built by
-`make -j2 signoff` as runs lane-full-m and top-x. Until that run lands, the layout rows
-of the table below are those of runs lane-full-l and top-w, on the RTL of commit
-cff39c8, and say nothing about this commit's layout. The own check `frame_time_edge`
-fails on one of its five settings and stands in signoff/pending (Open below).
+The design at this commit is not signed off. Its RTL moved to a horizontal schedule
+without padding sheets (the lane's window reads right-edge padding and a held edge, and
+the top chains rows and preloads the next row's first sheets), and a coefficient
+command inside a frame now runs only at a row end that the input scheduler has granted
+it. This RTL was laid out as runs lane-full-m and top-x by `make -j2 signoff` in a
+fresh clone of commit 125ecb9 (RTL of b76cfee), with `SIGNOFF_ARGS=--record`.
+
+- The lane (lane-full-m) said `SIGNOFF FAIL scl_lane: 25 passed; failed: clocks`. One
+  register clock pin of the coefficient store reads 69.6 ps of slew at TT against 60,
+  and setup is +0.5 ps at SS (est.). The scripted fix for the clock pin (`make
+  lane-eco2`) passes the clocks check on that lane but leaves setup at -0.96 ps, and it
+  changes the lane's Liberty views, on which run top-x was already built, so it is not
+  in the chain (Open below).
+- The top (top-x) is in detailed routing at this commit. Until its figures land, the
+  top rows of the table below are those of run top-w, on the RTL of commit cff39c8.
+
+The own check `frame_time_edge` fails on one of its five settings, 143 x 9 at 4.0, and
+stands in signoff/pending with `flat_timing`, which has not been run on this layout.
 The slacks at SS and FF and the power are estimates at both levels, because the
 fakeram macros have a typical view only (0.7 V, 25 C), which stands in at every corner
 derated by 10%.
@@ -120,23 +129,23 @@ min with `-j 6`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 at the top on run top-w's netlist, with the bench of commit f3397d7 (before `sof_in_frame` and `reset_set`) | bench: `make bench` at this commit; gate level: `signoff run` of lane-full-l and top-w in `make signoff` at f3397d7 |
-| latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency` and `one_row`; over 17 past the right edge and with coefficient commands in a stream (`command_latency`, 22) (Status) | bench and `scripts/checks/bench_check.sh` at this commit |
-| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`; missed by the five `frame_time_edge` settings (143 x 9 at 4.0: 403 cycles a frame against 306) | bench and `scripts/checks/bench_check.sh` at this commit |
-| mutants | 85% of 30, 70% of 20 in control | passed at both levels | `signoff run --only mutants` at this commit |
+| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 on run lane-full-m's lane netlist (bench of commit 125ecb9, before `command_in_frame`); not yet run on run top-x's netlist | bench: `signoff run --only bench,mutants` at commit 90ea433 and CI; gate level: the lane's `signoff run` in `make signoff` at 125ecb9 |
+| latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency`, `one_row` and with coefficient commands in a stream (`command_latency`); over 17 for the last sheet of a row whose outputs reach past the right edge (Open) | bench and `scripts/checks/bench_check.sh` at this commit |
+| frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`, which holds four of the five past-edge settings; missed by 143 x 9 at 4.0 (324 cycles a frame against 306, `frame_time_edge`) | bench and `scripts/checks/bench_check.sh` at this commit |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 15 of 20, lane passed | top: `signoff run --only bench,mutants` at commit 90ea433; lane: lane-full-m's `signoff run` |
 | coverage | 90% of lines and branches | passed at both levels | `signoff run --only lock,design,bench,coverage` at this commit |
-| setup, lane | 909 ps at SS with OCV | +9.7 ps at SS (est.), +113.7 ps at TT, +167.5 ps at FF (est.) | lane-full-g, repeated by lane-full-i |
-| hold, lane | met at FF | +7.5 ps at FF and +23.0 ps at SS (est.), worst of func and shift | lane-full-g |
+| setup, lane | 909 ps at SS with OCV | +0.5 ps at SS (est.), +107.9 ps at TT, +156.0 ps at FF (est.) | lane-full-m |
+| hold, lane | met at FF | +11.3 ps at FF and +29.8 ps at SS (est.), +19.9 ps at TT, worst of func and shift | lane-full-m |
 | setup, top | 909 ps at SS with OCV | +9.7 ps at SS (est.), +127.9 ps at TT, +185.2 ps at FF (est.) | top-w after its fifth ECO step |
 | hold, top | met at FF | +7.9 ps at FF and +27.9 ps at SS (est.), +17.5 ps at TT, worst of func and shift | top-w after its fifth ECO step |
 | flat timing across the levels | setup and hold met at SS and FF | setup -7.9 ps at SS in func on `scan_out[14]` (missed), +185.2 ps at FF; hold +23.0 ps at SS and +0.6 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-w after its fifth ECO step and lane-full-l |
-| partition utilisation | 51% | 50.4% routed (3,017 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-g |
+| partition utilisation | 51% | 51.5% routed (3,079 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-m |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-w after its fifth ECO step |
 | SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,766 of 42,232) | `scripts/checks/slvt_share.tcl`, lane-full-l and top-w after its fifth ECO step |
 | routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-l and top-w after its fifth ECO step |
 | static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.31% VSS; top 1.89% VDD, 1.84% VSS; summed 2.31% and 2.15% | lane-full-l, top-w after its fifth ECO step, `scripts/checks/ir_sum.py` |
 | power | none | 34.5 mW a lane and 295.0 mW in all (est.), workload at TT | lane-full-l, top-w after its fifth ECO step |
-| cells, lane | about 26,000 (bar 52,000) | 21,452 synthesised, 24,782 routed with fill out | lane-full-g |
+| cells, lane | about 26,000 (bar 52,000) | 21,967 synthesised, 25,434 routed with fill out | lane-full-m |
 | cells, top | about 14,000 (bar 28,000) | 29,135 synthesised (26,644 logic cells, each lane one cell, no clock gates from synthesis), 42,232 routed | top-w after its fifth ECO step |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
@@ -157,13 +166,14 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's unit tests, the four-state reset check, `signoff run --only
-lock,design,bench,coverage` at both levels, the mutation check at both levels, the lane
-through placement with its scan chains (ending with the flow's own check of
-constraints, macros and supplies), the floorplan check, and `signoff run --early` on
-the placed lane and on the top's synthesised netlist. In a fresh clone with an empty
-HOME it passed in 18 minutes on this 15-core machine at commit 988ec7a, with nothing
-else running.
+It runs the model's unit tests, the four-state reset check, the lane window's directed
+check (`tests/window`), `signoff run --only lock,design,bench,coverage` at both levels,
+the mutation check at both levels, the lane through placement with its scan chains
+(ending with the flow's own check of constraints, macros and supplies), the floorplan
+check, and `signoff run --early` on the placed lane and on the top's synthesised
+netlist. In a fresh clone with an empty HOME it passed in 22 minutes on this 15-core
+machine at commit 90ea433, at a lower priority beside the top's layout run (18 minutes
+at commit 988ec7a with nothing else running).
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
 at both levels and the project's own checks, and prints what passed. It fails unless
@@ -173,10 +183,10 @@ detailed route after the first in an OpenROAD session of its own
 
 | target | what it does |
 |---|---|
-| `make lane-final`, `make lane-eco` | lane to GDS, then the timing ECO on the routed lane |
+| `make lane-final`, `make lane-eco`, `make lane-eco2` | lane to GDS, then the timing ECO on the routed lane, whose database gives the views; the clock-leaf ECO on that database is not in the chain (Open) |
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
 | `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
-| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco5` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and the hold delay moved from the `pix_in_sof` pin to the register that needs it, from the second round's database, with a second swap; `make signoff` takes the top through all of them (`make top-eco4`, run at commit 1418dff, made setup worse and is not in the chain) |
+| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco5` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and the hold delay moved from the `pix_in_sof` pin to the register that needs it, from the second round's database, with a second swap; `make signoff` takes the top through `top-eco`, `top-eco2` and `top-eco5` (`make top-eco3`, last run in the chain on run top-s at commit bf397c4, and `make top-eco4`, run at commit 1418dff, are not in it) |
 | `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge, latency with coefficient commands in a stream |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
