@@ -424,6 +424,16 @@ table.
      - 0 router violations; LVS clean; rule deck clean
      - 25,434
      - 3,079.3
+   * - top-x
+     - feshie_scl
+     - routed, no ECO, SIGNOFF FAIL (setup -2.1 ps on one endpoint; levels)
+     - -2.1
+     - -2.1
+     - +6.1
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 44,449
+     - 6,083.1
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and

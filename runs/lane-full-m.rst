@@ -23,6 +23,10 @@ routed 14,923 nets again to 0 violations. ``make -j2 signoff`` in a clone of com
             fail slew/func/TT: 69.649 ps (at most 60), u_coef_store.hcoef_luma[25]$_DFF_P_/CLK; 1 of 1779 pins over
     SIGNOFF FAIL scl_lane (not signed off): 25 passed; failed: clocks
 
+The miss went on the pending list (``scl_lane:clocks:slew/*/TT``). After the clock-leaf
+trial below, ``signoff run signoff/scl_lane.toml -j 10 --record`` judged the restored
+lane again: ``SIGNOFF OPEN scl_lane (not signed off): 26 passed; open: clocks``.
+
 =========================  ===============  ==================
 sign-off figure            lane-full-l      lane-full-m
 =========================  ===============  ==================

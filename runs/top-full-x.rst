@@ -38,3 +38,54 @@ gcells, where the lanes leave no horizontal capacity, and its extra iterations r
 the overflow after 16 minutes. Before its repair it read -89.2 ps (TNS -9.45 ns); the
 useful skew step and the repair took it to -10.5 ps on ``pix_in_sof`` to
 ``u_row_seq.in_row[4]``.
+The repair ended at -10.8 ps (TNS -51 ps) with hold at +15.0 ps, the post-route
+margin, after 567 hold buffers; the stage took 90 minutes in all. One north output,
+``cfg_rdata[30]``, read 207 ps of slew against 200 after it.
+
+Detailed route and the routed top
+---------------------------------
+
+The detailed route ended clean after 59 minutes (0 violations, 29.4 GB at its peak).
+The flow's final report read setup -2.08 ps with TNS -2.08 ps, one endpoint. ``make
+-j2 signoff`` was stopped by hand once the final stage was done (06:55), because its
+ECO chain (three rounds of 35 to 65 minutes each on run top-w) would not have ended
+within the session. ``signoff run signoff/feshie_scl.toml -j 14 --record`` then judged
+the routed top::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.002078 ns (at least 0), u_hctrl.threshold[3][0]$_DFF_P_/QN to u_hctrl.u_lookahead.sheets[7]$_SDFFE_PN0P_/D; 1 of 11472 endpoints miss, by 0.002078 ns in all
+
+Hold, slew, capacitance and the rest of the timing items passed. The one miss runs
+from a per-frame threshold register through the look-ahead's copy of the window rule
+into its sheet count, a path that the first ECO round's resizing is made for. A
+threshold swap of the routed database (flow/scripts/eco_vt_swap.tcl at a margin of
+10 ps, tried by hand) found 92 cells on paths within 10 ps and swapped none: each was
+a register, which the script leaves on its threshold with the clock tree, or a cell of
+the super-low threshold already. Its database, the routed top with its final report
+made again, is the one judged above.
+
+``levels`` failed as well (``scl_lane: no run of its own has judged this GDS``): the
+lane had been set back to its timing ECO's database after its own sign-off, which wrote
+the lane's GDS again.
+
+=====================  ==================  ==================
+sign-off figure        top-w (5th ECO)     top-x (routed)
+=====================  ==================  ==================
+setup at SS (est.)     +9.7 ps             -2.1 ps
+setup at TT            +127.9 ps           +136.5 ps
+hold at FF (est.)      +7.9 ps             +6.1 ps
+cells placed           42,232              44,449
+cell area              5,820.8 um2         6,083.1 um2
+top's own power (TT)   not kept            18.9 mW
+static IR drop, VDD    1.89%               0.54%
+=====================  ==================  ==================
+
+The project's own checks on this layout, run by hand: scan shift through every chain of
+both levels, utilisation (51.5%), channels (7.96 to 8.01 um) and SLVT share (lane 13.1%,
+top 11.6%) pass. ``scripts/flat_timing.sh`` fails on the same setup endpoint (-2.1 ps at
+SS in func mode) and on hold at FF in shift mode inside lane 2 (-4.9 ps on
+``u_lane2/u_vertical_chroma.product[0][55]``'s scan input, +11.3 ps in the lane alone),
+with every other figure met (hold +6.4 ps at FF in func mode).
+
+Not done: the ECO chain, the hand-off views (``make top-abstract``) and a run of the
+whole ``make signoff`` to its verdict on this layout.

@@ -10,9 +10,8 @@ the register port.
 
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
-The lane as routed in run lane-full-g (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-w after its fifth ECO step, lanes as
-abstracts, in
+The lane as routed in run lane-full-m (macro row along the south edge, pins on the north
+edge), and the top as routed in run top-x, lanes as abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
 
@@ -28,17 +27,31 @@ command inside a frame now runs only at a row end that the input scheduler has g
 it. This RTL was laid out as runs lane-full-m and top-x by `make -j2 signoff` in a
 fresh clone of commit 125ecb9 (RTL of b76cfee), with `SIGNOFF_ARGS=--record`.
 
-- The lane (lane-full-m) said `SIGNOFF FAIL scl_lane: 25 passed; failed: clocks`. One
-  register clock pin of the coefficient store reads 69.6 ps of slew at TT against 60,
-  and setup is +0.5 ps at SS (est.). The scripted fix for the clock pin (`make
-  lane-eco2`) passes the clocks check on that lane but leaves setup at -0.96 ps, and it
-  changes the lane's Liberty views, on which run top-x was already built, so it is not
-  in the chain (Open below).
-- The top (top-x) is in detailed routing at this commit. Until its figures land, the
-  top rows of the table below are those of run top-w, on the RTL of commit cff39c8.
+- The lane (lane-full-m) said `SIGNOFF FAIL scl_lane: 25 passed; failed: clocks`, and
+  `SIGNOFF OPEN` once the miss was on the pending list. One register clock pin of the
+  coefficient store reads 69.6 ps of slew at TT against 60, and setup is +0.5 ps at SS
+  (est.). The scripted fix for the clock pin (`make lane-eco2`) passes the clocks
+  check on that lane but leaves setup at -0.96 ps, and it changes the lane's Liberty
+  views, on which run top-x was already built, so it is not in the chain (Open below).
+- The top (top-x) routed clean. `make -j2 signoff` was stopped by hand after the
+  top's final stage, because its three ECO rounds would not have ended within the
+  session, and `signoff run signoff/feshie_scl.toml -j 14 --record` judged the routed
+  top: `SIGNOFF FAIL feshie_scl: 27 passed; failed: slack, levels`. Setup misses by
+  2.1 ps at SS (est.) on one endpoint, from a per-frame threshold register into the
+  input scheduler's sheet count. Every other timing, electrical, layout, rule deck,
+  LVS, power and IR item passed, and so did the gate-level runs. `levels` failed
+  because the lane's GDS had been written again after the lane's own sign-off, when
+  the lane was set back to its timing ECO's database (run record "Lane with the
+  right-edge window, and its clock-leaf ECO"). The lane's `signoff run` was then made
+  again on that GDS (`SIGNOFF OPEN scl_lane: 26 passed; open: clocks`, with the clock
+  pin on the pending list), and the top's `levels` now reads open for that reason.
 
-The own check `frame_time_edge` fails on one of its five settings, 143 x 9 at 4.0, and
-stands in signoff/pending with `flat_timing`, which has not been run on this layout.
+Of the project's own checks, `frame_time_edge` fails on one of its five settings,
+143 x 9 at 4.0, and `flat_timing` fails on the same setup miss and on one hold path
+inside lane 2 (-4.9 ps at FF in shift mode). Both stand in signoff/pending. Scan shift
+at both levels, utilisation, channels, SLVT share, `command_latency` and the four-state
+reset check pass, and so does the summed IR drop.
+
 The slacks at SS and FF and the power are estimates at both levels, because the
 fakeram macros have a typical view only (0.7 V, 25 C), which stands in at every corner
 derated by 10%.
@@ -73,25 +86,31 @@ Closed on the RTL of this commit:
   V_STEP has a fraction, which a one-row output does not use, are held to the frame
   time in `frame_time` (228 x 1 to 399 x 1 at V_STEP 1.5 and 0.75: 66 cycles a frame
   against 66, as at V_STEP 1.0).
-- Timing of the horizontal control's window rule: its placement went from -94.3 ps
-  (run top-v) to -48.0 ps with the rule's compares against per-frame limits
-  (commit cff39c8), and the input ports' paths to the spine centre, -98.6 ps after the
-  first global route's repair, to -4.2 ps with resistance-aware layer assignment (run
-  record "Window rule without a subtraction in its loop"). The routed top (run top-w,
-  after its fifth ECO step) reads setup +9.7 ps at SS and hold +7.9 ps at FF at
-  sign-off.
+- Timing of the horizontal control with the chained rows: the top placed at -60.7 ps
+  (TNS -5.47 ns), against -237.6 ps for the first build of this schedule, and routed
+  to -2.1 ps at SS on one endpoint (run record "Schedule without padding sheets and the
+  command grant, laid out").
 - Scan shift through all 19 chains of the top's final netlist and both of the lane's,
-  the four-state reset check, utilisation, channels, SLVT share and the summed IR drop
-  (own checks in `make signoff` at commit f3397d7).
+  the four-state reset check, utilisation, channels and SLVT share (own checks run by
+  hand on runs lane-full-m and top-x at this commit's RTL).
 
 Open:
 
-- Flat timing across the levels (`scripts/flat_timing.sh`): setup -7.9 ps at SS in the
-  functional mode on one endpoint, from lane 7's last scan register to the port
-  `scan_out[14]`, whose clock arrives 77.7 ps after the mean arrival that the port
-  budget counts from. `signoff run`, which times the lane by its Liberty view, reads
-  +21.7 ps on the same path. Every other flat figure passes (hold +0.6 ps at FF). No
-  ECO has been made for it; it stands in signoff/pending.
+- Setup of the routed top (run top-x): -2.1 ps at SS (est.) on one endpoint,
+  `u_hctrl.threshold[3][0]` to `u_hctrl.u_lookahead.sheets[7]`. The ECO chain of `make
+  signoff` (`top-eco`, `top-eco2`, `top-eco5`) has not been run on this layout. A
+  threshold swap of the routed database found no cell to swap (run record). It stands
+  in signoff/pending as `feshie_scl:slack`.
+- Register clock pin slew in the lane (run lane-full-m): 69.6 ps at TT against 60 on
+  `u_coef_store.hcoef_luma[25]`, the one register that the tree left on a branch net.
+  `make lane-eco2` moves it to a leaf and passes that check, but leaves setup at
+  -0.96 ps at SS and changes the lane's Liberty views by up to 1 ps, so it waits for the
+  next build of the top; the lane's setup margin after its timing ECO (+0.5 ps) is the
+  first thing to close. It stands in signoff/pending.
+- Flat timing across the levels (`scripts/flat_timing.sh` on runs lane-full-m and
+  top-x): the top's own setup miss (-2.1 ps at SS) and hold -4.9 ps at FF in shift mode
+  inside lane 2 (`u_lane2/u_vertical_chroma.product[0][55]` SI), where the lane alone
+  reads +11.3 ps. Every other flat figure passes. It stands in signoff/pending.
 - Frame time of 143 x 9 at 4.0 (own check `frame_time_edge`): 324 cycles a frame against
   306. Output rows 0 and 1 are bound to input rows 4 and 8, and seven replay rows of
   30 cycles follow, so the horizontal side is busy for 240 cycles a frame and waits for
@@ -110,20 +129,15 @@ Open:
   (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl), and the
   setup of write_mode_sdc.tcl and write_top_abstract.tcl, and three short runs of 7 to
   14 lines in the testbench, the case generator and the bench check script.
-- The lane's timing ECO (`make lane-eco`, with its slew repair) is in the chain to the
-  lane's views again, because the routed lane of this RTL missed hold by 1.9 ps at FF
-  and the slew limit by 0.2 ps on one pin at sign-off before it. Its result is that of
-  run lane-full-m, not yet landed.
 - The anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
-Times of `make signoff` on this machine (15 cores), from runs lane-full-j, top-t and
-top-s: the lane's flow 30 min on 8 threads and its `signoff run` 19 to 24 min with
-`-j 3`; the top from synthesis to GDS 1 h 40 min to 2 h 40 min on 12 threads, each
-ECO round 35 to 65 min, the fifth step 50 min, the top's `signoff run` 32 min and the
-own checks 12 min. Run top-w took 4 h 25 min from its restart at global route to the
-end of the fifth step, and its `signoff run` 29 min with `-j 14` after the lane's 10
-min with `-j 6`.
+Times of `make signoff` on this machine (15 cores), from runs lane-full-m and top-x:
+the lane's flow 26 min on 8 threads, its timing ECO and views 22 min, and its `signoff
+run` 22 min with `-j 3`; the top from synthesis to GDS 3 h 43 min on 12 threads
+(placement 30 min, the tree 46 min, global route and its repair 90 min, detailed
+route 59 min), and its `signoff run` 30 min with `-j 14`. Each ECO round took 35 to
+65 min on earlier runs.
 
 ## Targets and measured results
 
@@ -136,22 +150,22 @@ min with `-j 6`.
 | coverage | 90% of lines and branches | passed at both levels | `signoff run --only lock,design,bench,coverage` at this commit |
 | setup, lane | 909 ps at SS with OCV | +0.5 ps at SS (est.), +107.9 ps at TT, +156.0 ps at FF (est.) | lane-full-m |
 | hold, lane | met at FF | +11.3 ps at FF and +29.8 ps at SS (est.), +19.9 ps at TT, worst of func and shift | lane-full-m |
-| setup, top | 909 ps at SS with OCV | +9.7 ps at SS (est.), +127.9 ps at TT, +185.2 ps at FF (est.) | top-w after its fifth ECO step |
-| hold, top | met at FF | +7.9 ps at FF and +27.9 ps at SS (est.), +17.5 ps at TT, worst of func and shift | top-w after its fifth ECO step |
-| flat timing across the levels | setup and hold met at SS and FF | setup -7.9 ps at SS in func on `scan_out[14]` (missed), +185.2 ps at FF; hold +23.0 ps at SS and +0.6 ps at FF (est.) in both modes | `scripts/flat_timing.sh` on top-w after its fifth ECO step and lane-full-l |
+| setup, top | 909 ps at SS with OCV | -2.1 ps at SS (est., one endpoint, missed), +136.5 ps at TT, +198.3 ps at FF (est.) | top-x as routed |
+| hold, top | met at FF | +6.1 ps at FF and +18.8 ps at SS (est.), +10.6 ps at TT, worst of func and shift | top-x as routed |
+| flat timing across the levels | setup and hold met at SS and FF | setup -2.1 ps at SS in func (the top's own miss), +198.3 ps at FF; hold +24.8 ps at SS and +6.4 ps at FF in func, +9.9 ps at SS and -4.9 ps at FF in shift on a scan path inside lane 2 (missed) (est.) | `scripts/flat_timing.sh` on top-x as routed and lane-full-m |
 | partition utilisation | 51% | 51.5% routed (3,079 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-m |
-| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-w after its fifth ECO step |
-| SLVT share | at most 25% of cells | lane 8.5% (2,097 of 24,782), top 11.3% (4,766 of 42,232) | `scripts/checks/slvt_share.tcl`, lane-full-l and top-w after its fifth ECO step |
-| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean at both levels | `signoff run` (routing, drc), lane-full-l and top-w after its fifth ECO step |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.42% VDD, 0.31% VSS; top 1.89% VDD, 1.84% VSS; summed 2.31% and 2.15% | lane-full-l, top-w after its fifth ECO step, `scripts/checks/ir_sum.py` |
-| power | none | 34.5 mW a lane and 295.0 mW in all (est.), workload at TT | lane-full-l, top-w after its fifth ECO step |
+| channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-x |
+| SLVT share | at most 25% of cells | lane 13.1% (3,335 of 25,434), top 11.6% (5,138 of 44,449) | `scripts/checks/slvt_share.tcl`, lane-full-m and top-x |
+| routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean and LVS passed at both levels | `signoff run` (routing, drc, lvs), lane-full-m and top-x |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.51% VDD, 0.45% VSS; top 0.54% VDD, 0.60% VSS; summed 1.05% and 1.04% | lane-full-m, top-x, `scripts/checks/ir_sum.py` |
+| power | none | 34.6 mW a lane, 18.9 mW of the top's own and 295.5 mW in all (est.), workload at TT | lane-full-m, top-x |
 | cells, lane | about 26,000 (bar 52,000) | 21,967 synthesised, 25,434 routed with fill out | lane-full-m |
-| cells, top | about 14,000 (bar 28,000) | 29,135 synthesised (26,644 logic cells, each lane one cell, no clock gates from synthesis), 42,232 routed | top-w after its fifth ECO step |
+| cells, top | about 14,000 (bar 28,000) | 31,192 synthesised (28,548 logic cells, each lane one cell, no clock gates from synthesis), 44,449 routed | top-x |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
-The layout rows (setup to outline) are of runs lane-full-g to lane-full-l, whose lane
-RTL is this commit's, and of run top-w, on this commit's top RTL, both from `make
-signoff` at commit f3397d7. Figures marked est. are estimates, because they rest on the
+The layout rows (setup to outline) are of run lane-full-m, judged by `make -j2 signoff`
+in a clone of commit 125ecb9, and of run top-x as routed, judged by `signoff run` at
+commit dbd4933; both are on the RTL of commit b76cfee, which this commit keeps. Figures marked est. are estimates, because they rest on the
 fakeram macros' typical view (0.7 V, 25 C), which stands in at every corner derated by
 10%.
 
