@@ -89,3 +89,12 @@ with every other figure met (hold +6.4 ps at FF in func mode).
 
 Not done: the ECO chain, the hand-off views (``make top-abstract``) and a run of the
 whole ``make signoff`` to its verdict on this layout.
+
+After these figures landed, the first ECO round (``make top-eco``) was started on the
+routed top and stopped before its route: its setup repair found the one endpoint and
+changed nothing (``RSZ-0062``), since sizing and the threshold swap are the only moves
+it allows, and its hold repair added two buffers. The path runs from the per-frame
+thresholds through the look-ahead's copy of the window rule, which forms its fraction
+compares from the position in the loop (``CARRIED_BELOW`` off), where the horizontal
+control carries them in registers. Carrying them in the look-ahead too, or delaying the
+clock of ``sheets[7]`` within its hold room, are the two repairs at hand.

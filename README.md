@@ -98,9 +98,12 @@ Open:
 
 - Setup of the routed top (run top-x): -2.1 ps at SS (est.) on one endpoint,
   `u_hctrl.threshold[3][0]` to `u_hctrl.u_lookahead.sheets[7]`. The ECO chain of `make
-  signoff` (`top-eco`, `top-eco2`, `top-eco5`) has not been run on this layout. A
-  threshold swap of the routed database found no cell to swap (run record). It stands
-  in signoff/pending as `feshie_scl:slack`.
+  signoff` (`top-eco`, `top-eco2`, `top-eco5`) has not been run through on this
+  layout: a threshold swap of the routed database found no cell to swap, and the first
+  ECO round's setup repair, started by hand, changed nothing on that path (run record).
+  The look-ahead's copy of the window rule forms its fraction compares in its loop,
+  where the horizontal control carries them in registers. It stands in signoff/pending
+  as `feshie_scl:slack`.
 - Register clock pin slew in the lane (run lane-full-m): 69.6 ps at TT against 60 on
   `u_coef_store.hcoef_luma[25]`, the one register that the tree left on a branch net.
   `make lane-eco2` moves it to a leaf and passes that check, but leaves setup at
@@ -126,9 +129,11 @@ Open:
   vertical sets in its row gap, about five cycles; a one-row frame of that kind can be
   over the frame-time bound. Not measured.
 - Repeated code that `duplicates` lists: the ECO scripts' load preamble
-  (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl), and the
-  setup of write_mode_sdc.tcl and write_top_abstract.tcl, and three short runs of 7 to
-  14 lines in the testbench, the case generator and the bench check script.
+  (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl,
+  eco_clock_leaf.tcl), the setup of write_mode_sdc.tcl and write_top_abstract.tcl, the
+  horizontal control's row-start assignments in three branches of its outcome logic,
+  and three short runs of 7 to 14 lines in the testbench, the case generator and the
+  bench check script.
 - The anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
