@@ -635,7 +635,7 @@ at V_STEP 4.0 takes at least 452,623 cycles against 276,480. Upscaled crops take
 at one a cycle (1024 to 512 at 0.25 takes at least 158 cycles a row against 144).
 
 A frame of one row has only one row's allowance for the frame start too. A stream of
-centred one-row frames meets the bound (228 x 1 to 399 x 1 takes 66 cycles against
+centred one-row frames meets the bound (228 x 1 to 399 x 1 takes 65 cycles against
 66). The first frame after a commit that changes the vertical phase, or after a
 coefficient write, loads the vertical sets in its row gap, which costs about five
 cycles, so a one-row frame of that kind can be over the bound.

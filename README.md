@@ -69,7 +69,9 @@ Closed on the RTL of this commit:
   141, 139, 160 and 160 cycles a frame against 182, 144, 192 and 160 (76 x 7 at 3.0,
   157 x 4 at 4.0, 121 x 6 at 2.0, 189 x 4 at 3.0), where the RTL before took 190, 176,
   197 and 196; the own check `command_latency` (bench tests `chain_latency` and
-  `aimed_commands`) passes, where sheets took 18 to 22 cycles before.
+  `aimed_commands`) passes, where sheets took 18 to 22 cycles before, and the sign-off
+  bench's `command_in_frame` holds a read made inside a frame to clear within 16
+  output lines (8 to 10 on this RTL).
 - Bench tests of the faults repaired in earlier RTL, each of which failed on the RTL
   before its repair: output stalls in front of a line's last beats (`tail_stall`,
   `tail_stall_sizes`), latency at the start of each frame of a stream
@@ -84,12 +86,13 @@ Closed on the RTL of this commit:
   the commit of another set waits (`sof_in_frame`), and frames after an isp reset with
   no commit run on the reset values (`reset_set`). Streams of one-row frames whose
   V_STEP has a fraction, which a one-row output does not use, are held to the frame
-  time in `frame_time` (228 x 1 to 399 x 1 at V_STEP 1.5 and 0.75: 66 cycles a frame
+  time in `frame_time` (228 x 1 to 399 x 1 at V_STEP 1.5 and 0.75: 65 cycles a frame
   against 66, as at V_STEP 1.0).
-- Timing of the horizontal control with the chained rows: the top placed at -60.7 ps
-  (TNS -5.47 ns), against -237.6 ps for the first build of this schedule, and routed
-  to -2.1 ps at SS on one endpoint (run record "Schedule without padding sheets and the
-  command grant, laid out").
+- Timing of the horizontal control with the chained rows: its chained and
+  frame-changing row ends are decided from the row state, and the top placed at
+  -60.7 ps (TNS -5.47 ns) and routed to -2.1 ps at SS on one endpoint, which lies in
+  the input scheduler (run record "Schedule without padding sheets and the command
+  grant, laid out").
 - Scan shift through all 19 chains of the top's final netlist and both of the lane's,
   the four-state reset check, utilisation, channels and SLVT share (own checks run by
   hand on runs lane-full-m and top-x at this commit's RTL).
