@@ -2,8 +2,10 @@
 # VIEW_STAGE picks the routed lane (final, with its extracted parasitics), the lane with
 # its clock tree (cts) or the placed lane (place), both with estimated wires. The
 # earlier ones let the top be synthesised, placed or given its tree before the lane is
-# routed. One corner a session, because with several loaded every view gets
-# the slow corner's clock-to-output, which would hide hold misses at the top.
+# routed. VIEW_DATABASE names a routed database other than 6_final, such as the one
+# kept after the first ECO step. One corner a session, because with several loaded
+# every view gets the slow corner's clock-to-output, which would hide hold misses at
+# the top.
 
 if {[llength $::env(CORNERS)] != 1} {
   error "write_abstract: name exactly one corner in CORNERS, not '$::env(CORNERS)'"
@@ -16,12 +18,16 @@ set ::env(LANE_ABSTRACT) 1
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {$::env(VIEW_STAGE) eq "final"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
+  set database 6_final
+  if {[info exists ::env(VIEW_DATABASE)]} {
+    set database $::env(VIEW_DATABASE)
+  }
+  read_db $::env(RESULTS_DIR)/$database.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(RESULTS_DIR)/$database.spef
 } elseif {$::env(VIEW_STAGE) eq "cts"} {
   read_db $::env(RESULTS_DIR)/4_1_cts.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
