@@ -56,3 +56,43 @@ had been synthesised on the views before it. So it stays outside the chain, and 
 lane was set back to the timing ECO's database (its views then read back the same, byte
 for byte). The lane's setup margin after its ECO is the next thing to close: the ECO
 aims at 10 ps on the flow's extraction, and sign-off reads 0.5 ps.
+
+Clock-leaf step and threshold swap in the chain
+-----------------------------------------------
+
+The top is now built on views written from the timing ECO's database (views_impl),
+and its ECO steps and sign-off read the views of the lane's last step (views_final).
+That let the clock-leaf step join the chain without a new build of the top, followed
+by a threshold swap for the setup margin (``make lane-eco2``, ``make lane-eco3``, 27
+min at 8 threads). On the timing ECO's database:
+
+- The clock-leaf step moved ``u_coef_store.hcoef_luma[25]``'s clock pin (74.1 ps at
+  SS) onto ``clknet_leaf_2_tap_clk``, 4.5 um away. The first route try stopped on
+  DRT-1231 at ``u_line_buffer.g_macro[1].current[59]`` (flipped), and the second try
+  ended clean after five passes (150, 106, 104, 3 and 0 violations).
+- The swap found 179 cells on paths within 20 ps of missing setup and swapped 39 of
+  them to the super-low threshold. The rest were registers, clock cells or super-low
+  already. The flow's final report then read setup +15.8 ps and hold +12.1 ps.
+
+The lane's LEF stayed byte for byte the same. Its Liberty views moved by up to 9.0 ps
+at SS and 2.9 ps at FF, both on the hold constraint of ``h_stall``, whose paths into
+the lane got faster cells. The top's ECO takes that up.
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` in a clone of commit edcff5a then judged
+the lane::
+
+    FAIL  clocks       10 of 11 items passed, 1066 s
+            fail pending/slew/*/TT: nothing fails under the pending row scl_lane:clocks:slew/*/TT: remove the row
+    SIGNOFF FAIL scl_lane (not signed off): 26 passed; failed: clocks; ...
+
+The row had been taken off the pending list after the run had read it.
+
+=========================  ==================  ==================
+sign-off figure            timing ECO          clock leaf, swap
+=========================  ==================  ==================
+setup at SS (est.)         +0.5 ps             +11.0 ps
+hold at FF (est.)          +11.3 ps            +11.3 ps
+worst clock pin slew, TT   69.6 ps             35.9 ps
+power (workload, TT)       34.58 mW            34.58 mW
+static IR drop             0.51%               0.51%
+=========================  ==================  ==================

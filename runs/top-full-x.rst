@@ -98,3 +98,31 @@ thresholds through the look-ahead's copy of the window rule, which forms its fra
 compares from the position in the loop (``CARRIED_BELOW`` off), where the horizontal
 control carries them in registers. Carrying them in the look-ahead too, or delaying the
 clock of ``sheets[7]`` within its hold room, are the two repairs at hand.
+
+Clock delay and the first ECO round
+-----------------------------------
+
+Every cell of the failing path was of the super-low threshold already, and the
+thresholds' gated clock reached ``threshold[3][0]`` 113 ps after the tree reached
+``sheets[7]``. A probe of the routed database read 25.8 ps of setup on the paths that
+start at ``sheets[7]`` and 18.9 ps of hold into its scan input at FF, so its clock can
+come later. ``flow/scripts/eco_clock_delay.tcl`` (``make top-skew``) puts one
+``BUFx2_ASAP7_75t_SL`` in front of the register's clock pin, legalises it, and routes
+the two clock nets again. It stops if the register keeps less than 5 ps on any of its
+own paths::
+
+    eco_clock_delay: u_hctrl.u_lookahead.sheets[7]$_SDFFE_PN0P_ before, setup into it -2.1 ps, hold into it +18.9 ps, setup from it +25.8 ps
+    eco_clock_delay: u_hctrl.u_lookahead.sheets[7]$_SDFFE_PN0P_ after, setup into it +9.3 ps, hold into it +10.7 ps, setup from it +12.0 ps
+
+Carrying the fraction compares in the look-ahead's registers, as the horizontal control
+does, would have mended the path in the RTL, but it would have taken a new build of the
+top. The first try of the route stopped on DRT-1231 at
+``u_skid.g_queue[2].data[16]`` (flipped), and the second try ended clean after five
+passes (311, 297, 297, 3 and 0 violations). The step took 65 minutes at 12 threads,
+nearly all of it in the router's passes over the whole die. The flow's final report
+then read setup +1.67 ps, on ``threshold[3][0]`` into the look-ahead's ``vertical[2]``.
+
+The first timing ECO round (``make top-eco``, now on the clock delay's database, with
+the lane's final views) found no setup miss and 41 hold endpoints within its margins
+(10 ps, and 20 ps more on the lanes' scan inputs), changed 21 cells with 2 new hold
+buffers, and routed 169 nets again.

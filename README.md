@@ -205,11 +205,12 @@ detailed route after the first in an OpenROAD session of its own
 
 | target | what it does |
 |---|---|
-| `make lane-final`, `make lane-eco`, `make lane-eco2` | lane to GDS, then the timing ECO on the routed lane, whose database gives the views; the clock-leaf ECO on that database is not in the chain (Open) |
-| `make lane-abstract` | the routed lane's LEF and Liberty views, one session a corner |
-| `make top-place`, `make top-final` | the top with the routed lane's views, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
-| `make top-eco`, `make top-eco2`, `make top-eco3`, `make top-eco5` | the top's timing ECO on the routed database, a second round from the first's result, the threshold swap without new routing, and the hold delay moved from the `pix_in_sof` pin to the register that needs it, from the second round's database, with a second swap; `make signoff` takes the top through `top-eco`, `top-eco2` and `top-eco5` (`make top-eco3`, last run in the chain on run top-s at commit bf397c4, and `make top-eco4`, run at commit 1418dff, are not in it) |
-| `make top-abstract` | the hand-off views in build/handoff from the top's last database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
+| `make lane-final`, `make lane-eco`, `make lane-eco2`, `make lane-eco3` | lane to GDS, the timing ECO on the routed lane, register clock pins on a branch net of the tree moved to the nearest leaf, and a threshold swap without new routing |
+| `make lane-views-impl`, `make lane-abstract` | the lane's LEF and Liberty views, one session a corner: from the timing ECO's database (views_impl, on which the top is built) and from the last ECO step's (views_final, which the top's ECO steps, its hand-off views and sign-off read) |
+| `make top-place`, `make top-final` | the top on views_impl, placed, then to GDS (`make top-synth-early` synthesises it apart with the placed lane's views for the early check) |
+| `make top-skew`, `make top-eco` | a clock delay cell in front of the look-ahead's `sheets[7]` on the routed top, then the top's timing ECO on that database; `make signoff` takes the top through both |
+| `make top-eco2`, `make top-eco3`, `make top-eco4`, `make top-eco5` | ECO steps of earlier layouts that this one does not need, kept outside the chain: a second timing round, the threshold swap, hold chains off the input pins and the hold delay moved from the `pix_in_sof` pin (`top-eco2` and `top-eco5` last ran in the chain on run top-w at commit cff39c8, `top-eco3` on run top-s at commit bf397c4, `top-eco4` at commit 1418dff) |
+| `make top-abstract` | the hand-off views in build/handoff from the top's last ECO database: LEF, Liberty at SS and FF, and the SDC of each mode (`func`, `shift`), which reads without the sign-off tool |
 | `make checks` | the own checks: utilisation, channels, SLVT share, summed IR drop, flat timing, scan shift at both levels, four-state reset, frame time with outputs past the right edge, latency with coefficient commands in a stream |
 | `make checks-bad-inputs` | each own check on its bad inputs (tests/cases), where it must fail |
 | `make cases` | regenerates the bench cases from the model |
