@@ -434,6 +434,26 @@ table.
      - 0 router violations; LVS clean; rule deck clean
      - 44,449
      - 6,083.1
+   * - lane-full-m, ECO steps
+     - scl_lane
+     - clock-leaf step and threshold swap, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +11.3
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 25,434
+     - 3,079.3
+   * - top-x, ECO steps
+     - feshie_scl
+     - clock delay and first timing ECO round, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router violations; LVS clean; rule deck clean
+     - 44,471
+     - 6,084.7
 
 Cells are the synthesised netlist's, macros included, before placement buffers (the
 lane placed with 23,602 instances and the top with 39,612 in runs lane-t6-b and
@@ -464,6 +484,6 @@ window, and its clock-leaf ECO" (lane-full-m), "Schedule without padding sheets 
 command grant, laid out" (top-x) and "RTL changes after the freeze".
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the
-main figures of the last recorded runs (lane-full-l and top-w, by ``make signoff`` at
-commit f3397d7), against which sign-off's check
-``record`` compares every later run.
+main figures of the last recorded runs (lane-full-m and top-x with their ECO steps, by
+``make signoff`` at commit 0f1ac0b), against which sign-off's check ``record`` compares
+every later run.

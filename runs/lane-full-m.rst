@@ -85,7 +85,10 @@ the lane::
             fail pending/slew/*/TT: nothing fails under the pending row scl_lane:clocks:slew/*/TT: remove the row
     SIGNOFF FAIL scl_lane (not signed off): 26 passed; failed: clocks; ...
 
-The row had been taken off the pending list after the run had read it.
+The row had been taken off the pending list after the run had read it. The same
+command at commit 0f1ac0b, with nothing left to build, said::
+
+    SIGNOFF PASS scl_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 =========================  ==================  ==================
 sign-off figure            timing ECO          clock leaf, swap

@@ -126,3 +126,35 @@ The first timing ECO round (``make top-eco``, now on the clock delay's database,
 the lane's final views) found no setup miss and 41 hold endpoints within its margins
 (10 ps, and 20 ps more on the lanes' scan inputs), changed 21 cells with 2 new hold
 buffers, and routed 169 nets again.
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` built these steps in a clone of commit
+edcff5a, and its sign-off of the top failed only on ``levels``, because the lane's run
+had failed on a stale pending row (see run lane-full-m). The same command at commit
+0f1ac0b, with nothing left to build, said::
+
+    SIGNOFF PASS scl_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS feshie_scl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==================  ==================
+sign-off figure        top-x (routed)      top-x, ECO steps
+=====================  ==================  ==================
+setup at SS (est.)     -2.1 ps             +2.1 ps
+setup at TT            +136.5 ps           +135.2 ps
+hold at FF (est.)      +6.1 ps             +6.7 ps
+cells placed           44,449              44,471
+cell area              6,083.1 um2         6,084.7 um2
+power (TT)             18.9 mW, top only   295.5 mW, lanes in
+static IR drop, VDD    0.54%, top only     1.90%, lanes in
+=====================  ==================  ==================
+
+The routed top's run had judged power and IR drop without the lanes' power (it wrote
+18.9 mW, the top's own), so its 0.54% is not comparable. With the lanes' power the
+worst drop lies inside lane 2, at 1.90% against the top's 2%, and the own check's sum
+with the lane's own drop is 2.41% against 3%.
+
+The own checks in the same run: flat timing passed (setup +2.1 ps at SS, hold +5.5 ps
+at FF in both modes), and so did scan shift at both levels, utilisation (51.5%),
+channels (7.96 to 8.01 um), SLVT share (lane 13.3%, top 11.6%), the summed IR drop,
+the four-state reset check and ``command_latency``. ``frame_time_edge`` failed on
+143 x 9 at 4.0, as before. ``make top-abstract`` then wrote the hand-off views from the
+ECO round's database, and each mode's SDC read back alone without a warning.

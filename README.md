@@ -10,8 +10,8 @@ the register port.
 
 ![scl_lane routed](doc/images/scl_lane_routed.png)
 
-The lane as routed in run lane-full-m (macro row along the south edge, pins on the north
-edge), and the top as routed in run top-x, lanes as abstracts, in
+The lane of run lane-full-m after its ECO steps (macro row along the south edge, pins on
+the north edge), and the top of run top-x after its ECO steps, lanes as abstracts, in
 [doc/images/feshie_scl_routed.png](doc/images/feshie_scl_routed.png). Both are made by
 `make pictures`.
 
@@ -20,37 +20,30 @@ the interface (ports, registers, resets), the design review and the integration 
 
 ## Status
 
-The design at this commit is not signed off. Its RTL moved to a horizontal schedule
-without padding sheets (the lane's window reads right-edge padding and a held edge, and
-the top chains rows and preloads the next row's first sheets), and a coefficient
-command inside a frame now runs only at a row end that the input scheduler has granted
-it. This RTL was laid out as runs lane-full-m and top-x by `make -j2 signoff` in a
-fresh clone of commit 125ecb9 (RTL of b76cfee), with `SIGNOFF_ARGS=--record`.
+The design at this commit is not signed off. Both levels say `SIGNOFF PASS`, but one of
+the project's own checks, `frame_time_edge`, misses at one of its five settings. The
+layout is runs lane-full-m and top-x with their ECO steps, on the RTL of commit b76cfee,
+judged by `make -j2 signoff SIGNOFF_ARGS=--record LANE_SIGNOFF_JOBS=12` in a clone of
+commit 0f1ac0b, where nothing was left to build. The ECO steps themselves were made by
+`make -j2 signoff` in a clone of commit edcff5a, whose sign-off read the same figures
+and failed only on the lane's pending row for the clock pin, which had been removed
+while that run was going.
 
-- The lane (lane-full-m) said `SIGNOFF FAIL scl_lane: 25 passed; failed: clocks`, and
-  `SIGNOFF OPEN` once the miss was on the pending list. One register clock pin of the
-  coefficient store reads 69.6 ps of slew at TT against 60, and setup is +0.5 ps at SS
-  (est.). The scripted fix for the clock pin (`make lane-eco2`) passes the clocks
-  check on that lane but leaves setup at -0.96 ps, and it changes the lane's Liberty
-  views, on which run top-x was already built, so it is not in the chain (Open below).
-- The top (top-x) routed clean. `make -j2 signoff` was stopped by hand after the
-  top's final stage, because its three ECO rounds would not have ended within the
-  session, and `signoff run signoff/feshie_scl.toml -j 14 --record` judged the routed
-  top: `SIGNOFF FAIL feshie_scl: 27 passed; failed: slack, levels`. Setup misses by
-  2.1 ps at SS (est.) on one endpoint, from a per-frame threshold register into the
-  input scheduler's sheet count. Every other timing, electrical, layout, rule deck,
-  LVS, power and IR item passed, and so did the gate-level runs. `levels` failed
-  because the lane's GDS had been written again after the lane's own sign-off, when
-  the lane was set back to its timing ECO's database (run record "Lane with the
-  right-edge window, and its clock-leaf ECO"). The lane's `signoff run` was then made
-  again on that GDS (`SIGNOFF OPEN scl_lane: 26 passed; open: clocks`, with the clock
-  pin on the pending list), and the top's `levels` now reads open for that reason.
+- The lane (lane-full-m) went through its timing ECO, a step that moves the one
+  register clock pin that the tree left on a branch net onto a leaf, and a threshold
+  swap of 39 cells. `SIGNOFF PASS scl_lane: 27 passed`. Setup is +11.0 ps at SS and hold
+  +11.3 ps at FF (both est.), and the worst register clock pin reads 35.9 ps at TT.
+- The top (top-x) was routed clean on the views of the lane after its timing ECO. A
+  delay cell in front of the clock pin of the look-ahead's `sheets[7]` took its one
+  setup miss from -2.1 to +9.3 ps on the flow's extraction, and the first timing ECO round, on the lane's final
+  views, repaired hold. `SIGNOFF PASS feshie_scl: 29 passed`. Setup is +2.1 ps at SS and
+  hold +6.7 ps at FF (both est.).
 
-Of the project's own checks, `frame_time_edge` fails on one of its five settings,
-143 x 9 at 4.0, and `flat_timing` fails on the same setup miss and on one hold path
-inside lane 2 (-4.9 ps at FF in shift mode). Both stand in signoff/pending. Scan shift
-at both levels, utilisation, channels, SLVT share, `command_latency` and the four-state
-reset check pass, and so does the summed IR drop.
+Of the project's own checks, `frame_time_edge` fails on 143 x 9 at 4.0 (324 cycles a
+frame against 306) and stands in signoff/pending. Flat timing across the levels, scan
+shift at both levels, utilisation, channels, SLVT share, the summed IR drop, the
+four-state reset check and `command_latency` pass. `make top-abstract` wrote the
+hand-off views from the top's last ECO database, and each mode's SDC reads back alone.
 
 The slacks at SS and FF and the power are estimates at both levels, because the
 fakeram macros have a typical view only (0.7 V, 25 C), which stands in at every corner
@@ -90,33 +83,20 @@ Closed on the RTL of this commit:
   against 66, as at V_STEP 1.0).
 - Timing of the horizontal control with the chained rows: its chained and
   frame-changing row ends are decided from the row state, and the top placed at
-  -60.7 ps (TNS -5.47 ns) and routed to -2.1 ps at SS on one endpoint, which lies in
-  the input scheduler (run record "Schedule without padding sheets and the command
-  grant, laid out").
-- Scan shift through all 19 chains of the top's final netlist and both of the lane's,
-  the four-state reset check, utilisation, channels and SLVT share (own checks run by
-  hand on runs lane-full-m and top-x at this commit's RTL).
+  -60.7 ps (TNS -5.47 ns) and routed to -2.1 ps at SS on one endpoint, which the clock
+  delay step took up (run records "Schedule without padding sheets and the command
+  grant, laid out" and "Lane with the right-edge window, and its clock-leaf ECO").
+- Sign-off of both levels (`SIGNOFF PASS`), flat timing across them, scan shift through
+  all 19 chains of the top's final netlist and both of the lane's, the four-state reset
+  check, utilisation, channels, SLVT share and the summed IR drop, in `make signoff`.
 
 Open:
 
-- Setup of the routed top (run top-x): -2.1 ps at SS (est.) on one endpoint,
-  `u_hctrl.threshold[3][0]` to `u_hctrl.u_lookahead.sheets[7]`. The ECO chain of `make
-  signoff` (`top-eco`, `top-eco2`, `top-eco5`) has not been run through on this
-  layout: a threshold swap of the routed database found no cell to swap, and the first
-  ECO round's setup repair, started by hand, changed nothing on that path (run record).
-  The look-ahead's copy of the window rule forms its fraction compares in its loop,
-  where the horizontal control carries them in registers. It stands in signoff/pending
-  as `feshie_scl:slack`.
-- Register clock pin slew in the lane (run lane-full-m): 69.6 ps at TT against 60 on
-  `u_coef_store.hcoef_luma[25]`, the one register that the tree left on a branch net.
-  `make lane-eco2` moves it to a leaf and passes that check, but leaves setup at
-  -0.96 ps at SS and changes the lane's Liberty views by up to 1 ps, so it waits for the
-  next build of the top; the lane's setup margin after its timing ECO (+0.5 ps) is the
-  first thing to close. It stands in signoff/pending.
-- Flat timing across the levels (`scripts/flat_timing.sh` on runs lane-full-m and
-  top-x): the top's own setup miss (-2.1 ps at SS) and hold -4.9 ps at FF in shift mode
-  inside lane 2 (`u_lane2/u_vertical_chroma.product[0][55]` SI), where the lane alone
-  reads +11.3 ps. Every other flat figure passes. It stands in signoff/pending.
+- Setup margin of the top: +2.1 ps at SS (est.), from the per-frame thresholds into the
+  look-ahead's `vertical[2]`, the path next to the one that the clock delay mended. The
+  look-ahead's copy of the window rule forms its fraction compares in its loop, where
+  the horizontal control carries them in registers. Carrying them in the look-ahead too
+  is an RTL change, for the next build of the top.
 - Frame time of 143 x 9 at 4.0 (own check `frame_time_edge`): 324 cycles a frame against
   306. Output rows 0 and 1 are bound to input rows 4 and 8, and seven replay rows of
   30 cycles follow, so the horizontal side is busy for 240 cycles a frame and waits for
@@ -133,49 +113,52 @@ Open:
   over the frame-time bound. Not measured.
 - Repeated code that `duplicates` lists: the ECO scripts' load preamble
   (eco_timing.tcl, eco_vt_swap.tcl, eco_port_hold.tcl, eco_port_delay.tcl,
-  eco_clock_leaf.tcl), the setup of write_mode_sdc.tcl and write_top_abstract.tcl, the
-  horizontal control's row-start assignments in three branches of its outcome logic,
-  and three short runs of 7 to 14 lines in the testbench, the case generator and the
-  bench check script.
+  eco_clock_leaf.tcl, eco_clock_delay.tcl), the legalisation of new cells in
+  eco_port_delay.tcl and eco_clock_delay.tcl, the setup of write_mode_sdc.tcl and
+  write_top_abstract.tcl, the horizontal control's row-start assignments in three
+  branches of its outcome logic, the threshold swap rules of the lane and the top in
+  the Makefile, and three short runs of 7 to 14 lines in the testbench, the case
+  generator and the bench check script.
 - The anti-ringing limiter (the final RTL drop) is not started. Its lane pins
   (`limit_en`, `limit_overshoot`) are in place and unread.
 
 Times of `make signoff` on this machine (15 cores), from runs lane-full-m and top-x:
-the lane's flow 26 min on 8 threads, its timing ECO and views 22 min, and its `signoff
-run` 22 min with `-j 3`; the top from synthesis to GDS 3 h 43 min on 12 threads
-(placement 30 min, the tree 46 min, global route and its repair 90 min, detailed
-route 59 min), and its `signoff run` 30 min with `-j 14`. Each ECO round took 35 to
-65 min on earlier runs.
+the lane's flow 26 min on 8 threads, its timing ECO and views 22 min, its clock-leaf
+step and swap 27 min, and its `signoff run` 22 min with `-j 3`; the top from synthesis
+to GDS 3 h 43 min on 12 threads (placement 30 min, the tree 46 min, global route and
+its repair 90 min, detailed route 59 min), the clock delay step 65 min and the timing
+ECO round 45 min, and its `signoff run` 37 min with `-j 14`. The own checks take
+about 20 min.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 on run lane-full-m's lane netlist (bench of commit 125ecb9, before `command_in_frame`); not yet run on run top-x's netlist | bench: `signoff run --only bench,mutants` at commit 90ea433 and CI; gate level: the lane's `signoff run` in `make signoff` at 125ecb9 |
+| function | every output beat equals the model | RTL of this commit: 16 of 16 sign-off bench items at the top, 15 of 15 at the lane; gate-level runs 24 of 24 on each level's final netlist | `make signoff` at commit 0f1ac0b |
 | latency | at most 17 cycles | 13 (workload), at most 17 in `stream_latency`, `one_row` and with coefficient commands in a stream (`command_latency`); over 17 for the last sheet of a row whose outputs reach past the right edge (Open) | bench and `scripts/checks/bench_check.sh` at this commit |
 | frame time | at most 16 cycles a row over the bound | 8 (workload); met by `frame_time`, which holds four of the five past-edge settings; missed by 143 x 9 at 4.0 (324 cycles a frame against 306, `frame_time_edge`) | bench and `scripts/checks/bench_check.sh` at this commit |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 15 of 20, lane passed | top: `signoff run --only bench,mutants` at commit 90ea433; lane: lane-full-m's `signoff run` |
-| coverage | 90% of lines and branches | passed at both levels | `signoff run --only lock,design,bench,coverage` at this commit |
-| setup, lane | 909 ps at SS with OCV | +0.5 ps at SS (est.), +107.9 ps at TT, +156.0 ps at FF (est.) | lane-full-m |
-| hold, lane | met at FF | +11.3 ps at FF and +29.8 ps at SS (est.), +19.9 ps at TT, worst of func and shift | lane-full-m |
-| setup, top | 909 ps at SS with OCV | -2.1 ps at SS (est., one endpoint, missed), +136.5 ps at TT, +198.3 ps at FF (est.) | top-x as routed |
-| hold, top | met at FF | +6.1 ps at FF and +18.8 ps at SS (est.), +10.6 ps at TT, worst of func and shift | top-x as routed |
-| flat timing across the levels | setup and hold met at SS and FF | setup -2.1 ps at SS in func (the top's own miss), +198.3 ps at FF; hold +24.8 ps at SS and +6.4 ps at FF in func, +9.9 ps at SS and -4.9 ps at FF in shift on a scan path inside lane 2 (missed) (est.) | `scripts/flat_timing.sh` on top-x as routed and lane-full-m |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 15 of 20, lane passed | `make signoff` at commit 0f1ac0b |
+| coverage | 90% of lines and branches | passed at both levels | `make signoff` at commit 0f1ac0b |
+| setup, lane | 909 ps at SS with OCV | +11.0 ps at SS (est.), +107.6 ps at TT, +156.2 ps at FF (est.) | lane-full-m |
+| hold, lane | met at FF | +11.3 ps at FF and +29.8 ps at SS (est.), +20.1 ps at TT, worst of func and shift | lane-full-m |
+| setup, top | 909 ps at SS with OCV | +2.1 ps at SS (est.), +135.2 ps at TT, +198.8 ps at FF (est.) | top-x |
+| hold, top | met at FF | +6.7 ps at FF and +16.7 ps at SS (est.), +9.6 ps at TT, worst of func and shift | top-x |
+| flat timing across the levels | setup and hold met at SS and FF | setup +2.1 ps at SS and +198.8 ps at FF in func; hold +24.6 ps at SS and +5.5 ps at FF in func, +16.7 ps at SS and +5.5 ps at FF in shift (est.) | `scripts/flat_timing.sh` on top-x and lane-full-m |
 | partition utilisation | 51% | 51.5% routed (3,079 um2 over 5,985 um2) | `scripts/checks/lane_utilisation.tcl`, lane-full-m |
 | channels between partitions | at most 12 um | 7.96 to 8.01 um on the routed top, no rows in them | `scripts/checks/lane_channels.tcl`, top-x |
-| SLVT share | at most 25% of cells | lane 13.1% (3,335 of 25,434), top 11.6% (5,138 of 44,449) | `scripts/checks/slvt_share.tcl`, lane-full-m and top-x |
+| SLVT share | at most 25% of cells | lane 13.3% (3,374 of 25,434), top 11.6% (5,139 of 44,471) | `scripts/checks/slvt_share.tcl`, lane-full-m and top-x |
 | routing layers | lane M1 to M6, top M1 to M7 | lane on M2 to M6 with 0 violations; top on M2 to M7, none above, 0 violations; rule deck clean and LVS passed at both levels | `signoff run` (routing, drc, lvs), lane-full-m and top-x |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.51% VDD, 0.45% VSS; top 0.54% VDD, 0.60% VSS; summed 1.05% and 1.04% | lane-full-m, top-x, `scripts/checks/ir_sum.py` |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.51% VDD, 0.45% VSS; top 1.90% VDD, 1.85% VSS, with the lanes' power, worst inside lane 2; summed 2.41% and 2.29% | lane-full-m, top-x, `scripts/checks/ir_sum.py` |
 | power | none | 34.6 mW a lane, 18.9 mW of the top's own and 295.5 mW in all (est.), workload at TT | lane-full-m, top-x |
 | cells, lane | about 26,000 (bar 52,000) | 21,967 synthesised, 25,434 routed with fill out | lane-full-m |
-| cells, top | about 14,000 (bar 28,000) | 31,192 synthesised (28,548 logic cells, each lane one cell, no clock gates from synthesis), 44,449 routed | top-x |
+| cells, top | about 14,000 (bar 28,000) | 31,192 synthesised (28,548 logic cells, each lane one cell, no clock gates from synthesis), 44,471 routed | top-x |
 | outline | about 3:1 | 711.94 x 238.14 um; lane 171.99 x 65.61 um | flow settings, plan "RTL freeze" |
 
-The layout rows (setup to outline) are of run lane-full-m, judged by `make -j2 signoff`
-in a clone of commit 125ecb9, and of run top-x as routed, judged by `signoff run` at
-commit dbd4933; both are on the RTL of commit b76cfee, which this commit keeps. Figures marked est. are estimates, because they rest on the
-fakeram macros' typical view (0.7 V, 25 C), which stands in at every corner derated by
-10%.
+The layout rows (setup to outline) are of runs lane-full-m and top-x with their ECO
+steps, judged by `make -j2 signoff` in a clone of commit 0f1ac0b, on the RTL of commit
+b76cfee, which this commit keeps. Figures marked est. are estimates, because they rest
+on the fakeram macros' typical view (0.7 V, 25 C), which stands in at every corner
+derated by 10%.
 
 ## Building and testing
 
