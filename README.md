@@ -177,7 +177,7 @@ the mutation check at both levels, the lane through placement with its scan chai
 (ending with the flow's own check of constraints, macros and supplies), the floorplan
 check, and `signoff run --early` on the placed lane and on the top's synthesised
 netlist. In a fresh clone with an empty HOME it passed in 22 minutes on this 15-core
-machine at commit 90ea433, at a lower priority beside the top's layout run (18 minutes
+machine at commit edcff5a, at a lower priority beside the top's ECO run (18 minutes
 at commit 988ec7a with nothing else running).
 
 `make signoff` builds every level from a clean build folder to GDS, runs `signoff run`
